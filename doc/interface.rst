@@ -314,7 +314,7 @@ writes all four words of a channel before it enables the channel. A disabled cha
      - ``code_frac``, fraction of the current chip times 2^32
    * - 1
      - 63:32
-     - ``code_rate``, chips per sample times 2^32
+     - ``code_rate``, chips per sample times 2^32 (unsigned)
    * - 2
      - 9:0
      - ``g1``, C/A G1 register, positioned at chip c + 2
@@ -402,8 +402,8 @@ Once per block the effective code rate is formed:
 
 ``rate = code_rate + ((signed32(carrier_freq - AID_CENTER) * AID_GAIN) >>> 24)``
 
-where the product is signed and the shift arithmetic, and ``rate`` is then clamped to the range 0 to 2^29 (one chip
-per eight samples). For sample n = 8j + k, with ``frac_j`` the code fraction at word j,
+where ``AID_GAIN`` is unsigned, the product is signed and the shift arithmetic. The sum is formed at full width, with
+``code_rate`` unsigned, and ``rate`` is then clamped to the range 0 to 2^29 (one chip per eight samples). For sample n = 8j + k, with ``frac_j`` the code fraction at word j,
 
 ``position = (frac_j + k * rate) >> 26``
 
@@ -411,9 +411,10 @@ is the sample's position in 1/64 chip from the start of chip ``c_j`` (0 to 127).
 table reads the chip ``floor((position + o) / 64)`` places from ``c_j`` (-1 to +2), which is a bit of the window, and
 gives +1 or -1.
 
-After each word, ``frac`` advances by ``8 * rate``. When it passes 2^32 the code moves on one chip: the window shifts
+After each word, ``frac`` advances by ``8 * rate``. When the 32-bit sum carries out, the code moves on one chip: the window shifts
 by one (bit 20 takes bit 21), G1 and G2 step once and bit 23 takes the new chip value, ``chip_count`` counts up, and
-when it wraps from 1022 to 0 ``epoch_count`` counts up and ``epoch_pending`` is set.
+when it wraps from 1022 to 0 ``epoch_count`` counts up and ``epoch_pending`` is set. A ``chip_count`` of 1023, which
+software never writes, wraps to 0 with no epoch.
 
 Strobe tap
 ~~~~~~~~~~
@@ -431,8 +432,10 @@ Sums and accumulators
 ~~~~~~~~~~~~~~~~~~~~~
 
 For each tap, ``I_t`` is the sum over the block's 64 samples of the tap value times ``WI``, and ``Q_t`` the same with
-``WQ``. These are added into the 24-bit accumulators of the tap in the channel's running bank. The first block of an
-integration (``first_block`` = 1) replaces the accumulators instead of adding.
+``WQ``. These are added into the 24-bit accumulators of the tap in the channel's running bank. A block that starts with
+``first_block`` = 1 starts an integration: it replaces the accumulators instead of adding, ``start_phase`` and
+``start_epoch`` take the code phase and epoch count at its start, and ``block_count`` counts it as the first block.
+``first_block`` is then cleared.
 
 Epochs and banks
 ~~~~~~~~~~~~~~~~
@@ -453,6 +456,9 @@ i (i from 0 to ``(NUM_TAPS - 1) / 2 - 1``, rounded down) is early tap 2i + 1 and
 
 - difference flag i is set when ``|diff| > (mP * difference fraction) >> 8``
 - sum flag i is set when ``sum < (mP * sum fraction) >> 8``
+
+At 19 and 20 taps there are nine pairs, and the ninth is not flagged. The fractions are read when the dump forms the
+flags, so software changes them only between integrations.
 
 Result records
 --------------
@@ -494,7 +500,7 @@ fields in the order listed.
      - content
    * - header
      - 16
-     - [15:12] 0x2, [11:8] 0, [7:0] mark number, counting from 0 after reset
+     - [15:12] 0x2, [11:8] 0, [7:0] mark number: marks that produced a record since ``rst_n``, from 0
    * - cycle
      - 32
      - core cycle counter at the mark
@@ -563,7 +569,9 @@ taken block's index plus 64). A channel that is disabled before it is taken is l
 queued once every channel in the mask has been taken.
 
 A mark that arrives while the previous mark's channels are still being taken is dropped and sets the sticky mark
-dropped flag. Marks are ignored while the datapath is in reset.
+dropped flag. Marks are ignored while the datapath is in reset. A mark with no channel enabled still selects the next
+block, and its record follows that block with an empty mask. A status request made while the datapath is in reset
+is dropped.
 
 Writes to channel state
 -----------------------

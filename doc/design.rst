@@ -1,0 +1,289 @@
+Mullingar-CORR design
+=====================
+
+Mullingar-CORR is the correlator of a GBAS reference station. One chip serves one antenna and tracks GPS L1 C/A on
+16 channels, and a station runs four chips from one core clock, one time mark, one reset and one register ring. The
+chip is built in IHP SG13G2 with the kit's standard cells, I/O pads and SRAMs, as one flat level, ``corr_chip``,
+of about 31,000 cells and nine SRAM macros inside a 52-pad ring with seal ring and fill. What is seen at the pins
+and registers is specified in the interface page. This page explains how the chip is built and derives its main
+sizes and margins.
+
+Data flow
+---------
+
+Samples come from the ADC at 45.012 MS/s on ``adc_clk``. Capture packs eight samples into a 64-bit word and writes
+it into the sample buffer, two 256x32 two-port macros side by side, so one address holds eight samples and the
+buffer holds 32 blocks of 64 samples. Port A is written on the ADC clock and port B read on the core clock. Gray-coded
+block and sample counts cross between the two clocks.
+
+The core clock is 135.036 MHz, three times the sample rate, so a block arrives every 192 core cycles. The sequencer
+gives each channel an 8-cycle slot per block, and in each cycle of its slot the channel reads one buffer word and
+processes its eight samples as eight lanes. 16 slots take 128 cycles, and the other 64 absorb the phase between the
+two clocks and carry the epoch dumps. The throughput is therefore 16 x 45.012 = 720.2 channel-samples per
+microsecond, whatever ``NUM_TAPS`` is.
+
+For one cycle of one channel the datapath does the following:
+
+1. Carrier wipe-off. Each lane takes the channel's carrier phase plus k times its frequency word, looks up a
+   5-bit sin/cos table and forms the complex product with its sample.
+2. Code and taps. The code NCO gives each lane its position in 1/64 chip within a four-chip window kept by the C/A
+   generator. Each chip-shape tap reads the window at the lane's position plus its offset, and the strobe tap
+   gives -1, 0 or +1 from its pulses about the nearest chip edge.
+3. Adder trees. 2 x (``NUM_TAPS`` + 1) trees sum the eight lanes for the I and Q of every tap.
+4. Pre-sums. Each tree output accumulates over the slot's eight cycles, and at the end of the slot the pre-sums move
+   into a holding bank that drives the pre-sum bus to the six accumulator strips.
+5. Accumulation. During the next slot every strip reads, adds and writes back its taps' 24-bit accumulators.
+
+Word widths
+~~~~~~~~~~~
+
+The widths follow from the 4-bit samples and the 3-bit table amplitude.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - largest magnitude
+     - width
+   * - wiped-off sample, ``8 x 7 + 8 x 7``
+     - 112
+     - 9 bits signed
+   * - tree output, eight lanes
+     - 896
+     - 11 bits signed
+   * - pre-sum, 64 samples
+     - 7,168
+     - 15 bits signed
+   * - accumulator, 704 blocks of 1 ms
+     - 5,046,272
+     - 24 bits signed (limit 8,388,607)
+
+An integration longer than 1,170 blocks (1.66 ms) could wrap an accumulator on a full-scale input. That only happens
+when a bank flip is postponed for a long dump, and noise-like input stays far below full scale.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - use
+   * - ACC0 to ACC5
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - strip s holds taps t with t mod 6 = s, at address {bank, channel, t div 6}. At 16 taps strips 0 to 4 hold
+       three words per channel and strip 5 two, so each strip uses at most 3 of its 4 slot cycles for reads and 3
+       for write-backs
+   * - STATE
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - four words per channel: read two slots ahead of the channel's slot and written back after it, 8 port cycles
+       in each 8-cycle slot
+   * - SBUF0, SBUF1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - samples 0 to 3 and 4 to 7 of each word; 32 blocks
+
+The macros' clock-to-output is 5.3 ns at the slow corner against a 7.405 ns period, so every data output is
+registered at the pins with no logic in that cycle. Their input hold at slow is about 1.05 ns, so the flow adds hold
+buffers on their inputs.
+
+Result port load
+~~~~~~~~~~~~~~~~
+
+An epoch record is 96 header bits and 48 bits for each of the 17 taps, 912 bits in all, so 16 channels send
+14.6 kbit per 1 ms epoch. The port moves 4 bits per ``res_clk`` cycle, 135 Mbit/s, so the epoch records load it to
+11%. The bench runs the code at up to five times its nominal rate to shorten an epoch to about 0.2 ms, which loads
+the port to 54%.
+
+Register ring timing
+~~~~~~~~~~~~~~~~~~~~
+
+Each chip forwards a frame 96 ring cycles after its first bit arrives. The frame is complete after 48 cycles, which
+leaves 48 cycles (1.92 us) to execute it. The slowest command is a channel-state write merged into a write-back or a
+state read that waits for a free port cycle, both within one block period (1.42 us) plus two synchronizer crossings
+each way (about 0.2 us).
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - drives
+   * - ``core_clk``
+     - south pad
+     - 7.405 ns (40 ns in shift)
+     - datapath, memories, BIST
+   * - divided clock
+     - gate after the divider register
+     - 29.62 ns
+     - result output registers
+   * - ``res_clk``
+     - output port, from the divided clock
+     - 29.62 ns
+     - forwarded to the station
+   * - ``adc_clk``
+     - west pad, asynchronous
+     - 22.216 ns
+     - capture and buffer port A
+   * - ``ring_clk``
+     - north pad, asynchronous
+     - 40 ns
+     - ring stage
+   * - ``tck``
+     - south pad, asynchronous
+     - 100 ns
+     - JTAG TAP
+
+The station releases ``rst_n`` on a core clock edge, and we time that release as a synchronous input with recovery
+and removal checks, so all four chips leave reset on the same edge. The 2-bit phase counter that starts there is the
+divider of ``res_clk`` and the enable of the time-mark register, which therefore samples a mark at phase 3 of a
+window launched at phase 0. That gives the mark path a 4-cycle setup and 3-cycle hold exception, which an RTL
+assertion on the enable backs.
+
+The divider is clocked from the core trunk near its root, so that the divided tree also ends inside the insertion
+cap. In test mode a clock mux replaces the divided, ADC, ring and JTAG clocks by ``core_clk``, and every reset
+synchronizer passes ``rst_n`` straight through.
+
+Modes
+~~~~~
+
+``func`` is the functional mode. ``shift`` has ``test_mode`` at 1, ``core_clk`` at 25 MHz and every clock derived
+from it. ``mbist`` has the clocks of ``func`` with the BIST enable register held at 1 by case analysis.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north: ring in | time mark, reset | ring out
+   +-----------------------------------------------------------+
+   | STATE (R0, pins down)            |       ring, config      |
+   | NCO, C/A generator, tap select   |  ACC5 R0                |
+   |                                  |  ch2: strips 4, 5       |
+   | wipe-off lanes, adder trees,     |  ACC4 MX                |
+   | pre-sums --> pre-sum bus ------> |  ACC3 R0                |
+   |                                  |  ch1: strips 2, 3       |
+   | SBUF1 (R0, pins down)            |  ACC2 MX                |
+   | ch: ADC capture, read registers  |  ACC1 R0                |
+   | SBUF0 (MX, pins up)              |  ch0: strips 0, 1       |
+   | TAP, BIST controller             |  ACC0 MX                |
+   |           clock entry            |  dump, metrics, framer  |
+   +-----------------------------------------------------------+
+    south: JTAG | core_clk | test            east: results (south half)
+
+Data flows from the ADC pads on the west through the buffer and the datapath in the west half to the accumulator
+column on the east and out of the result pads on the east. The six accumulator macros stand flush with the east core
+edge in three facing pairs. Each pair shares a 170 um channel that holds both strips' entry, read, add and write
+registers, their BIST collars and the hold buffers of the macro inputs. The review showed that a 100 um channel would
+be close to 90% full, and a 170 um channel gives about 700 horizontal tracks on Metal3 and Metal5 at the platform's
+0.48 um pitch. The pre-sum bus is registered once in the datapath and once at the channel entry, and each channel
+receives only its two strips' pre-sums.
+
+The sample-buffer pair sits on the west edge beside the ADC pads with the capture logic and the read registers in its
+shared channel. The state macro lies along the north edge of the west half, pins down, over the NCO and code logic.
+Macros have a 20 um halo, and soft blockages keep the placer out of the channel mouths until the strip logic is
+placed. Every macro is placed R0 (pins down) or MX (pins up), so its Metal4 supply stripes stay vertical and are
+crossed by horizontal Metal5 straps.
+
+The core starts as a 1,700 um square and is fixed at RTL freeze from the measured cell and macro area at 50%
+utilization. With 180 um pads, 70 um bond pads and a 70 um seal-ring offset, the die is about 2.4 mm square.
+
+Power grid
+----------
+
+The peak workload is 16 channels on noise-like input, every tap active and results streaming. We estimate 100 mW at
+the typical corner (60 mW of logic and 40 mW of macros), so the grid is designed for 125 mW at 1.25 times peak, or
+104 mA on each rail. This is an estimate until the workload's power is measured.
+
+The drop limit is 2% of 1.2 V, 24 mV per rail at 1.25 times peak. Static drop scales with the load current, so the
+sign-off check, which runs at the workload's own power, is held to 1.6%. We share the 24 mV out as 4 mV from the pads
+to the core ring, 10 mV across the ring and the top mesh, 6 mV in the via stacks and Metal1 rails, and 4 mV in the
+macro straps. Current density is held to 70% of the technology LEF's DC limits at the same load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer or cut
+     - LEF limit
+     - 70%
+   * - TopMetal2
+     - 16 mA/um
+     - 11.2 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.4 mA/um
+   * - Metal1
+     - 1 mA/um
+     - 0.7 mA/um
+   * - TopVia2
+     - 10 mA a cut
+     - 7 mA
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.98 mA
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.28 mA
+
+Six VDD and six VSS pads carry the core supply, one pair mid-edge on each side and a second pair on the north and
+south edges, so a pad carries about 17 mA at 1.25 times peak. A pad connection that carries 30 mA needs at least 3 um
+of TopMetal2 and 31 TopVia1 cuts where it changes layer, and we size every pad strap for 30 mA.
+
+The grid is a core ring on TopMetal1 and TopMetal2 joined to each supply pad by a strap at least 10 um wide,
+TopMetal1 (vertical) and TopMetal2 (horizontal) straps about 10 um wide at about 75 um pitch for each net, Metal1
+followpins joined to TopMetal1 by via stacks, and Metal5 straps across every macro on its VDD!, VDDARRAY! and VSS!
+stripes, joined up to TopMetal1. Widths and pitches are then set from the IR and current maps.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - register to register, slow corner
+     - 7.405 ns less 0.222 ns of uncertainty and 5% derate
+   * - macro output to register
+     - 5.3 ns of clock-to-output leaves about 1.2 ns for wire and setup
+   * - ``adc_i``, ``adc_q``
+     - input delay 9 ns of 22.216 ns, minimum 0 ns
+   * - ``time_mark``
+     - input delay 13 ns of the 29.62 ns window (4-cycle exception), minimum 0 ns
+   * - ``ring_*_in`` and ``ring_*_out``
+     - input 18 ns, output 20 ns of 40 ns, minimum 0 ns
+   * - ``rst_n`` release
+     - input delay 4 ns against ``core_clk``, minimum 0 ns (recovery and removal)
+   * - ``res_data``, ``res_frame``
+     - output delay 13 ns against ``res_clk``, minimum 0 ns
+   * - insertion, ``core_clk``
+     - at most 3.5 ns at slow (target 3.0 ns), pad to every flop and SRAM clock pin
+
+The pad budgets are pin timing, so each domain's clock insertion counts against them. Input minimums of 0 ns mean
+hold buffers on the ADC, ring and reset inputs. All four chips latch a measurement on one time mark, so any spread of
+insertion between chips becomes range error; the cap keeps it bounded.
+
+Test
+----
+
+Every flop is a scan flop in two balanced chains (``scan_in[1:0]`` to ``scan_out[1:0]``), stitched by placement after
+the first global placement and shifted at 25 MHz on ``core_clk``. Lockup latches sit wherever a chain passes between
+clock trees, no chain ends on a synchronizer's first stage, and ``scan_en`` has its own buffer tree. Register banks
+with a load enable use clock gates from the RTL.
+
+The BIST controller runs March C- on all nine macros through their BIST ports, both ports of each two-port macro, at
+speed on ``core_clk``. JTAG instructions start it and read its result.
+
+Verification
+------------
+
+The interface page and the Python reference model in ``model/`` come first. The top testbench is written from the
+interface page and checks result records against the model's. Its twelve runs include a sustained peak workload
+that measures the throughput from the records at the ports and gives the activity for power.

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
+the plan. Each finding below came with a failing case. A second reading of the plan added the cases marked S1 to S6.
+The "Covered by" column names the bench run (``+test=NAME``), the check or the run that shows the fix. Its status
+column says whether that check has been run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The mark enable started from an untimed reset release, so two chips could sample one mark on different edges,
+       one of them 7.4 ns after the mark was dropped.
+     - high
+     - ``rst_n`` release is a timed synchronous input (4 ns, recovery and removal), and the phase counter, divider and
+       mark enable start on that edge.
+     - RTL assertion that the mark register loads only at phase 3; bench assertion that ``time_mark`` changes only at
+       phase 0; ``+test=time_mark`` releases reset at each offset; recovery and removal slack in sign-off.
+   * - R2
+     - In shift the divided clock followed chain data, and reset synchronizers in the chains cleared their domains
+       mid-shift.
+     - high
+     - A test clock mux replaces the divided clock by ``core_clk``, and every synchronized reset is bypassed to
+       ``rst_n`` in test mode.
+     - Scan shift simulation through both chains on the final netlist (not yet run).
+   * - R3
+     - A soft reset of one side of the sample buffer made the other side see 44 blocks in a 32-block buffer.
+     - high
+     - Either reset restarts the buffer empty, and the core reloads its read count from the write count when either
+       side leaves reset.
+     - ``+test=reset_capture`` and ``+test=reset_datapath``, each with an access in the first cycle after release.
+   * - R4
+     - A 100 um accumulator channel was 88% full (96% at 20 taps) with 416 tracks.
+     - high
+     - 170 um channels; entry registers and adders move west of the column if a channel fills beyond 70%.
+     - Placement density and congestion of the three channels in the placement run record.
+   * - R5
+     - A snapshot from write-backs mixed states 64 samples apart under one index, and a mark in the idle cycles found
+       no block.
+     - medium
+     - Every channel is taken from its write-back of the first block that starts after the mark.
+     - ``+test=time_mark`` with marks in a slot, in a write-back and in the idle cycles.
+   * - R6
+     - ``res_clk`` defined on the port left the output registers unclocked, and the divided tree broke the insertion
+       cap.
+     - medium
+     - A generated clock on a gate after the divider register, ``res_clk`` generated from it on the port, and the
+       divider clocked from the trunk near the root.
+     - The flow's unconstrained-endpoint check in CI; the insertion script includes the divided clock's flops (not
+       yet run).
+   * - R7
+     - Short runs at ten times the code rate overloaded the result port and the four-chip window.
+     - medium
+     - The code rate is clamped to one chip per eight samples, and short runs use at most five times nominal.
+     - ``+test=max_rate``: every record is sent before its bank is written again.
+   * - R8
+     - Channel state could not be written while the datapath was in reset, so channels ran from random state.
+     - medium
+     - Every state field is writable straight into the idle memory, and a disabled channel sends nothing.
+     - ``+test=config_reset``; gate-level runs from random starts in sign-off.
+   * - S1
+     - A time-mark record waited for all 16 channels, so one disabled channel stopped every record.
+     - high
+     - The enable mask is latched at the mark, a channel disabled meanwhile is dropped from the mask, and the record
+       carries the mask.
+     - ``+test=config_reset`` (12 channels enabled, a mark, and a channel disabled before its write-back).
+   * - S2
+     - Nothing marked a response, so the next chip in the ring could execute it again.
+     - high
+     - Frame bit 47 flags a response, and every chip forwards a response unchanged.
+     - ``+test=ring``, with the bench playing the other chips of the chain.
+   * - S3
+     - Only a block count crossed to the core, so a mark's sample index was uncertain by up to 63 samples.
+     - high
+     - A Gray-coded 32-bit sample count crosses to the core and is latched at the mark.
+     - ``+test=time_mark`` checks the sample field.
+   * - S4
+     - A time-mark record paired the state after a block with that block's first sample index, 64 samples early.
+     - medium
+     - The reference index is the taken block's index plus 64.
+     - ``+test=time_mark`` checks the states against the model at the reference index.
+   * - S5
+     - A ring write to an enabled channel waited for a write-back that never came when no blocks arrived.
+     - medium
+     - The write goes straight into the memory whenever the sequencer is idle with nothing in flight.
+     - ``+test=config_reset`` writes an enabled channel with capture held in reset.
+   * - S6
+     - Stepping a channel's code position could flip its bank onto one still waiting for its dump.
+     - medium
+     - The flip waits until the dump has finished reading the other bank, and the record's block count shows the
+       longer integration.
+     - ``+test=max_rate`` steps a channel's code position after an epoch.
