@@ -546,7 +546,7 @@ Sample capture and buffer
 Capture packs eight samples into a word (sample k of the word in bits 8k + 3 to 8k as I and 8k + 7 to 8k + 4 as Q)
 and writes it into a 32-block buffer. A block becomes available to the core once its last word is written. The
 capture side also keeps the 32-bit sample count, which counts every sample captured, written or dropped. The core
-reads it through a synchronizer, so ``SAMPLE_COUNT`` and the mark's sample field lag the pins by two to four samples.
+reads it through a synchronizer, so ``SAMPLE_COUNT`` and the mark's sample field lag the pins by one to four samples.
 
 If the next block would overwrite a block that the core has not finished, capture drops that block, sets the sticky
 overrun flag and goes on dropping whole blocks until the core has finished every block written. It then writes
@@ -568,8 +568,8 @@ first sample of the following block, and the record's reference field is that bl
 taken block's index plus 64). A channel that is disabled before it is taken is left out of the mask. The record is
 queued once every channel in the mask has been taken.
 
-A mark that arrives while the previous mark's channels are still being taken is dropped and sets the sticky mark
-dropped flag. Marks are ignored while the datapath is in reset. A mark with no channel enabled still selects the next
+A mark that arrives while the previous mark is in progress, from its capture until its record has started to leave
+on the result port, is dropped and sets the sticky mark dropped flag. Marks are ignored while the datapath is in reset. A mark with no channel enabled still selects the next
 block, and its record follows that block with an empty mask. A status request made while the datapath is in reset
 is dropped.
 
@@ -638,7 +638,7 @@ Where requests meet
      - capture never writes a block that the core has not finished; it drops the new block instead
    * - a status request while a status record is waiting
      - one status record is sent
-   * - a time mark while the previous one is still being taken
+   * - a time mark while the previous one is still in progress
      - the new mark is dropped and the mark dropped flag is set
 
 Test access
