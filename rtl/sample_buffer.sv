@@ -85,6 +85,8 @@ module sample_buffer (
   logic        overrun_seen_q;
   logic        overrun_event_q;
   logic        in_reset;
+  logic        reloading;
+  logic        reload_pending_q;
   logic [5:0]  write_count_q;
   logic        block_arrival;
   logic        buffer_idle;
@@ -202,7 +204,7 @@ module sample_buffer (
   // decoded count, together with the tag of the block that has just arrived.
   // We round the sample count to the nearest block boundary, which covers the
   // few samples that it runs ahead of the block's last write.
-  assign in_reset = capture_reset || datapath_reset;
+  assign in_reset = capture_reset || datapath_reset || reload_pending_q;
   assign block_arrival = write_count_decoded_q != write_count_q;
   assign buffer_idle = take_count_q == write_count_q;
   assign tagged_block = sample_count_q[31:6] - {25'd0, !sample_count_q[5]};
@@ -222,16 +224,24 @@ module sample_buffer (
   end
 
   // block counts
-  assign read_count_step = in_reset ? read_count_q != write_count_q : block_done;
+  // The read count holds while the datapath alone is in reset, so capture
+  // fills the buffer and drops blocks as it would for a stalled core. Once the
+  // datapath is released, the read count steps up to the write count one block
+  // a cycle (the Gray crossing allows no larger step) before any block is
+  // offered, so no stale block is processed.
+  assign reloading = capture_reset || (reload_pending_q && !datapath_reset);
+  assign read_count_step = reloading ? read_count_q != write_count_q : block_done && !datapath_reset;
   assign read_count_next = read_count_q + {5'd0, read_count_step};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take_count_q <= 6'd0;
+      reload_pending_q <= 1'b0;
       read_count_q <= 6'd0;
       read_count_gray_q <= 6'd0;
       current_slot_q <= 5'd0;
     end else begin
+      reload_pending_q <= datapath_reset || (reload_pending_q && read_count_next != write_count_q);
       read_count_q <= read_count_next;
       read_count_gray_q <= read_count_next ^ (read_count_next >> 1);
       if (in_reset) begin
