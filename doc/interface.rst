@@ -610,7 +610,10 @@ Resets
      - resets the JTAG TAP alone, to Test-Logic-Reset with IDCODE selected
 
 Ports that accept transfers (the ring input, the ADC input and the JTAG port) accept none while the logic behind them
-is in reset. Samples arriving while capture is in reset are not counted.
+is in reset. Samples arriving while capture is in reset are not counted. The ring stage and the TAP leave reset
+through two-stage synchronizers on their own clocks, so a frame whose first bit comes in the first two ``ring_clk``
+cycles after ``rst_n`` rises may be dropped, and the TAP stays in Test-Logic-Reset for the first two ``tck`` rising
+edges after ``trst_n`` or ``rst_n`` rises.
 
 Where requests meet
 -------------------

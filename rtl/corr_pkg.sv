@@ -2,7 +2,9 @@
 package corr_pkg;
 
   // taps and accumulators
-  localparam int NUM_TAPS = 16;
+  // The first synthesis gave 43,391 cells at 16 taps and 38,860 at 12. Twelve,
+  // the lowest count accepted, comes nearest the 31,000-cell estimate.
+  localparam int NUM_TAPS = 12;
   localparam int TAP_COUNT = NUM_TAPS + 1;
   localparam int STRIP_COUNT = 6;
   localparam int PRESUM_WIDTH = 15;
