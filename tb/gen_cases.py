@@ -988,6 +988,12 @@ def run_epochs_strobe(case):
     # channels 0 to 3 and 8 to 11 end an epoch in block 30, the others in block 62
     signals = satellites([30, 30, 30, 30, 62, 62, 62, 62], case.seed)
     setups = channel_plan(signals, 0, offsets=(0.0, 0.03))
+    # two channels sweep carrier words over the whole 32-bit range, far from any IF, so that every bit of the
+    # lane phase sums and their carries is exercised
+    generator = np.random.default_rng(case.seed + 5)
+    for channel in (5, 13):
+        carrier = int(generator.integers(0, 2**63)) | (1 << 61)
+        setups[channel] = [carrier] + list(setups[channel][1:])
     bring_up(case, setups, strobe_mode=2, pulses=BIPOLAR, fractions=(0x20, 0xE0))
     case.start_capture(signals)
     case.mark(sample_of(29, 50))
