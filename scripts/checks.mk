@@ -1,0 +1,158 @@
+# Our own checks of the targets that the sign-off command does not measure
+
+TOP ?= corr_chip
+BUILD ?= build/flow
+THREADS ?= 4
+CHECKS = build/checks
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_OUT = build/signoff/$(TOP)
+
+include tools/sim/sim.mk
+
+# kit views, unless the including make file has them
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+MEMORIES ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CELL_LIBS ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SYNTH_LIBS ?= $(CELL_LIBS) $(foreach m,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+LAYOUT_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+               $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(foreach m,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# the routed design and its extraction, as the sign-off run used them
+ROUTED_DEF ?= $(shell python3 scripts/signoff_files.py $(SIGNOFF_CONFIG) def)
+SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+INSERTION_SDC ?= flow/constraints/func.sdc
+
+# The final netlist is the one that sign-off writes; until there is one, the placed netlist of the flow.
+FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
+NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST) $(PLACED_NETLIST)))
+CHAIN_REPORT ?= $(BUILD)/logs/ihp-sg13g2/$(TOP)/base/3_1_place_gp_skip_io.log
+
+# simulation models: kit SRAMs, kit cells from their Verilog (four-state) or from Liberty (netlists)
+SRAM_CORES = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SRAM_MACRO_MODELS = $(foreach m,$(MEMORIES),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
+SRAM_MODELS = $(SRAM_CORES) $(SRAM_MACRO_MODELS)
+KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
+LATCH_CELLS = sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+LIBERTY_CELL_MODELS = $(CHECKS)/cells/sg13g2_cells.v tests/cells/sg13g2_latch_cells.v
+
+VERILATE = verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
+RANDOM_START = +verilator+rand+reset+2 +verilator+seed+$(SEED)
+SEED ?= 1
+
+# A bench's run passes when it prints BENCH PASS and exits cleanly.
+# $(1) log
+bench_passed = grep -qx "BENCH PASS" $(1) || { tail -20 $(1); echo "FAIL: see $(1)"; exit 1; }
+
+# A run that must fail shows its bench's own verdict, so it ran to the end.
+# $(1) log
+bench_failed = ! grep -qx "BENCH PASS" $(1) && grep -q "BENCH FAIL" $(1) || { tail -20 $(1); echo "FAIL: $(1) does not show the expected failure"; exit 1; }
+
+# The netlist under test must exist.
+# $(1) netlist
+need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run the flow, or give NETLIST=FILE"; exit 1; }
+
+.PHONY: checks insertion grid-report grid-report-bad scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
+
+checks: insertion grid-report grid-report-bad scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
+
+# clock insertion delay at the slow corner
+insertion:
+	mkdir -p $(CHECKS)
+	TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" LIBS="$(SYNTH_LIBS)" DEF=$(ROUTED_DEF) SPEF=$(SLOW_SPEF) \
+	    SDC=$(INSERTION_SDC) REPORT=$(CHECKS)/insertion.rpt \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/insertion.tcl > $(CHECKS)/insertion.log 2>&1; \
+	    status=$$?; grep -v "^\[\|^read" $(CHECKS)/insertion.log | tail -25; exit $$status
+
+# static drop and current density at 1.25 times the workload's power
+grid-report:
+	mkdir -p $(CHECKS)
+	python3 scripts/grid_report.py --ir $(SIGNOFF_OUT)/ir --figures $(SIGNOFF_OUT)/report.json \
+	    --def $(ROUTED_DEF) --lef $(TECH_LEF) $(LAYOUT_LEFS) --out $(CHECKS)/grid.rpt
+
+# A pad strap over its current limit, which the report must find.
+grid-report-bad:
+	mkdir -p $(CHECKS)
+	case=tests/cases/grid/strap_overload; \
+	if python3 scripts/grid_report.py --ir $$case --figures $$case/report.json --def $$case/layout.def \
+	    --lef $(TECH_LEF) > $(CHECKS)/grid_bad.log 2>&1; then \
+	    cat $(CHECKS)/grid_bad.log; echo "FAIL: $$case passed, but its pad strap is over the limit"; exit 1; \
+	fi; \
+	grep -q "pad connections: 1, 1 over the limit" $(CHECKS)/grid_bad.log && ! grep -q "cannot run" $(CHECKS)/grid_bad.log \
+	    || { cat $(CHECKS)/grid_bad.log; echo "FAIL: $$case failed for another reason"; exit 1; }
+	echo "grid-report-bad: the overloaded pad strap was found"
+
+# cell models from Liberty, for netlists in Verilator; the latches come from tests/cells
+$(CHECKS)/cells/sg13g2_cells.v: $(CELL_LIBS)
+	mkdir -p $(dir $@)
+	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) \
+	    delete $(LATCH_CELLS); write_verilog -noattr $@"
+
+# Scan shift through both chains at 25 MHz, with the lengths from the chain report.
+# $(1) folder, $(2) netlist
+define run_scan_shift
+mkdir -p $(1)
+@printf '%s\n' -DFUNCTIONAL $(LIBERTY_CELL_MODELS) $(SRAM_MODELS) $(2) tests/scan/scan_shift_tb.sv > $(1)/files.f
+$(VERILATE) --top-module scan_shift_tb -Mdir $(1)/obj -f $(1)/files.f > $(1)/build.log 2>&1 \
+    || { tail -20 $(1)/build.log; exit 1; }
+lengths=$$(python3 scripts/scan_chains.py $(CHAIN_REPORT)) || exit 1; echo "$(2): $$lengths"; \
+    $(1)/obj/Vscan_shift_tb $(RANDOM_START) $$lengths > $(1)/run.log 2>&1; grep "^chain" $(1)/run.log; true
+endef
+
+scan-shift: $(LIBERTY_CELL_MODELS)
+	@$(call need_netlist,$(NETLIST))
+	$(call run_scan_shift,$(CHECKS)/scan,$(NETLIST))
+	@$(call bench_passed,$(CHECKS)/scan/run.log)
+
+# the same on a copy of the netlist with the scan inputs of two flops swapped, which must fail
+scan-shift-broken: $(LIBERTY_CELL_MODELS)
+	@$(call need_netlist,$(NETLIST))
+	mkdir -p $(CHECKS)/scan_broken
+	python3 scripts/break_chain.py $(NETLIST) $(CHECKS)/scan_broken/$(TOP).v
+	$(call run_scan_shift,$(CHECKS)/scan_broken,$(CHECKS)/scan_broken/$(TOP).v)
+	@$(call bench_failed,$(CHECKS)/scan_broken/run.log)
+	@echo "scan-shift-broken: the broken chain was found"
+
+# four-state reset from unknown, on the RTL or, with XCHECK_DESIGN=netlist, on the netlist
+XCHECK_DESIGN ?= rtl
+XCHECK_FILES = $(if $(filter netlist,$(XCHECK_DESIGN)),$(NETLIST),$(RTL_FILES))
+
+xcheck:
+	$(if $(filter netlist,$(XCHECK_DESIGN)),@$(call need_netlist,$(NETLIST)))
+	mkdir -p $(CHECKS)/xcheck
+	@printf '%s\n' -DFUNCTIONAL $(KIT_CELL_MODELS) $(SRAM_MODELS) $(XCHECK_FILES) tests/xcheck/xcheck_tb.sv \
+	    > $(CHECKS)/xcheck/files.f
+	$(call four_state_sim,$(CHECKS)/xcheck/files.f,xcheck_tb,$(CHECKS)/xcheck/run.log); \
+	    status=$$?; grep -v "^ " $(CHECKS)/xcheck/run.log | tail -15; test $$status -eq 0
+	@$(call bench_passed,$(CHECKS)/xcheck/run.log)
+
+# Memory BIST through JTAG on the netlist, with the kit's models and with one accumulator bit stuck.
+# BIST_DESIGN=rtl runs it on the RTL.
+BIST_DESIGN ?= netlist
+BIST_FILES = $(if $(filter rtl,$(BIST_DESIGN)),$(RTL_FILES),$(NETLIST))
+STUCK_ACC ?= 3
+
+# $(1) folder, $(2) SRAM models, $(3) defines
+define run_bist
+$(if $(filter rtl,$(BIST_DESIGN)),,@$(call need_netlist,$(NETLIST)))
+mkdir -p $(1)
+@printf '%s\n' -DFUNCTIONAL $(LIBERTY_CELL_MODELS) $(2) $(BIST_FILES) tests/bist/bist_tb.sv > $(1)/files.f
+$(VERILATE) $(3) --top-module bist_tb -Mdir $(1)/obj -f $(1)/files.f > $(1)/build.log 2>&1 \
+    || { tail -20 $(1)/build.log; exit 1; }
+$(1)/obj/Vbist_tb $(RANDOM_START) > $(1)/run.log 2>&1; grep "IDCODE\|MBIST\|stuck\|expected" $(1)/run.log; true
+@$(call bench_passed,$(1)/run.log)
+endef
+
+bist-netlist: $(LIBERTY_CELL_MODELS)
+	$(call run_bist,$(CHECKS)/bist,$(SRAM_MODELS),)
+
+bist-stuck: $(LIBERTY_CELL_MODELS)
+	$(call run_bist,$(CHECKS)/bist_stuck,$(SRAM_CORES) tests/bist/stuck_sram_256x64.sv \
+	    $(filter-out %/RM_IHPSG13_1P_256x64_c2_bm_bist.v,$(SRAM_MACRO_MODELS)),-DSTUCK_ACC=$(STUCK_ACC))
+	@echo "bist-stuck: the BIST reported ACC$(STUCK_ACC) as failing"
