@@ -114,7 +114,7 @@ module accum_strip
   assign write_step = {1'b0, step_q[1:0]};
   assign read_now = busy_q && !entry_first_q && {1'b0, step_q} < 4'(WORDS);
   assign write_now = busy_q && step_q[2] && {1'b0, write_step} < 4'(WORDS);
-  assign add_word = step_q[1:0] - 2'd2;
+  assign add_word = step_q[1:0] - 2'd1;
 
   // read, add
   // A first block replaces the accumulators, so it issues no read and adds to zero.
@@ -128,8 +128,12 @@ module accum_strip
     end
   end
 
-  assign add_presum_i = word_i[add_word];
-  assign add_presum_q = word_q[add_word];
+  // The word for the next add is picked a cycle ahead, off the adder's path.
+  always_ff @(posedge clk) begin
+    add_presum_i <= word_i[add_word];
+    add_presum_q <= word_q[add_word];
+  end
+
   assign old_i = entry_first_q ? '0 : read_data_q[47:24];
   assign old_q = entry_first_q ? '0 : read_data_q[23:0];
 

@@ -73,21 +73,26 @@ module presum_bank
   end
 
   // running sums
+  // The running sums are cleared as the total leaves for the holding bank, and
+  // in datapath reset, so a slot's first word adds to zero. A select on the
+  // first word would sit ahead of the adder on a net that reaches every tap.
   for (genvar t = 0; t < TAP_COUNT; t++) begin : g_sum
-    assign sum_i[t] = (first_word ? '0 : running_i[t]) + TOTAL_WIDTH'(tree_i[t]);
-    assign sum_q[t] = (first_word ? '0 : running_q[t]) + TOTAL_WIDTH'(tree_q[t]);
+    assign sum_i[t] = running_i[t] + TOTAL_WIDTH'(tree_i[t]);
+    assign sum_q[t] = running_q[t] + TOTAL_WIDTH'(tree_q[t]);
   end
 
   clock_gate u_running_gate (
     .clk         (clk),
-    .enable      (first_word | accumulating),
+    .enable      (first_word | accumulating | datapath_reset),
     .test_enable (scan_enable),
     .gated_clk   (running_clk)
   );
 
   always_ff @(posedge running_clk) begin
-    running_i <= sum_i;
-    running_q <= sum_q;
+    for (int t = 0; t < TAP_COUNT; t++) begin
+      running_i[t] <= (last_word || datapath_reset) ? '0 : sum_i[t];
+      running_q[t] <= (last_word || datapath_reset) ? '0 : sum_q[t];
+    end
   end
 
   // holding bank
