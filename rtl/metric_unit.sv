@@ -52,6 +52,8 @@ module metric_unit
   logic                 limit_clk;
   logic                 early_load;
   logic                 early_clk;
+  logic [7:0]           diff_bits_q;
+  logic [7:0]           sum_bits_q;
   logic                 diff_bit;
   logic                 sum_bit;
   logic [ACC_WIDTH-1:0] diff_partial;
@@ -141,8 +143,10 @@ module metric_unit
   // Adding the multiplicand for each fraction bit, least significant first, and
   // halving after each step leaves exactly floor(m * fraction / 256). We halve
   // both addends and carry in their dropped low bits, so the sum stays 24 bits.
-  assign diff_bit = diff_fraction[bit_q];
-  assign sum_bit = sum_fraction[bit_q];
+  // The fractions are shifted out of registers, so no bit select on bit_q
+  // sits ahead of the adders.
+  assign diff_bit = diff_bits_q[0];
+  assign sum_bit = sum_bits_q[0];
   assign diff_partial = (diff_limit_q >> 1) + (diff_bit ? prompt_metric_q >> 1 : '0)
                       + ACC_WIDTH'(diff_bit && diff_limit_q[0] && prompt_metric_q[0]);
   assign sum_partial = (sum_limit_q >> 1) + (sum_bit ? prompt_metric_q >> 1 : '0)
@@ -173,6 +177,8 @@ module metric_unit
   always_ff @(posedge limit_clk) begin
     diff_limit_q <= prompt_load ? '0 : diff_partial;
     sum_limit_q <= prompt_load ? '0 : sum_partial;
+    diff_bits_q <= prompt_load ? diff_fraction : diff_bits_q >> 1;
+    sum_bits_q <= prompt_load ? sum_fraction : sum_bits_q >> 1;
   end
 
   // pairs
