@@ -1,7 +1,7 @@
 // Pair metrics of a finished integration. Taps arrive one at a time: prompt
 // first, then each early and late tap of the symmetric pairs. Every tap goes
-// through m(I, Q) = max(|I|, |Q|) + min(|I|, |Q|) / 2 in three registered
-// steps. Prompt's m is then multiplied by the two fractions, one bit a cycle,
+// through m(I, Q) = max(|I|, |Q|) + min(|I|, |Q|) / 2 in four registered
+// steps, the first of which only registers the tap near the strips' read mux. Prompt's m is then multiplied by the two fractions, one bit a cycle,
 // and each late tap's difference and sum with its early tap are compared
 // against them.
 module metric_unit
@@ -25,6 +25,7 @@ module metric_unit
 
   typedef enum logic [2:0] {
     IDLE,
+    ABSOLUTE,
     MAGNITUDE,
     ORDER,
     METRIC,
@@ -37,6 +38,8 @@ module metric_unit
   logic                 late_q;
   logic [3:0]           pair_q;
   logic [2:0]           bit_q;
+  logic [ACC_WIDTH-1:0] tap_i_q;
+  logic [ACC_WIDTH-1:0] tap_q_q;
   logic [ACC_WIDTH-1:0] abs_i_q;
   logic [ACC_WIDTH-1:0] abs_q_q;
   logic [ACC_WIDTH-1:0] larger_q;
@@ -84,8 +87,12 @@ module metric_unit
       case (step_q)
         IDLE: begin
           if (tap_valid) begin
-            step_q <= MAGNITUDE;
+            step_q <= ABSOLUTE;
           end
+        end
+
+        ABSOLUTE: begin
+          step_q <= MAGNITUDE;
         end
 
         MAGNITUDE: begin
@@ -132,8 +139,10 @@ module metric_unit
   // magnitude
   // The magnitude steps load every cycle; the sequence reads each at its step.
   always_ff @(posedge clk) begin
-    abs_i_q <= tap_i[ACC_WIDTH-1] ? -tap_i : tap_i;
-    abs_q_q <= tap_q[ACC_WIDTH-1] ? -tap_q : tap_q;
+    tap_i_q <= tap_i;
+    tap_q_q <= tap_q;
+    abs_i_q <= tap_i_q[ACC_WIDTH-1] ? -tap_i_q : tap_i_q;
+    abs_q_q <= tap_q_q[ACC_WIDTH-1] ? -tap_q_q : tap_q_q;
     larger_q <= abs_i_q > abs_q_q ? abs_i_q : abs_q_q;
     smaller_q <= abs_i_q > abs_q_q ? abs_q_q : abs_i_q;
     metric_q <= larger_q + (smaller_q >> 1);
