@@ -1,0 +1,140 @@
+# corr_chip: synthesis, floorplan and placement, and the checks that CI runs on them
+
+TOP = corr_chip
+BUILD ?= build/flow
+THREADS ?= 4
+
+# kit views
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MEMORIES = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CELL_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SYNTH_LIBS = $(CELL_LIBS) $(foreach m,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+LAYOUT_LEFS = $(SC_LEF) $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+              $(foreach m,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+EQ_LIBS = $(SYNTH_LIBS)
+
+# RTL, as design.json lists it, else every file in rtl/ with the package first
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+else
+RTL_FILES ?= $(wildcard rtl/corr_pkg.sv) $(filter-out rtl/corr_pkg.sv,$(wildcard rtl/*.sv))
+endif
+
+include tools/tools.mk
+
+RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/base
+NETLIST = $(BUILD)/synth/$(TOP).v
+STAGES = $(BUILD)/synth/stages
+PLACED = $(BUILD)/place
+RUNTIME = $(abspath $(BUILD))/runtime.txt
+
+# Runs a recipe line and notes its wall time.
+timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s" >> $(RUNTIME); exit $$status
+
+.PHONY: all synth floorplan place place-report channels picture check-floorplan check-floorplan-case equivalence \
+        signoff-early ci-flow clean-flow versions
+
+all: place-report picture
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(wildcard flow/constraints/*) tools/synth.tcl
+	mkdir -p $(BUILD)/synth
+	@$(call timed,synthesis,$(call synthesize,$@,$(STAGES),flow/constraints/func.sdc,$(RTL_FILES)) \
+	    > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; })
+	grep -A3 "^area\|^wns\|^tns" $(BUILD)/synth/synth.log | head -3
+
+# floorplan: pad ring, macros, scan flops, rows and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/config.mk $(wildcard flow/floorplan/*.tcl) flow/scan/replace.tcl
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp flow/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	@$(call timed,floorplan,$(LAYOUT_MAKE) do-1_synth do-floorplan)
+
+# placement: first global placement, scan stitching, global placement, repair and detailed placement
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan/stitch.tcl
+	@$(call timed,placement,$(LAYOUT_MAKE) do-place)
+
+# timing at the slow corner, the placed DEF and netlist
+place-report: $(PLACED)/$(TOP).def
+
+$(PLACED)/$(TOP).def: $(RESULTS)/3_place.odb flow/scripts/place_report.tcl
+	mkdir -p $(PLACED)
+	@$(call timed,report,PLACED_DB=$< PLACED_DIR=$(PLACED) RESULTS_DIR=$(RESULTS) SLOW_LIBS="$(SYNTH_LIBS)" \
+	    $(call layout_script,flow/scripts/place_report.tcl,$(PLACED)/report.log))
+	grep -A2 "^slow " $(PLACED)/timing.rpt | head -20
+
+# global route of the placed design, for congestion in the accumulator channels (outside CI)
+channels: $(PLACED)/$(TOP).def flow/scripts/congestion.tcl
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 PLACED_DB=$(RESULTS)/3_place.odb PLACED_DIR=$(PLACED) \
+	    $(call layout_script,flow/scripts/congestion.tcl,$(PLACED)/congestion.log)
+	cat $(PLACED)/channels.rpt
+
+picture: $(PLACED)/$(TOP).png
+
+$(PLACED)/$(TOP).png: $(PLACED)/$(TOP).def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" \
+	    openroad -exit -no_splash flow/scripts/picture.tcl > $(PLACED)/picture.log 2>&1
+	mkdir -p runs && cp $@ runs/$(TOP)_placed.png
+
+# floorplan and scan targets on the placed design
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+
+check-floorplan: $(PLACED)/$(TOP).def
+	$(CHECK_FLOORPLAN) --def $<
+
+# Each case edits the placed DEF into a fault that the check must find; its first line names the failure.
+check-floorplan-case: $(PLACED)/$(TOP).def
+	mkdir -p $(BUILD)/cases
+	for case in tests/cases/floorplan_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    sed -f $$case $< > $(BUILD)/cases/$$name.def; \
+	    if $(CHECK_FLOORPLAN) --def $(BUILD)/cases/$$name.def > $(BUILD)/cases/$$name.log; then \
+	        echo "$$name: the check passed a faulty layout"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$expected" $(BUILD)/cases/$$name.log || { echo "$$name: no FAIL $$expected"; exit 1; }; \
+	    echo "$$name: $$(grep "^FAIL" $(BUILD)/cases/$$name.log | head -1)"; \
+	done
+
+equivalence: $(PLACED)/$(TOP).def
+	@$(call timed,equivalence,$(call prove_equivalent,$(BUILD)/equivalence,$(PLACED)/$(TOP).v,$(STAGES),$(RTL_FILES)))
+
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+signoff-early: $(PLACED)/$(TOP).def
+	@$(call timed,signoff-early,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early)
+
+# CI: the sign-off command's function checks, the model's tests and the flow through placement
+ci: signoff-function model-tests ci-flow
+
+signoff-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
+
+model-tests:
+	python3 -m pytest -q tests/model
+
+ci-flow:
+	rm -rf $(BUILD) && mkdir -p $(BUILD)
+	$(MAKE) place-report picture
+	$(MAKE) check-floorplan check-floorplan-case
+	$(MAKE) equivalence
+	$(MAKE) signoff-early
+	cat $(RUNTIME)
+
+versions:
+	@$(TOOL_VERSIONS)
+
+include scripts/checks.mk
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,27 @@
+# corr_chip scan shift mode
+
+source flow/constraints/pads.tcl
+
+# In test mode every clock mux passes core_clk, which the tester runs at 25 MHz.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Test mode selects core_clk at every clock mux and bypasses the reset synchronizers, and rst_n stays
+# released while the chains shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports rst_n]
+
+# chains and their enable
+set_input_delay {*}[at_mean_arrival core_clk] -max 10.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[*] scan_en}]
+set_output_delay {*}[at_mean_arrival core_clk] -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_out[*]}]
+
+# other ports, held or strobed by the tester on core_clk
+set functional_inputs [get_ports {adc_clk adc_i[*] adc_q[*] time_mark ring_clk ring_sync_in ring_data_in tck tms tdi trst_n}]
+set functional_outputs [get_ports {ring_sync_out ring_data_out res_clk res_data[*] res_frame tdo}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 10.0 $functional_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $functional_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 10.0 $functional_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $functional_outputs

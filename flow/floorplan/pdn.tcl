@@ -1,0 +1,44 @@
+# Power grid
+
+# supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core ring
+define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 4.0
+
+# Metal1 rails
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+
+# Top mesh at 75 um for each net, the two nets evenly interleaved.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 10.0 -pitch 75.0 -spacing 27.5 -offset 20.0 \
+    -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10.0 -pitch 75.0 -spacing 27.5 -offset 20.0 \
+    -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# Memories: horizontal Metal5 straps cross the Metal4 stripes of VDD!, VDDARRAY! and VSS!, and join the
+# TopMetal1 mesh above them.
+set memory_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && $master ni $memory_masters} {
+        lappend memory_masters $master
+    }
+}
+define_pdn_grid -name memory_grid -voltage_domains CORE -macro -cells $memory_masters -grid_over_boundary
+add_pdn_stripe -grid memory_grid -layer Metal5 -width 3.0 -pitch 20.0 -spacing 7.0 -offset 5.0
+add_pdn_connect -grid memory_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid memory_grid -layers {Metal5 TopMetal1}
