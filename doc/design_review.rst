@@ -29,7 +29,8 @@ column says whether that check has been run on the design as it stands.
      - high
      - A test clock mux replaces the divided clock by ``core_clk``, and every synchronized reset is bypassed to
        ``rst_n`` in test mode.
-     - Scan shift simulation through both chains on the final netlist (not yet run).
+     - Scan shift simulation through both chains with random patterns (run on the placed netlist, where it found a
+       lockup latch that adds a shift cycle; not yet run on the final netlist).
    * - R3
      - A soft reset of one side of the sample buffer made the other side see 44 blocks in a 32-block buffer.
      - high
@@ -40,7 +41,8 @@ column says whether that check has been run on the design as it stands.
      - A 100 um accumulator channel was 88% full (96% at 20 taps) with 416 tracks.
      - high
      - 170 um channels; entry registers and adders move west of the column if a channel fills beyond 70%.
-     - Placement density and congestion of the three channels in the placement run record.
+     - Placement density and congestion of the three channels in the placement run record (48% to 53% at
+       placement).
    * - R5
      - A snapshot from write-backs mixed states 64 samples apart under one index, and a mark in the idle cycles found
        no block.
@@ -96,4 +98,5 @@ column says whether that check has been run on the design as it stands.
      - medium
      - The flip waits until the dump has finished reading the other bank, and the record's block count shows the
        longer integration.
-     - ``+test=max_rate`` steps a channel's code position after an epoch.
+     - ``+test=epochs_strobe`` steps four channels' code positions close to their next epoch while their records
+       still wait for the port.

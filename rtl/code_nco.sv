@@ -73,6 +73,9 @@ module code_nco
   logic [29:0]             rate_clamped;
   logic                    rate_clk;
   logic [29:0]             rate;
+  logic [31:0]             rate_three;
+  logic [31:0]             rate_five;
+  logic [31:0]             rate_seven;
   logic [3:0]              current_channel;
   logic                    current_bank;
   logic                    current_first;
@@ -182,8 +185,13 @@ module code_nco
     .gated_clk   (rate_clk)
   );
 
+  // The odd multiples of the rate are formed once per slot, so each lane's
+  // position is a two-input add.
   always_ff @(posedge rate_clk) begin
     rate <= rate_clamped;
+    rate_three <= {2'b00, rate_clamped} + {1'b0, rate_clamped, 1'b0};
+    rate_five <= {2'b00, rate_clamped} + {rate_clamped, 2'b00};
+    rate_seven <= {rate_clamped, 2'b00} + {1'b0, rate_clamped, 1'b0} + {2'b00, rate_clamped};
     current_channel <= incoming_channel;
     current_bank <= incoming_bank;
     current_first <= incoming_first;
@@ -205,12 +213,23 @@ module code_nco
   for (genvar k = 0; k < LANE_COUNT; k++) begin : g_lane
     localparam logic [2:0] LANE = 3'(k);
 
+    logic [31:0] multiple;
     logic [32:0] lane_sum;
 
-    assign lane_sum = {1'b0, frac}
-                    + (LANE[0] ? {3'b000, rate} : '0)
-                    + (LANE[1] ? {2'b00, rate, 1'b0} : '0)
-                    + (LANE[2] ? {1'b0, rate, 2'b00} : '0);
+    always_comb begin
+      case (LANE)
+        3'd0: multiple = '0;
+        3'd1: multiple = {2'b00, rate};
+        3'd2: multiple = {1'b0, rate, 1'b0};
+        3'd3: multiple = rate_three;
+        3'd4: multiple = {rate, 2'b00};
+        3'd5: multiple = rate_five;
+        3'd6: multiple = {rate_three[30:0], 1'b0};
+        default: multiple = rate_seven;
+      endcase
+    end
+
+    assign lane_sum = {1'b0, frac} + {1'b0, multiple};
 
     always_ff @(posedge clk) begin
       lane_position[k] <= 7'(lane_sum >> 26);
