@@ -36,6 +36,8 @@ module presum_bank
   logic [2:0]                     word_index;
   logic                           last_word;
   logic                           running_clk;
+  logic                           datapath_reset_q;
+  logic [TAP_COUNT-1:0]           clear_q;
   logic                           holding_clk;
   logic signed [TOTAL_WIDTH-1:0]  running_i [TAP_COUNT];
   logic signed [TOTAL_WIDTH-1:0]  running_q [TAP_COUNT];
@@ -74,8 +76,16 @@ module presum_bank
 
   // running sums
   // The running sums are cleared as the total leaves for the holding bank, and
-  // in datapath reset, so a slot's first word adds to zero. A select on the
-  // first word would sit ahead of the adder on a net that reaches every tap.
+  // in datapath reset, so a slot's first word adds to zero. Each tap has its
+  // own registered clear, decoded a cycle ahead: one clear for all taps would
+  // be a net of several hundred loads at the end of the adders' path.
+  always_ff @(posedge clk) begin
+    datapath_reset_q <= datapath_reset;
+    for (int t = 0; t < TAP_COUNT; t++) begin
+      clear_q[t] <= (accumulating && word_index == 3'd6) || datapath_reset;
+    end
+  end
+
   for (genvar t = 0; t < TAP_COUNT; t++) begin : g_sum
     assign sum_i[t] = running_i[t] + TOTAL_WIDTH'(tree_i[t]);
     assign sum_q[t] = running_q[t] + TOTAL_WIDTH'(tree_q[t]);
@@ -83,15 +93,15 @@ module presum_bank
 
   clock_gate u_running_gate (
     .clk         (clk),
-    .enable      (first_word | accumulating | datapath_reset),
+    .enable      (first_word | accumulating | datapath_reset_q),
     .test_enable (scan_enable),
     .gated_clk   (running_clk)
   );
 
   always_ff @(posedge running_clk) begin
     for (int t = 0; t < TAP_COUNT; t++) begin
-      running_i[t] <= (last_word || datapath_reset) ? '0 : sum_i[t];
-      running_q[t] <= (last_word || datapath_reset) ? '0 : sum_q[t];
+      running_i[t] <= clear_q[t] ? '0 : sum_i[t];
+      running_q[t] <= clear_q[t] ? '0 : sum_q[t];
     end
   end
 
