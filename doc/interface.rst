@@ -538,7 +538,8 @@ fields in the order listed.
      - sample index of the last block started
 
 A channel's epoch records leave in the order of its integrations. The order between channels, and between epoch,
-time-mark and status records, is free.
+time-mark and status records, is free. A record that is ready leaves as soon as the port is free and never waits for
+a record of another kind to arrive.
 
 Sample capture and buffer
 -------------------------
@@ -670,7 +671,9 @@ The JTAG TAP has a 4-bit instruction register and no boundary-scan register.
 
 An Update-DR of MBIST_CTRL with start set runs March C- on every macro in the mask, at speed on ``core_clk``. The
 macros are numbered 0 to 5 for the accumulator memories ACC0 to ACC5, 6 for the state memory and 7 and 8 for the
-sample buffer memories SBUF0 and SBUF1. Both ports of each sample buffer memory are tested. A BIST run overwrites the
+sample buffer memories SBUF0 and SBUF1. Both ports of each sample buffer memory are tested. March C- makes ten
+accesses to every word, so a run takes at least 2,560 core cycles for each port pass over 256 words (about 5,130
+cycles with both passes). MBIST_STATUS keeps the last run's result until the next run or ``rst_n``. A BIST run overwrites the
 memories' contents, so it is run with the datapath and capture in reset and the channels set up afresh afterwards.
 
 In scan test (``test_mode`` = 1) every clock comes from ``core_clk`` and every synchronized reset follows ``rst_n``

@@ -674,6 +674,12 @@ def run_workload(case):
     signals = satellites([12, 40, 75, 98, 117, 131], case.seed)
     bring_up(case, channel_plan(signals, 0))
     case.start_capture(signals)
+
+    # the first records leave before any mark or status request
+    case.wait_sample(sample_of(40))
+    case.advance(40)
+    case.wait_records(timeout_us=20)
+
     blocks = 640
     events = [(sample_of(block, 5 + 11 * number), "mark") for number, block in enumerate(range(60, 620, 110))]
     events += [(sample_of(block), "status") for block in (150, 380, 600)]
@@ -1115,8 +1121,12 @@ def run_config_reset(case):
     case.ring_wait()
     case.mark(sample_of(40, 12))
 
-    # two writes into an enabled channel while capture is held and no block arrives
+    # a status request while no block arrives, so no epoch record comes along
     case.stop_adc(sample_of(60, 40))
+    case.status_request(0x0)
+    case.wait_records(timeout_us=30)
+
+    # two writes into an enabled channel while capture is held and no block arrives
     case.write(CONTROL, 0x1)
     case.ring_wait()
     fields = case.chip.channel_fields(4)
@@ -1152,6 +1162,17 @@ def run_mbist(case):
     case.jtag_instruction(0x8)
     case.jtag_data(10, 0x3FF)
     case.jtag_instruction(0x9)
+
+    # March C- makes ten accesses per word, so a run over 256 words takes 2560 core cycles (19 us) or more
+    # and is still busy some 7 us after the start
+    case.wait_ns(5000)
+    case.jtag_data(12, 0, 0x001, 0x003)
+    case.op(JTAG_POLL, 0, 12, 0x3, 0x2, 400, 5000, 0x006)
+
+    # again on the single-port macros alone, which leaves out the port B pass
+    case.jtag_instruction(0x8)
+    case.jtag_data(10, 0x0FF)
+    case.jtag_instruction(0x9)
     case.op(JTAG_POLL, 0, 12, 0x3, 0x2, 400, 5000, 0x006)
 
     # the BIST wrote every memory, so the channels are set up afresh
@@ -1160,6 +1181,10 @@ def run_mbist(case):
     case.start_capture(signals)
     case.mark(sample_of(30, 14))
     case.stop_adc(sample_of(170, 20))
+
+    # the status keeps the last run's result through the traffic
+    case.jtag_instruction(0x9)
+    case.jtag_data(12, 0, 0x006, 0xFFF)
     case.jtag_instruction(0x1)
     case.jtag_data(32, 0, IDCODE, 0xFFFFFFFF)
     case.finish()
