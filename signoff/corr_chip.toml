@@ -27,6 +27,16 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The pad ring's cells and the flow platform's bond pad join the standard cells as platform cells.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]
@@ -105,3 +115,52 @@ reason = "the flow swaps in scan flops after the floorplan and stitches two chai
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sbuf.u_capture.write_count_gray_q", "u_core.u_sbuf.u_capture.sample_count_gray_q",
+        "u_core.u_sbuf.u_capture.overrun_toggle_q", "u_core.u_sbuf.read_count_gray_q",
+        "u_core.u_ring.request_q", "u_core.u_config.acknowledge_q",
+        "u_core.u_tap.request_q", "u_core.u_mbist.acknowledge_q", "u_core.u_mbist.bist_enable_q",
+        "u_core.u_mbist.done_q", "u_core.u_mbist.pass_q",
+        "u_core.g_buffer_collar[*].u_collar.fail_q", "u_core.g_strip_collar[*].u_collar.fail_q",
+        "u_core.u_state_collar.fail_q"]
+reason = "Gray-coded block and sample counts of the sample buffer, the overrun toggle, the ring's request and acknowledge, and the BIST request, acknowledge and status, each through two flops"
+
+# The station releases rst_n on a core_clk edge, and the constraints time it against core_clk with recovery and
+# removal checks, so the core domain takes it directly; the ADC, ring and TAP domains take it through two-flop reset
+# synchronizers, as does the capture reset (CONTROL bit 0) into the ADC domain. Naming rst_n makes every register
+# that it clears a crossing, the core domain's included. A reset scheme for the capture reset alone was also tried:
+# the search followed the synchronizer's asynchronous clear through the test-mode bypass gate into the capture
+# registers and failed it, although test_mode is held at 0. Both entries are therefore taken on their reason, and
+# the reset synchronizers are left to the bench's reset runs and the scan-mode checks.
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["rst_n", "u_core.u_config.control_q[0]"]
+reason = "rst_n is a timed synchronous release in the core domain (4 ns input delay, recovery and removal) and passes through two-flop reset synchronizers into the ADC, ring and TAP domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.header_q", "u_core.u_ring.data_q"]
+to = ["u_core.u_config.command_address_q", "u_core.u_config.command_write_q", "u_core.u_config.command_wdata_q"]
+reason = "a ring command is held while its request crosses; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_config.response_q"]
+to = ["u_core.u_ring.data_q"]
+reason = "the response is held while the acknowledge crosses; the ring stage takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tap.mask_q"]
+to = ["u_core.u_mbist.mask_q"]
+reason = "the BIST macro mask is held while the start request crosses; the controller takes it on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_sbuf.u_ram_high.u_macro.A_DOUT", "u_core.u_sbuf.u_ram_low.u_macro.A_DOUT"]
+to = ["u_core.u_sbuf.port_a_data_q"]
+reason = "port A of the sample buffer is read only by BIST, whose clock is core_clk; in functional use port A only writes, so its output holds still"
