@@ -164,3 +164,10 @@ scheme = "static"
 from = ["u_core.u_sbuf.u_ram_high.u_macro.A_DOUT", "u_core.u_sbuf.u_ram_low.u_macro.A_DOUT"]
 to = ["u_core.u_sbuf.port_a_data_q"]
 reason = "port A of the sample buffer is read only by BIST, whose clock is core_clk; in functional use port A only writes, so its output holds still"
+
+# The divider is clocked from the core trunk near its root, so that the divided tree also ends inside the
+# insertion cap (review finding R6). Its clock pin therefore arrives well before the mean of the port registers,
+# and the result port is timed against res_clk, which is generated from it at the port.
+[[timing.offset]]
+name = ["u_core.u_framer.divider_q"]
+reason = "clocked near the root of the core trunk by design, so that the divided clock's tree ends inside the insertion cap"

@@ -36,33 +36,42 @@ set_clock_uncertainty -hold 0.05 [get_clocks tck]
 # Test controls are held low in functional use, so every clock mux passes its functional clock.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# The sign-off timer takes the pad cells for macros and carries no constant through them, so the same values are
+# set on the pads' core-side pins. Without them the reset synchronizers' test bypass was timed as a live path.
+set_case_analysis 0 [design_pins u_pads.pad_test_mode/p2c]
+set_case_analysis 0 [design_pins u_pads.pad_scan_en/p2c]
 
 # The timer's check for registers with several clocks ignores constants, so we also cut the test arm of
 # each clock mux, which carries core_clk only in test mode.
 set_disable_timing -from A1 -to X [get_cells u_core.*clock_mux.u_cell]
 
+# The pad budgets are pin timing: every delay below counts from the clock's edge at its pad, so each domain's
+# clock insertion counts against the budget.
+
 # ADC bus
-set_input_delay {*}[at_mean_arrival adc_clk] -max 9.0 [get_ports {adc_i[*] adc_q[*]}]
-set_input_delay {*}[at_mean_arrival adc_clk] -min 0.0 [get_ports {adc_i[*] adc_q[*]}]
+set_input_delay -clock adc_clk -max 9.0 [get_ports {adc_i[*] adc_q[*]}]
+set_input_delay -clock adc_clk -min 0.0 [get_ports {adc_i[*] adc_q[*]}]
 
 # register ring
-set_input_delay {*}[at_mean_arrival ring_clk] -max 18.0 [get_ports {ring_sync_in ring_data_in}]
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports {ring_sync_in ring_data_in}]
-set_output_delay {*}[at_mean_arrival ring_clk] -max 20.0 [get_ports {ring_sync_out ring_data_out}]
-set_output_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports {ring_sync_out ring_data_out}]
+set_input_delay -clock ring_clk -max 18.0 [get_ports {ring_sync_in ring_data_in}]
+set_input_delay -clock ring_clk -min 0.0 [get_ports {ring_sync_in ring_data_in}]
+set_output_delay -clock ring_clk -max 20.0 [get_ports {ring_sync_out ring_data_out}]
+set_output_delay -clock ring_clk -min 0.0 [get_ports {ring_sync_out ring_data_out}]
 
 # reset release, timed into the core domain with recovery and removal checks
-set_input_delay {*}[at_mean_arrival core_clk] -max 4.0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports rst_n]
+set_input_delay -clock core_clk -max 4.0 [get_ports rst_n]
+set_input_delay -clock core_clk -min 0.0 [get_ports rst_n]
 
 # time mark
-set_input_delay {*}[at_mean_arrival core_clk] -max 13.0 [get_ports time_mark]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports time_mark]
+set_input_delay -clock core_clk -max 13.0 [get_ports time_mark]
+set_input_delay -clock core_clk -min 0.0 [get_ports time_mark]
 
 # The timing unit launches the mark at phase 0 and holds it for four core cycles, and the capture register
 # loads only at phase 3 (a testbench assertion checks that enable), so setup gets four cycles and hold three.
 set mark_capture [design_pins u_core.u_mark.mark_sample_q*/D]
+# setup: the mark is sampled at phase 3, four cycles after its launch at phase 0
 set_multicycle_path -setup 4 -from [get_ports time_mark] -to $mark_capture
+# hold: the mark stays put until three cycles after the sampling edge's predecessor
 set_multicycle_path -hold 3 -from [get_ports time_mark] -to $mark_capture
 
 # The forwarded clock's pin is the reference of the result data. It is held within one result period of
@@ -76,20 +85,21 @@ set_output_delay -clock res_clk -max 13.0 [get_ports {res_data[*] res_frame}]
 set_output_delay -clock res_clk -min 0.0 [get_ports {res_data[*] res_frame}]
 
 # JTAG, whose tdo changes on the falling edge of tck
-set_input_delay {*}[at_mean_arrival tck] -max 30.0 [get_ports {tms tdi trst_n}]
-set_input_delay {*}[at_mean_arrival tck] -min 0.0 [get_ports {tms tdi trst_n}]
-set_output_delay {*}[at_mean_arrival tck] -max 30.0 [get_ports tdo]
-set_output_delay {*}[at_mean_arrival tck] -min 0.0 [get_ports tdo]
+set_input_delay -clock tck -max 30.0 [get_ports {tms tdi trst_n}]
+set_input_delay -clock tck -min 0.0 [get_ports {tms tdi trst_n}]
+set_output_delay -clock tck -max 30.0 [get_ports tdo]
+set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
 # scan ports
-set_input_delay {*}[at_mean_arrival core_clk] -max 2.0 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 2.0 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 2.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max 2.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # Scan data moves only while scan_en is 1, which is the shift mode's business, so the chain ports are not
 # timed against the functional clock.
 set_false_path -from [get_ports {scan_in[*]}]
+# scan_out likewise carries chain data only in shift mode, timed there
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Crossings between the core clock and the asynchronous clocks pass through synchronizers. Each direction is

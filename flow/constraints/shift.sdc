@@ -11,17 +11,20 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # released while the chains shift.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports rst_n]
+# The sign-off timer carries no constant through the pad cells, so the values are set on their core-side pins too.
+set_case_analysis 1 [design_pins u_pads.pad_test_mode/p2c]
+set_case_analysis 1 [design_pins u_pads.pad_rst_n/p2c]
 
 # chains and their enable
-set_input_delay {*}[at_mean_arrival core_clk] -max 10.0 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[*] scan_en}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 10.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*] scan_en}]
+set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # other ports, held or strobed by the tester on core_clk
 set functional_inputs [get_ports {adc_clk adc_i[*] adc_q[*] time_mark ring_clk ring_sync_in ring_data_in tck tms tdi trst_n}]
 set functional_outputs [get_ports {ring_sync_out ring_data_out res_clk res_data[*] res_frame tdo}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 10.0 $functional_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $functional_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 10.0 $functional_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $functional_outputs
+set_input_delay -clock core_clk -max 10.0 $functional_inputs
+set_input_delay -clock core_clk -min 0.0 $functional_inputs
+set_output_delay -clock core_clk -max 10.0 $functional_outputs
+set_output_delay -clock core_clk -min 0.0 $functional_outputs
