@@ -1,4 +1,4 @@
-# corr_chip: synthesis, floorplan and placement, and the checks that CI runs on them
+# corr_chip: synthesis, the layout through routing to GDS, and the checks that CI runs on them
 
 TOP = corr_chip
 BUILD ?= build/flow
@@ -28,7 +28,7 @@ endif
 include tools/tools.mk
 
 RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/base
-NETLIST = $(BUILD)/synth/$(TOP).v
+SYNTHESIZED = $(BUILD)/synth/$(TOP).v
 STAGES = $(BUILD)/synth/stages
 PLACED = $(BUILD)/place
 RUNTIME = $(abspath $(BUILD))/runtime.txt
@@ -36,14 +36,14 @@ RUNTIME = $(abspath $(BUILD))/runtime.txt
 # Runs a recipe line and notes its wall time.
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s" >> $(RUNTIME); exit $$status
 
-.PHONY: all synth floorplan place place-report channels picture check-floorplan check-floorplan-case equivalence \
-        signoff-early ci-flow clean-flow versions
+.PHONY: all synth floorplan place cts grt route route-report gds place-report channels picture check-floorplan \
+        check-floorplan-case equivalence signoff-early ci-flow clean-flow versions
 
 all: place-report picture
 
-synth: $(NETLIST)
+synth: $(SYNTHESIZED)
 
-$(NETLIST): $(RTL_FILES) $(wildcard flow/constraints/*) tools/synth.tcl
+$(SYNTHESIZED): $(RTL_FILES) $(wildcard flow/constraints/*) tools/synth.tcl
 	mkdir -p $(BUILD)/synth
 	@$(call timed,synthesis,$(call synthesize,$@,$(STAGES),flow/constraints/func.sdc,$(RTL_FILES)) \
 	    > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; })
@@ -52,17 +52,80 @@ $(NETLIST): $(RTL_FILES) $(wildcard flow/constraints/*) tools/synth.tcl
 # floorplan: pad ring, macros, scan flops, rows and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/config.mk $(wildcard flow/floorplan/*.tcl) flow/scan/replace.tcl
+$(RESULTS)/2_floorplan.odb: $(SYNTHESIZED) flow/config.mk $(wildcard flow/floorplan/*.tcl) flow/scan/replace.tcl
 	mkdir -p $(RESULTS)
-	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SYNTHESIZED) $(RESULTS)/1_2_yosys.v
 	cp flow/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	@$(call timed,floorplan,$(LAYOUT_MAKE) do-1_synth do-floorplan)
 
 # placement: first global placement, scan stitching, global placement, repair and detailed placement
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan/stitch.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan/stitch.tcl $(wildcard flow/place/*.tcl)
 	@$(call timed,placement,$(LAYOUT_MAKE) do-place)
+
+# After placement: clock tree, global route, detailed route and the final report, each stage saved as a
+# database and a DEF in $(RESULTS). `make route` runs them all; `make gds` adds the stream, seal ring and fill.
+ROUTED_STAGES = 4_cts 5_1_grt 5_route
+
+cts: $(RESULTS)/4_cts.def
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(wildcard flow/cts/*.tcl)
+	@$(call timed,clock tree,$(LAYOUT_MAKE) do-cts)
+
+grt: $(RESULTS)/5_1_grt.def
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/floorplan/layers.tcl $(wildcard flow/route/*.tcl)
+	@$(call timed,global route,$(LAYOUT_MAKE) do-5_1_grt)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(wildcard tools/hooks/*.tcl)
+	@$(call timed,detailed route,$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# the routed design as DEF, netlist and parasitics, as sign-off reads it
+route: $(RESULTS)/6_final.def $(foreach stage,3_place $(ROUTED_STAGES),$(RESULTS)/$(stage).def)
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	@$(call timed,final report,$(LAYOUT_MAKE) do-finish)
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb flow/scripts/write_def.tcl
+	DB=$< DEF=$@ $(call layout_script,flow/scripts/write_def.tcl,$(RESULTS)/$*.def.log)
+
+# timing of the routed design at the slow and the fast corner, on the flow's extraction
+ROUTE_REPORT = $(BUILD)/report
+FAST_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+            $(foreach m,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+route-report: $(ROUTE_REPORT)/timing.rpt
+
+$(ROUTE_REPORT)/timing.rpt: $(RESULTS)/6_final.def flow/scripts/route_report.tcl
+	mkdir -p $(ROUTE_REPORT)
+	ROUTED_DB=$(RESULTS)/6_final.odb ROUTED_SDC=$(RESULTS)/6_final.sdc SPEF_SLOW=$(RESULTS)/6_final.spef \
+	    SPEF_FAST=$(RESULTS)/6_final.spef SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" REPORT_DIR=$(ROUTE_REPORT) \
+	    $(call layout_script,flow/scripts/route_report.tcl,$(ROUTE_REPORT)/report.log)
+	head -2 $@
+
+# GDS: the stream with pads, bond pads and SRAMs, then the kit's seal ring and our fill in its top cell
+FINAL = $(BUILD)/final
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+gds: $(FINAL)/$(TOP).gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	@$(call timed,stream,$(LAYOUT_MAKE) do-gds > $(RESULTS)/6_final.gds.log 2>&1 \
+	    || { tail -20 $(RESULTS)/6_final.gds.log; exit 1; })
+
+$(FINAL)/sealring.gds: $(RESULTS)/6_final.def
+	mkdir -p $(FINAL)
+	side=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $<); \
+	    PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$side -rd height=$$side -rd output=$@ > $(FINAL)/sealring.log 2>&1 \
+	    || { cat $(FINAL)/sealring.log; exit 1; }
+
+$(FINAL)/$(TOP).gds: $(RESULTS)/6_final.gds $(FINAL)/sealring.gds flow/finish/fill.py
+	@$(call timed,fill,klayout -b -r flow/finish/fill.py -rd input=$< -rd seal=$(FINAL)/sealring.gds -rd output=$@ \
+	    > $(FINAL)/fill.log 2>&1 || { tail -20 $(FINAL)/fill.log; exit 1; })
+	tail -1 $(FINAL)/fill.log
 
 # timing at the slow corner, the placed DEF and netlist
 place-report: $(PLACED)/$(TOP).def

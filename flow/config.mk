@@ -35,7 +35,8 @@ export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
 
 # floorplan: a square core inside the pad ring, with 40 um between the pads and the core for the supply ring.
 # The core starts on a whole site and a whole row and takes the sites and rows that cover CORE_SIDE.
-CORE_SIDE ?= 1700
+# The side holds the cells and macros measured at placement (1,648,800 um2) at 50% utilization.
+CORE_SIDE ?= 1816
 CORE_INSET = 360
 DIE_SIDE := $(shell echo $$(( $(CORE_SIDE) + 2 * $(CORE_INSET) )))
 CORE_X0 := $(shell awk 'BEGIN {printf "%.2f", int($(CORE_INSET) / 0.48 + 0.999) * 0.48}')
@@ -61,8 +62,23 @@ export DONT_BUFFER_PORTS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan/replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan/stitch.tcl
 
-# placement
+# placement; the trees of the reset and scan enable pads are built once slew and load are repaired
 export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(FLOW_DIR)/place/port_trees.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# clock tree: the kit's fanout limit of 8 binds the tree's leaves too, and the tree is timed and repaired
+# with the constraints read again once it stands
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_DIR)/cts/repair.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/layers.tcl
+
+# detailed route; hold is repaired once more on the routed wires, and the fill cells follow
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/routed_hold.tcl

@@ -4,8 +4,6 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set strap_width [ord::microns_to_dbu 20.0]
 set clearance [ord::microns_to_dbu 3.0]
-set vdd_depth [ord::microns_to_dbu 40.0]
-set vss_depth [ord::microns_to_dbu 20.0]
 set layer_tm1 [$tech findLayer TopMetal1]
 set layer_tm2 [$tech findLayer TopMetal2]
 
@@ -72,17 +70,83 @@ proc ring_span {net side} {
     expr {$side in {west south} ? [lindex $spans 0] : [lindex $spans end]}
 }
 
+# A strap gets no via where the grid already has a via of the same kind nearby, since the two arrays'
+# cuts would stand too close. The strap then joins the grid through the stripe that it overlaps.
+proc via_taken {net via x y} {
+    set half [expr {[[$via getBBox] getDX] / 2 + [ord::microns_to_dbu 3.0]}]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+                continue
+            }
+            if {[[[$sbox getBlockVia] getBottomLayer] getName] ne [[$via getBottomLayer] getName]} {
+                continue
+            }
+            if {[$sbox xMax] > $x - $half && [$sbox xMin] < $x + $half &&
+                [$sbox yMax] > $y - $half && [$sbox yMin] < $y + $half} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Two vias side by side across the strap, centred on the overlap of the strap with a band across it.
 proc add_vias {swire via side strap_low strap_high band_low band_high} {
     set middle [expr {($band_low + $band_high) / 2}]
     set quarter [expr {($strap_high - $strap_low) / 4}]
     foreach along [list [expr {$strap_low + $quarter}] [expr {$strap_high - $quarter}]] {
         if {$side in {west east}} {
-            odb::dbSBox_create $swire $via $middle $along STRIPE
+            set x $middle
+            set y $along
         } else {
-            odb::dbSBox_create $swire $via $along $middle STRIPE
+            set x $along
+            set y $middle
+        }
+        if {![via_taken [$swire getNet] $via $x $y]} {
+            odb::dbSBox_create $swire $via $x $y STRIPE
         }
     }
+}
+
+# Depth of a supply pad's pin from the pad's core-side edge: the far end of its shape in the inner half
+# of the pad, on TopMetal2 if it has one there, else on TopMetal1. A strap that reached further would
+# run into the pad's obstruction.
+proc pin_depth {master pin} {
+    set height [$master getHeight]
+    foreach layer {TopMetal2 TopMetal1} {
+        set low ""
+        foreach mpin [[$master findMTerm $pin] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq $layer && [$box yMin] > $height / 2} {
+                    set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+                }
+            }
+        }
+        if {$low ne ""} {
+            return [expr {$height - $low}]
+        }
+    }
+    utl::error FLW 744 "[$master getName] has no $pin pin at its core side"
+}
+
+# A strap either overlaps a shape of its own net or keeps clear of it, so that no notch is left.
+proc notch_with_own {net layer box margin} {
+    lassign $box x0 y0 x1 y1
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} {
+                continue
+            }
+            set gap_x [expr {max([$sbox xMin] - $x1, $x0 - [$sbox xMax])}]
+            set gap_y [expr {max([$sbox yMin] - $y1, $y0 - [$sbox yMax])}]
+            set gap [expr {max($gap_x, $gap_y)}]
+            if {$gap > 0 && $gap < $margin} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 # pdngen would join the ring to the pad ring's rails all round the die, so each core supply pad gets a
@@ -112,7 +176,7 @@ foreach pad [$block getInsts] {
     set across [expr {$side in {west east}}]
     set layer [expr {$master eq "sg13g2_IOPadVss" && !$across ? $layer_tm1 : $layer_tm2}]
     lassign [ring_span $net $side] ring_low ring_high
-    set rail_depth [expr {$master eq "sg13g2_IOPadVdd" ? $vdd_depth : $vss_depth}]
+    set rail_depth [pin_depth [$pad getMaster] [expr {$master eq "sg13g2_IOPadVdd" ? "vdd" : "vss"}]]
 
     # from the far end of the pad's rails to the far side of the ring
     switch $side {
@@ -143,7 +207,7 @@ foreach pad [$block getInsts] {
             }
             set strap [expr {$across ? [list $low $start $high [expr {$start + $strap_width}]] \
                                      : [list $start $low [expr {$start + $strap_width}] $high]}]
-            if {![overlaps $strap $others $clearance]} {
+            if {![overlaps $strap $others $clearance] && ![notch_with_own $net $layer $strap $clearance]} {
                 set found $start
                 break
             }

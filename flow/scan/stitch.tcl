@@ -69,6 +69,35 @@ proc is_first_stage {flop tree_of} {
     return 0
 }
 
+# A flop has a reset when its reset pin is driven by logic, not by a tie cell through buffers.
+proc has_reset {flop} {
+    set net [[$flop findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# A chain needs a lockup latch only between two trees that trigger on the same edge of core_clk. Between a
+# falling-edge flop and a rising-edge one the half cycle already keeps launch and capture apart, and a latch
+# there would hold the bit for a whole extra cycle.
+proc needs_lockup {from to tree_of} {
+    lassign [dict get $tree_of [$from getName]] from_root from_inverted
+    lassign [dict get $tree_of [$to getName]] to_root to_inverted
+    expr {$from_root ne $to_root && $from_inverted == $to_inverted}
+}
+
 proc location {inst} {
     lassign [$inst getLocation] x y
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
@@ -120,8 +149,7 @@ foreach item $others {
     incr index
 }
 
-# Two balanced chains. A lockup latch sits wherever a chain passes from one clock tree to another, and no
-# chain ends on a synchronizer's first stage.
+# two balanced chains
 set total [llength $order]
 set half [expr {($total + 1) / 2}]
 set chains [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]]
@@ -175,10 +203,11 @@ set latches 0
 for {set index 0} {$index < 2} {incr index} {
     set chain [lindex $chains $index]
 
-    # move a synchronizer's first stage away from the end of the chain
+    # The chain ends on the nearest flop that has a reset and is no synchronizer's first stage, so that
+    # scan_out is known once reset has acted in functional use.
     set last [expr {[llength $chain] - 1}]
     set swap $last
-    while {$swap > 0 && [is_first_stage [lindex $chain $swap] $tree_of]} {
+    while {$swap > 0 && ([is_first_stage [lindex $chain $swap] $tree_of] || ![has_reset [lindex $chain $swap]])} {
         incr swap -1
     }
     if {$swap != $last} {
@@ -192,11 +221,17 @@ for {set index 0} {$index < 2} {incr index} {
         set data [odb::dbNet_create $block "scan_in_${index}_core"]
         [pad_pin "scan_in\[$index\]" p2c] connect $data
     }
+    # A falling-edge flop behind a rising-edge one takes its bit in the same cycle, so it adds no shift cycle.
     set previous NULL
+    set cycles 0
     foreach flop $chain {
-        if {$previous ne "NULL" && [dict get $tree_of [$previous getName]] ne [dict get $tree_of [$flop getName]]} {
+        if {$previous ne "NULL" && [needs_lockup $previous $flop $tree_of]} {
             set data [add_lockup $previous $data $latches]
             incr latches
+        }
+        set inverted [lindex [dict get $tree_of [$flop getName]] 1]
+        if {!($inverted && $previous ne "NULL" && ![lindex [dict get $tree_of [$previous getName]] 1])} {
+            incr cycles
         }
         set scan_in [$flop findITerm SCD]
         $scan_in disconnect
@@ -217,7 +252,8 @@ for {set index 0} {$index < 2} {incr index} {
         }
         odb::dbNet_destroy $constant
     }
-    utl::info FLW 732 "scan chain $index: [llength $chain] flops, from scan_in\[$index\] to scan_out\[$index\]"
+    utl::info FLW 732 "scan chain $index: [llength $chain] flops, $cycles shift cycles,\
+        from scan_in\[$index\] to scan_out\[$index\]"
 }
 utl::info FLW 733 "$latches lockup latches, [dict size $trees] clock trees"
 

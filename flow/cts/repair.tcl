@@ -1,0 +1,92 @@
+# Timing repair behind the clock tree
+
+# The port budgets count from the registers' mean clock arrival, which the constraints can read only once
+# the tree stands, so they are read again here.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Data pins on clock nets
+# The tree buffers the result divider's output, which is also read as data by the phase logic and by the
+# next flop of a scan chain. Hold repair adds no delay on a clock net, and the divider is clocked early, so
+# on a clock net that a register drives, directly or through one buffer of the tree, every load that passes
+# on no clock moves behind a buffer of its own, where repair can pad it.
+proc is_register {inst} {
+    expr {$inst ne "NULL" && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc passes_clock {iterm} {
+    foreach other [[$iterm getInst] getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    expr {$pin eq "" || [get_property $pin is_register_clock]}
+}
+
+set block [ord::get_db_block]
+set split 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+    }
+    if {![is_register $driver] && !([string match sg13g2_buf_* [[$driver getMaster] getName]] &&
+                                    [is_register [driver_of [[$driver findITerm A] getNet]]])} {
+        continue
+    }
+    set data {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![passes_clock $iterm]} {
+            lappend data $iterm
+        }
+    }
+    if {[llength $data] == 0} {
+        continue
+    }
+    set name "clock_data_buffer_[incr split]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $data {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+utl::info FLW 761 "$split clock nets driven by registers gave their data loads a buffer"
+estimate_parasitics -placement
+
+# The reset tree's last nets, into the registers, are freed again, so that hold repair can pad them for
+# removal; the long nets above stay as built.
+set leaves {}
+foreach net [$block getNets] {
+    if {![string match reset_tree_*_out [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![string match reset_tree_* [[$iterm getInst] getName]]} {
+            lappend leaves [$net getName]
+            break
+        }
+    }
+}
+unset_dont_touch $leaves
+
+repair_timing_helper
+detailed_placement
+check_placement

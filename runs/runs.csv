@@ -1,0 +1,11 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+place_core1700,placement,-2.677,-247.283,-0.581,,,846708,start core 1700 um; 57% utilization; rst_n chain of 20 buffers
+place_core1816,placement,-2.596,-136.952,-0.642,,,850656,CORE_SIDE 1816 at 50%; scan stitch fixed
+place_reset_before_repair,placement,-2.332,-270.142,-0.644,,,,reset tree cut again by the repair of slew and load
+place_reset_tree,placement,-0.302,-1.790,-0.655,,,,reset tree after the repair; ideal clocks
+place_final,placement,-0.626,-11.980,-0.633,,,870304,reset and scan_en trees; ideal clocks
+cts_first,clock tree,-1.326,-186.8,0.100,,,,core_clk +0.16; rst_n into the TAP domain -1.33
+grt_first,global route,-0.831,-65.2,0.100,216 (adjusted; 0 real),,,Metal2 adjustment 0.65
+route_first,detailed route,-1.041,-82.141,-0.600,216 (adjusted; 0 real),78,,all markers in the supply pad straps
+route_tm2,final,0.497,0.000,0.117,39 (adjusted; 0 real),0 router; 34 kit TM2.bR,942561,34 TM2.bR markers in the kit's DRC: signal wires beside the TopMetal2 stripes
+route_final,final,0.499,0.000,0.125,63 (adjusted; 0 real),0,941532,utilization 52.8%; signals on Metal2 to TopMetal1; slow hold +0.295; insertion 2.096 ns
