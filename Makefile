@@ -37,7 +37,7 @@ RUNTIME = $(abspath $(BUILD))/runtime.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s" >> $(RUNTIME); exit $$status
 
 .PHONY: all synth floorplan place cts grt route route-report gds place-report channels picture check-floorplan \
-        check-floorplan-case equivalence signoff-early ci-flow clean-flow versions
+        check-floorplan-case equivalence signoff-early ci ci-flow signoff-function model-tests signoff routed-picture clean-flow versions
 
 all: place-report picture
 
@@ -193,6 +193,23 @@ ci-flow:
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
 	cat $(RUNTIME)
+
+# The whole sign-off from a clean checkout: every stage to the sealed GDS, the sign-off command, then our own
+# checks of the targets that it does not measure. Each step runs even when an earlier one fails, and the target
+# fails if any did.
+signoff:
+	rm -rf $(BUILD) build/signoff/$(TOP) build/checks
+	status=0; \
+	$(MAKE) gds route-report routed-picture || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# picture of the routed design for the README and the run records
+routed-picture: $(RESULTS)/6_final.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(ROUTE_REPORT)/$(TOP)_routed.png TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" \
+	    openroad -exit -no_splash flow/scripts/picture.tcl > $(ROUTE_REPORT)/picture.log 2>&1
+	mkdir -p runs && cp $(ROUTE_REPORT)/$(TOP)_routed.png runs/$(TOP)_routed.png
 
 versions:
 	@$(TOOL_VERSIONS)

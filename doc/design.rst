@@ -29,7 +29,8 @@ For one cycle of one channel the datapath does the following:
 2. Code and taps. The code NCO gives each lane its position in 1/64 chip within a four-chip window kept by the C/A
    generator. Each chip-shape tap reads the window at the lane's position plus its offset, and the strobe tap
    gives -1, 0 or +1 from its pulses about the nearest chip edge.
-3. Adder trees. 2 x (``NUM_TAPS`` + 1) trees sum the eight lanes for the I and Q of every tap.
+3. Adder trees. 2 x (``NUM_TAPS`` + 1) trees sum the eight lanes for the I and Q of every tap, 26 at the
+   twelve taps that the first synthesis chose (43,391 cells at 16 taps, 38,860 at 12, against 31,000 planned).
 4. Pre-sums. Each tree output accumulates over the slot's eight cycles, and at the end of the slot the pre-sums move
    into a holding bank that drives the pre-sum bus to the six accumulator strips.
 5. Accumulation. During the next slot every strip reads, adds and writes back its taps' 24-bit accumulators.
@@ -189,15 +190,17 @@ Macros have a 20 um halo, and soft blockages keep the placer out of the channel 
 placed. Every macro is placed R0 (pins down) or MX (pins up), so its Metal4 supply stripes stay vertical and are
 crossed by horizontal Metal5 straps.
 
-The core starts as a 1,700 um square and is fixed at RTL freeze from the measured cell and macro area at 50%
-utilization. With 180 um pads, 70 um bond pads and a 70 um seal-ring offset, the die is about 2.4 mm square.
+The core started as a 1,700 um square. At 12 taps the placed cells take 850,700 um2 and the macros 802,100 um2, so
+50% utilization gives a 1,816 um square core. With 180 um pads, 70 um bond pads, a 70 um seal-ring offset and 40 um
+for the core ring, the core sits 360 um inside the die edge, and the die is 2,536 um square.
 
 Power grid
 ----------
 
-The peak workload is 16 channels on noise-like input, every tap active and results streaming. We estimate 100 mW at
+The peak workload is 16 channels on noise-like input, every tap active and results streaming. We estimated 100 mW at
 the typical corner (60 mW of logic and 40 mW of macros), so the grid is designed for 125 mW at 1.25 times peak, or
-104 mA on each rail. This is an estimate until the workload's power is measured.
+104 mA on each rail. The first sign-off run measured 60.9 mW for the bench's workload on the routed netlist, so the
+grid has margin; its static drop was 0.23% (2.8 mV) against the 1.6% held at the workload's own power.
 
 The drop limit is 2% of 1.2 V, 24 mV per rail at 1.25 times peak. Static drop scales with the load current, so the
 sign-off check, which runs at the workload's own power, is held to 1.6%. We share the 24 mV out as 4 mV from the pads

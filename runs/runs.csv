@@ -9,3 +9,12 @@ grt_first,global route,-0.831,-65.2,0.100,216 (adjusted; 0 real),,,Metal2 adjust
 route_first,detailed route,-1.041,-82.141,-0.600,216 (adjusted; 0 real),78,,all markers in the supply pad straps
 route_tm2,final,0.497,0.000,0.117,39 (adjusted; 0 real),0 router; 34 kit TM2.bR,942561,34 TM2.bR markers in the kit's DRC: signal wires beside the TopMetal2 stripes
 route_final,final,0.499,0.000,0.125,63 (adjusted; 0 real),0,941532,utilization 52.8%; signals on Metal2 to TopMetal1; slow hold +0.295; insertion 2.096 ns
+synth_16taps,synthesis,0.20,,,,,,first synthesis at 16 taps: 43391 cells (commit 6ff6354); estimate only
+synth_12taps,synthesis,-0.32,,,,,,12 taps: 38860 cells; NUM_TAPS set to 12 (commit 87de16c); estimate only
+place_rtl_87de16c,placement,-3.343,-293.270,-1.050,,,1088564,core_clk -1.43 at the pre-sum first-word select; ideal clocks
+place_rtl_af91a5b,placement,-2.786,-101.552,-0.584,,,,core_clk -0.72 at the metric fraction select
+place_rtl_e9bd610,placement,-2.677,-247.283,-0.581,,,846708,core_clk -1.52 at the strip read select and negation
+place_rtl_a4c38b6,placement,-2.374,-156.870,-0.583,,,851044,core_clk -0.60 at the lane code positions
+place_rtl_7245d66,placement,-2.062,-80.040,-0.633,,,,core_clk -0.79 at the running-sum clear
+place_rtl_f933a90,placement,-2.147,-191.779,-0.626,,,858532,core_clk -0.75 at unsized dump gates; rest is sizing
+signoff_trial_1826,sign-off,-0.815,,-0.632,0,12 rules (density; TM2.bR),913700,whole sign-off on the 18:26 routed layout before fill; setup -0.013 on one endpoint; recovery -0.815 into the TAP

@@ -97,6 +97,12 @@ modes = ["shift"]
 load_ff = 600
 output_ns = [0.0, 10.0]
 
+# The tester changes the chain inputs in the second half of the 40 ns shift cycle, so their hold window is 5 ns.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [5.0, 10.0]
+
 # scan shift at 25 MHz: the tester drives and strobes every port against core_clk
 [[timing.port]]
 name = "*"
@@ -169,7 +175,7 @@ reason = "port A of the sample buffer is read only by BIST, whose clock is core_
 # insertion cap (review finding R6). Its clock pin therefore arrives well before the mean of the port registers,
 # and the result port is timed against res_clk, which is generated from it at the port.
 [[timing.offset]]
-name = ["u_core.u_framer.divider_q"]
+name = ["u_core.u_framer.divider_q*"]
 reason = "clocked near the root of the core trunk by design, so that the divided clock's tree ends inside the insertion cap"
 
 # The output pads' Liberty limits (0.7 to 2.6 pF, 1.2 ns) lie below a board's load, though their tables reach much
