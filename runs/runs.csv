@@ -18,3 +18,4 @@ place_rtl_a4c38b6,placement,-2.374,-156.870,-0.583,,,851044,core_clk -0.60 at th
 place_rtl_7245d66,placement,-2.062,-80.040,-0.633,,,,core_clk -0.79 at the running-sum clear
 place_rtl_f933a90,placement,-2.147,-191.779,-0.626,,,858532,core_clk -0.75 at unsized dump gates; rest is sizing
 signoff_trial_1826,sign-off,-0.815,,-0.632,0,12 rules (density; TM2.bR),913700,whole sign-off on the 18:26 routed layout before fill; setup -0.013 on one endpoint; recovery -0.815 into the TAP
+signoff_e085a80,sign-off (timing; power; ir),0.345,0.000,0.035,0,not run,941532,slack clocks sdc exceptions electrical pass in all modes and corners; insertion 2.14 ns; 60.8 mW; IR 0.22%

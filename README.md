@@ -30,8 +30,8 @@ the routed layout of the RTL at f933a90 before fill, is excerpted in `runs/signo
 | hold, routed, every mode and corner | 0 | +0.035 ns, all modes and corners | sign-off slack |
 | reset release (recovery and removal) | 0 | met (within the slack check) | sign-off slack |
 | insertion, core_clk pad to flops and SRAM clocks | 3.5 ns at slow (target 3.0) | 2.14 ns worst, SRAMs 2.00 to 2.09 ns | `make insertion` |
-| static IR drop at the workload's power | 1.6% (2% at 1.25 times peak) | 0.23% (2.8 mV) at 60.9 mW, first run (f933a90 layout) | sign-off ir |
-| current density at 1.25 times peak | 70% of the LEF's DC limits | not run on the final layout (pending) | `make grid-report` |
+| static IR drop at the workload's power | 1.6% (2% at 1.25 times peak) | 0.22% (2.64 mV) at 60.8 mW | sign-off power and ir |
+| current density at 1.25 times peak | 70% of the LEF's DC limits | not judged: the report stops at a pad-strap via (pending) | `make grid-report` |
 | accumulator channels at placement | under 70% full | 46% to 52% | placement run |
 | utilization at RTL freeze | 50% | 50.0% at placement on a 1,816 um core (52.8% routed) | floorplan check |
 | LVS | clean | clean, first run (f933a90 layout) | sign-off lvs |
@@ -45,8 +45,8 @@ for the func, shift and mbist modes, the floorplan with the pad ring, macros, de
 placement, clock tree, routing, fill, seal ring and GDS through `make`, and a whole sign-off run.
 
 Open, each listed in `signoff/pending`: the whole sign-off run on the final, sealed and filled GDS (DRC with
-density has not run on it) and its record in `runs/signoff.csv`; the current-density report at 1.25 times peak on
-the final layout; scan shift and BIST on sign-off's final netlist (both ran on the flow's netlists). The grid has
+density has not finished on it) and its record in `runs/signoff.csv`; the current-density report at 1.25 times
+peak, whose script stops at a pad-strap via on the final layout; scan shift and BIST on sign-off's final netlist (both ran on the flow's netlists). The grid has
 not yet been re-sized from the IR and current maps. RTL freeze is declared: the RTL last changed at f933a90, for
 timing, and the core is 1,816 um square (cells 850,700 um2 and macros 802,100 um2 at 50%), giving a 2,536 um die.
 
