@@ -22,15 +22,17 @@ column says whether that check has been run on the design as it stands.
      - ``rst_n`` release is a timed synchronous input (4 ns, recovery and removal), and the phase counter, divider and
        mark enable start on that edge.
      - RTL assertion that the mark register loads only at phase 3; bench assertion that ``time_mark`` changes only at
-       phase 0; ``+test=time_mark`` releases reset at each offset; recovery and removal slack in sign-off.
+       phase 0; ``+test=time_mark`` releases reset at each offset; recovery and removal slack in sign-off (met on the
+       routed layout).
    * - R2
      - In shift the divided clock followed chain data, and reset synchronizers in the chains cleared their domains
        mid-shift.
      - high
      - A test clock mux replaces the divided clock by ``core_clk``, and every synchronized reset is bypassed to
        ``rst_n`` in test mode.
-     - Scan shift simulation through both chains with random patterns (run on the placed netlist, where it found a
-       lockup latch that adds a shift cycle; not yet run on the final netlist).
+     - Scan shift simulation through both chains with random patterns. On the placed netlist it found a lockup
+       latch that added a shift cycle and chains ending on unreset flops; after the fix it passes on the routed
+       netlist of the flow (not yet on the sign-off command's final netlist).
    * - R3
      - A soft reset of one side of the sample buffer made the other side see 44 blocks in a 32-block buffer.
      - high
@@ -55,8 +57,8 @@ column says whether that check has been run on the design as it stands.
      - medium
      - A generated clock on a gate after the divider register, ``res_clk`` generated from it on the port, and the
        divider clocked from the trunk near the root.
-     - The flow's unconstrained-endpoint check in CI; the insertion script includes the divided clock's flops (not
-       yet run).
+     - The early sign-off checks in CI (constrained, sdc); the insertion script, which includes the divided clock's
+       flops, gives 2.14 ns worst on the routed layout; the divider is listed as a register clocked apart.
    * - R7
      - Short runs at ten times the code rate overloaded the result port and the four-chip window.
      - medium
