@@ -35,7 +35,7 @@ the routed layout of the RTL at f933a90 before fill, is excerpted in `runs/signo
 | accumulator channels at placement | under 70% full | 46% to 52% | placement run |
 | utilization at RTL freeze | 50% | 50.0% at placement on a 1,816 um core (52.8% routed) | floorplan check |
 | LVS | clean | clean, first run (f933a90 layout) | sign-off lvs |
-| DRC with density | clean | not run on the sealed GDS (pending); router 0 violations | sign-off drc |
+| DRC with density | clean | partial: density, front-end, wells and extra rules 0 markers, back-end Pad.fR only (not counted); main deck unfinished (pending) | sign-off drc |
 
 ## Status
 
@@ -44,8 +44,8 @@ unit at full size (NUM_TAPS 12, sized from the first synthesis), the self-checki
 for the func, shift and mbist modes, the floorplan with the pad ring, macros, designed power grid and scan chains,
 placement, clock tree, routing, fill, seal ring and GDS through `make`, and a whole sign-off run.
 
-Open, each listed in `signoff/pending`: the whole sign-off run on the final, sealed and filled GDS (DRC with
-density has not finished on it) and its record in `runs/signoff.csv`; the current-density report at 1.25 times
+Open, each listed in `signoff/pending`: the whole sign-off run on the final, sealed and filled GDS (its DRC had
+not finished) and its record in `runs/signoff.csv`; the current-density report at 1.25 times
 peak, whose script stops at a pad-strap via on the final layout; scan shift and BIST on sign-off's final netlist (both ran on the flow's netlists). The grid has
 not yet been re-sized from the IR and current maps. RTL freeze is declared: the RTL last changed at f933a90, for
 timing, and the core is 1,816 um square (cells 850,700 um2 and macros 802,100 um2 at 50%), giving a 2,536 um die.
