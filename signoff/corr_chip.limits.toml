@@ -121,3 +121,9 @@ output_ns = [0.0, 13.0]
 [[goal]]
 figure = "bench_channel_msps"
 min = 720.0
+
+# outline fixed at RTL freeze: the 1,816 um square core that 50% starting utilization gives, inside the pad ring,
+# makes a 2,536 um square die (6,431,296 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 6431300
