@@ -20,7 +20,15 @@ module reset_sync (
   end
 
   // In test mode both stages sit in scan chains, so the pad reset is passed
-  // straight through and no register's reset follows chain data.
-  assign rst_n_out = test_mode ? arst_n : stage2_q;
+  // straight through and no register's reset follows chain data. The bypass is
+  // a kit cell, as in clock_mux, so that the constraints' case analysis on
+  // test_mode holds its select and the crossing search sees only the
+  // synchronized reset in functional and BIST use.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2_q),
+    .A1 (arst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
