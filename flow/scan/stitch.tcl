@@ -56,6 +56,9 @@ proc clock_tree {flop} {
 # A synchronizer's first stage takes its data from another clock tree or from a constant.
 proc is_first_stage {flop tree_of} {
     set driver [driver_of [[$flop findITerm D] getNet]]
+    while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set driver [driver_of [[$driver findITerm A] getNet]]
+    }
     if {$driver eq "NULL"} {
         return 0
     }
@@ -87,6 +90,11 @@ proc has_reset {flop} {
         set net [[$driver findITerm A] getNet]
     }
     return 0
+}
+
+# The synchronizer wrappers name their first stage stage1_q.
+proc is_synchronizer_stage {flop} {
+    string match *.stage1_q* [$flop getName]
 }
 
 # A chain needs a lockup latch only between two trees that trigger on the same edge of core_clk. Between a
@@ -137,7 +145,8 @@ dict for {tree flops} $trees {
     lappend by_size [list [llength $flops] $tree]
 }
 set by_size [lsort -integer -decreasing -index 0 $by_size]
-set core [walk [dict get $trees [lindex $by_size 0 1]] $band]
+set core_tree [lindex $by_size 0 1]
+set core [walk [dict get $trees $core_tree] $band]
 set others [lrange $by_size 1 end]
 set pieces [expr {[llength $others] + 1}]
 set piece [expr {([llength $core] + $pieces - 1) / $pieces}]
@@ -203,17 +212,39 @@ set latches 0
 for {set index 0} {$index < 2} {incr index} {
     set chain [lindex $chains $index]
 
-    # The chain ends on the nearest flop that has a reset and is no synchronizer's first stage, so that
-    # scan_out is known once reset has acted in functional use.
+    # The chain ends on the nearest flop of the core tree that has a reset and is no synchronizer's first
+    # stage, so that scan_out is known once reset has acted in functional use and stays in the core domain.
     set last [expr {[llength $chain] - 1}]
     set swap $last
-    while {$swap > 0 && ([is_first_stage [lindex $chain $swap] $tree_of] || ![has_reset [lindex $chain $swap]])} {
+    while {$swap > 0 && ([is_first_stage [lindex $chain $swap] $tree_of] || [is_synchronizer_stage [lindex $chain $swap]]
+                         || ![has_reset [lindex $chain $swap]]
+                         || [dict get $tree_of [[lindex $chain $swap] getName]] ne $core_tree)} {
         incr swap -1
     }
     if {$swap != $last} {
         set end [lindex $chain $swap]
         set chain [lreplace $chain $swap $swap]
         lappend chain $end
+    }
+
+    # A lockup latch behind a synchronizer's first stage would be a second load on it, which the crossing
+    # search rejects. Such a stage therefore trades places with the nearest earlier flop of its own tree.
+    for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+        set flop [lindex $chain $position]
+        if {![is_synchronizer_stage $flop] || ![needs_lockup $flop [lindex $chain [expr {$position + 1}]] $tree_of]} {
+            continue
+        }
+        set other [expr {$position - 1}]
+        while {$other >= 0 && ([is_synchronizer_stage [lindex $chain $other]]
+                               || [dict get $tree_of [[lindex $chain $other] getName]] ne [dict get $tree_of [$flop getName]])} {
+            incr other -1
+        }
+        if {$other < 0} {
+            utl::error FLW 734 "no flop of its own tree to take the place of [$flop getName] ahead of a lockup latch"
+        }
+        set moved [lindex $chain $other]
+        set chain [lreplace $chain $other $other $flop]
+        set chain [lreplace $chain $position $position $moved]
     }
 
     set data [[pad_pin "scan_in\[$index\]" p2c] getNet]
