@@ -135,17 +135,25 @@ from = ["u_core.u_sbuf.u_capture.write_count_gray_q", "u_core.u_sbuf.u_capture.s
 reason = "Gray-coded block and sample counts of the sample buffer, the overrun toggle, the ring's request and acknowledge, and the BIST request, acknowledge and status, each through two flops"
 
 # The station releases rst_n on a core_clk edge, and the constraints time it against core_clk with recovery and
-# removal checks, so the core domain takes it directly; the ADC, ring and TAP domains take it through two-flop reset
-# synchronizers, as does the capture reset (CONTROL bit 0) into the ADC domain. Naming rst_n makes every register
-# that it clears a crossing, the core domain's included. A reset scheme for the capture reset alone was also tried:
-# the search followed the synchronizer's asynchronous clear through the test-mode bypass gate into the capture
-# registers and failed it, although test_mode is held at 0. Both entries are therefore taken on their reason, and
-# the reset synchronizers are left to the bench's reset runs and the scan-mode checks.
+# removal checks, so the core domain takes it directly and it is no crossing there. The ADC, ring and TAP domains
+# take it through two-flop reset synchronizers, as does the capture reset (CONTROL bit 0) into the ADC domain.
+# The synchronizers' test-mode bypass is a kit mux whose select the case analysis holds, so in functional and BIST
+# use the raw resets reach only the synchronizer stages. In shift mode rst_n is timed against core_clk like every
+# other input.
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 modes = ["func", "mbist"]
-from = ["rst_n", "u_core.u_config.control_q[0]"]
-reason = "rst_n is a timed synchronous release in the core domain (4 ns input delay, recovery and removal) and passes through two-flop reset synchronizers into the ADC, ring and TAP domains"
+from = ["rst_n"]
+to = ["u_core.u_capture_reset_sync.stage1_q", "u_core.u_capture_reset_sync.stage2_q",
+      "u_core.u_ring_reset_sync.stage1_q", "u_core.u_ring_reset_sync.stage2_q",
+      "u_core.u_tap_reset_sync.stage1_q", "u_core.u_tap_reset_sync.stage2_q"]
+reason = "rst_n clears the two-flop reset synchronizers of the ADC, ring and TAP domains, which release it on their own clocks"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["u_core.u_config.control_q[0]"]
+reason = "the capture reset from the core domain clears the ADC domain's two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -177,12 +185,3 @@ reason = "port A of the sample buffer is read only by BIST, whose clock is core_
 [[timing.offset]]
 name = ["u_core.u_framer.divider_q*"]
 reason = "clocked near the root of the core trunk by design, so that the divided clock's tree ends inside the insertion cap"
-
-# The output pads' Liberty limits (0.7 to 2.6 pF, 1.2 ns) lie below a board's load, though their tables reach much
-# further; their board-side pins are held to the constraints' loads instead.
-[[timing.macro_pin]]
-name = ["u_pads.pad_res_data_0/pad", "u_pads.pad_res_data_1/pad", "u_pads.pad_res_data_2/pad",
-        "u_pads.pad_res_data_3/pad", "u_pads.pad_res_frame/pad", "u_pads.pad_res_clk/pad",
-        "u_pads.pad_ring_sync_out/pad", "u_pads.pad_ring_data_out/pad", "u_pads.pad_tdo/pad",
-        "u_pads.pad_scan_out_0/pad", "u_pads.pad_scan_out_1/pad"]
-reason = "board loads of 0.6 to 2 pF on the output pads exceed the pad Liberty's load and slew limits, which lie below any board load"
