@@ -39,6 +39,7 @@ module corr_chip_tb;
   localparam logic [7:0] OP_WAIT_RECORDS = 8'h14;
   localparam logic [7:0] OP_FIGURE = 8'h15;
   localparam logic [7:0] OP_DEADLINES = 8'h16;
+  localparam logic [7:0] OP_TEST_MODE = 8'h17;
 
   // JTAG TAP states
   localparam logic [3:0] TAP_RESET = 4'd0;
@@ -154,6 +155,11 @@ module corr_chip_tb;
 
   longint reset_entry_cycle = 0;
   bit mark_driving = 1'b0;
+
+  // In test mode every clock comes from core_clk: the ring, ADC and JTAG sides of the bench then work on core_clk
+  // edges and hold their own clock pins low.
+  bit bench_test_mode = 1'b0;
+  wire jtag_clock = bench_test_mode ? core_clk : tck;
   real core_period = 7.405;
   real core_high = 3.702;
   real core_low = 3.703;
@@ -162,6 +168,7 @@ module corr_chip_tb;
   bit chip_released = 1'b0;
   logic [3:0] res_data_before = 4'd0;
   logic res_frame_before = 1'b0;
+  int res_clk_rises = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -171,9 +178,20 @@ module corr_chip_tb;
     forever begin
       #(core_low - 0.2);
       core_tick();
+      if (bench_test_mode)
+        ring_tick();
       #0.2;
       core_clk = 1'b1;
-      #(core_high);
+      if (bench_test_mode) begin
+        adc_edge();
+        #0.5;
+        ring_sync_in = ring_next_sync;
+        ring_data_in = ring_next_data;
+        drive_pins();
+        #(core_high - 0.5);
+      end else begin
+        #(core_high);
+      end
       core_clk = 1'b0;
     end
   end
@@ -183,6 +201,9 @@ module corr_chip_tb;
     station_cycle++;
     res_data_before = res_data;
     res_frame_before = res_frame;
+    if (bench_test_mode && rst_n && chip_released && station_cycle > release_cycle + 2 && res_clk_rises != 1)
+      fail($sformatf("res_clk rose %0d times in one core_clk cycle in test mode", res_clk_rises));
+    res_clk_rises = 0;
     if (!rst_n && chip_released && station_cycle > reset_entry_cycle + 2) begin
       if (res_frame !== 1'b0)
         fail("res_frame high while rst_n is low");
@@ -191,9 +212,16 @@ module corr_chip_tb;
 
   logic ring_next_sync = 1'b0;
   logic ring_next_data = 1'b0;
+  bit ring_parked = 1'b0;
 
   initial begin
     forever begin
+      if (bench_test_mode) begin
+        ring_clk = 1'b0;
+        ring_parked = 1'b1;
+        wait (!bench_test_mode);
+        ring_parked = 1'b0;
+      end
       #19.8;
       ring_tick();
       #0.2;
@@ -208,6 +236,10 @@ module corr_chip_tb;
 
   initial begin
     forever begin
+      if (bench_test_mode) begin
+        tck = 1'b0;
+        wait (!bench_test_mode);
+      end
       #50.0;
       tck = 1'b1;
       #50.0;
@@ -222,6 +254,12 @@ module corr_chip_tb;
   bit adc_parked = 1'b0;
   longint pin_index = 0;
   int adc_edges = 0;
+  // edge after the capture release that takes sample 0: the third through the two-stage synchronizer, the first
+  // in test mode, where the synchronizer is bypassed
+  int adc_first_edge = 3;
+  // a test-mode segment starts at the next rst_n release, with sample 0 at pin `adc_armed_base`
+  bit adc_armed = 1'b0;
+  longint adc_armed_base = 0;
   longint segment_samples = 0;
   real sample_zero_time = 0.0;
   real block_time [0:BLOCKS_MAX-1];
@@ -241,10 +279,11 @@ module corr_chip_tb;
     adc_q = sample[7:4];
   endfunction
 
-  // Sample 0 of a segment is the one on the pins at the third edge after the capture release.
+  // Sample 0 of a segment is the one on the pins at the third edge after the capture release (the first in test
+  // mode).
   function automatic void adc_edge();
     adc_edges++;
-    if (adc_edges >= 3) begin
+    if (adc_edges >= adc_first_edge) begin
       if (segment_samples == 0)
         sample_zero_time = $realtime;
       segment_samples++;
@@ -256,9 +295,10 @@ module corr_chip_tb;
 
   initial begin
     forever begin
-      if (!adc_run) begin
+      if (!adc_run || bench_test_mode) begin
         adc_parked = 1'b1;
-        wait (adc_run);
+        adc_clk = 1'b0;
+        wait (adc_run && !bench_test_mode);
         adc_parked = 1'b0;
       end
       #11.108;
@@ -574,7 +614,7 @@ module corr_chip_tb;
       end else begin
         dut_in_start[dut_in_tail] = dut_rx_start;
         dut_in_frame[dut_in_tail] = dut_rx_frame;
-        dut_in_droppable[dut_in_tail] = (dut_rx_start <= ring_reset_edge + 8);
+        dut_in_droppable[dut_in_tail] = (dut_rx_start <= ring_reset_edge + (bench_test_mode ? 0 : 8));
         dut_in_tail = queue_next(dut_in_tail);
       end
     end
@@ -737,8 +777,35 @@ module corr_chip_tb;
       group_choice[group] = -1;
   end
 
+  // In test mode res_clk is core_clk, and a record nibble still changes once every four core cycles: all changes
+  // must fall on one phase of the cycle count, and each nibble is taken two cycles after that phase.
+  longint test_change_phase = -1;
+  logic [3:0] test_last_data = 4'd0;
+  logic test_last_frame = 1'b0;
+
+  function automatic void test_mode_port();
+    longint phase;
+    phase = (station_cycle - release_cycle) % 4;
+    if (res_data_before !== test_last_data || res_frame_before !== test_last_frame) begin
+      if (test_change_phase < 0) begin
+        test_change_phase = phase;
+        note($sformatf("test mode: result nibbles change %0d cycles after the release, modulo 4", phase));
+      end else if (phase != test_change_phase) begin
+        fail($sformatf("test mode: result port changed %0d cycles after the release modulo 4, before %0d", phase,
+                       test_change_phase));
+      end
+    end
+    test_last_data = res_data_before;
+    test_last_frame = res_frame_before;
+    if (test_change_phase >= 0 && phase == (test_change_phase + 2) % 4)
+      take_nibble(res_data_before, res_frame_before);
+  endfunction
+
   always @(posedge res_clk) begin
-    if (chip_released && rst_n) begin
+    res_clk_rises++;
+    if (chip_released && rst_n && bench_test_mode) begin
+      test_mode_port();
+    end else if (chip_released && rst_n) begin
       res_phase = (station_cycle - release_cycle) % 4;
       if (res_phase_run < 0) begin
         res_phase_run = res_phase;
@@ -1189,7 +1256,7 @@ module corr_chip_tb;
   endfunction
 
   // tdo is 0 whenever the TAP is not shifting
-  always @(posedge tck) begin
+  always @(posedge jtag_clock) begin
     if (!trst_n) begin
       tap_state <= TAP_RESET;
     end else begin
@@ -1200,13 +1267,13 @@ module corr_chip_tb;
   end
 
   task automatic jtag_step(logic mode, logic data, output logic out);
-    @(negedge tck);
-    #10.0;
+    @(negedge jtag_clock);
+    #(bench_test_mode ? 1.0 : 10.0);
     tms = mode;
     tdi = data;
-    @(posedge tck);
+    @(posedge jtag_clock);
     out = tdo;
-    #1.0;
+    #(bench_test_mode ? 0.5 : 1.0);
   endtask
 
   task automatic jtag_to_idle();
@@ -1328,12 +1395,20 @@ module corr_chip_tb;
     end
   endtask
 
+  // one cycle of the ring stage's clock: ring_clk, or core_clk in test mode
+  task automatic ring_cycle();
+    if (bench_test_mode)
+      @(posedge core_clk);
+    else
+      @(posedge ring_clk);
+  endtask
+
   task automatic wait_ring();
     real limit;
     // every queued frame takes 48 ring cycles, and its answer comes back after the chain's latency
     limit = $realtime + 1920.0 * real'(QUEUE_MAX) + 100000.0;
     while ((tx_head != tx_tail || tx_bits_left > 0 || wait_head != wait_tail) && $realtime < limit)
-      @(posedge ring_clk);
+      ring_cycle();
     if (tx_head != tx_tail || wait_head != wait_tail)
       fail($sformatf("ring responses still missing (%0d to send, %0d awaited, next due at ring edge %0d, now %0d)",
                      (tx_tail - tx_head + QUEUE_MAX) % QUEUE_MAX, (wait_tail - wait_head + QUEUE_MAX) % QUEUE_MAX,
@@ -1374,7 +1449,7 @@ module corr_chip_tb;
 
       OP_RING: begin
         while (queue_next(tx_tail) == tx_head)
-          @(posedge ring_clk);
+          ring_cycle();
         tx_frame[tx_tail] = {word[0][15:0], word[1]};
         tx_expect[tx_tail] = {word[2][15:0], word[3]};
         tx_mask[tx_tail] = word[4];
@@ -1391,7 +1466,10 @@ module corr_chip_tb;
         while (segment_samples <= longint'(word[0]) && $realtime < limit) begin
           if (!adc_run)
             fail($sformatf("waiting for sample %0d with the ADC stopped", word[0]));
-          @(posedge adc_clk);
+          if (bench_test_mode)
+            @(posedge core_clk);
+          else
+            @(posedge adc_clk);
         end
       end
 
@@ -1403,7 +1481,12 @@ module corr_chip_tb;
       end
 
       OP_ADC_START: begin
-        if (flags[0]) begin
+        if (flags[1]) begin
+          if (!bench_test_mode || rst_n)
+            fail("a test-mode segment is armed only in test mode with rst_n low");
+          adc_armed = 1'b1;
+          adc_armed_base = longint'(word[0]);
+        end else if (flags[0]) begin
           pin_index = longint'(word[0]);
           adc_edges = 0;
           segment_samples = 0;
@@ -1427,6 +1510,16 @@ module corr_chip_tb;
         rst_n = 1'b1;
         release_cycle = station_cycle;
         chip_released = 1'b1;
+        if (adc_armed) begin
+          adc_armed = 1'b0;
+          pin_index = adc_armed_base;
+          adc_edges = 0;
+          segment_samples = 0;
+          for (int block = 0; block < BLOCKS_MAX; block++)
+            block_time[block] = 0.0;
+          drive_pins();
+        end
+        test_change_phase = -1;
         res_phase_run = -1;
         tdo_checked = 1'b1;
         note($sformatf("rst_n released at station phase %0d", argument[1:0]));
@@ -1460,13 +1553,13 @@ module corr_chip_tb;
       // The TAP may still be in reset for a few tck cycles after trst_n rises, so TMS stays high for
       // `argument` cycles: Test-Logic-Reset holds either way, and the access follows at once.
       OP_TRST_RELEASE: begin
-        @(negedge tck);
-        #10.0;
+        @(negedge jtag_clock);
+        #(bench_test_mode ? 1.0 : 10.0);
         tms = 1'b1;
         trst_n = 1'b1;
         repeat (int'(argument)) begin
-          @(posedge tck);
-          #1.0;
+          @(posedge jtag_clock);
+          #(bench_test_mode ? 0.5 : 1.0);
         end
       end
 
@@ -1531,6 +1624,25 @@ module corr_chip_tb;
       OP_FIGURE: print_figure();
 
       OP_DEADLINES: deadlines_on = flags[0];
+
+      // test_mode changes only while rst_n holds the chip; the TAP then starts from Test-Logic-Reset
+      OP_TEST_MODE: begin
+        if (rst_n)
+          fail("test_mode changed with rst_n high");
+        wait_ring();
+        tms = 1'b1;
+        test_mode = flags[0];
+        bench_test_mode = flags[0];
+        adc_first_edge = flags[0] ? 1 : 3;
+        tap_state <= TAP_RESET;
+        if (flags[0]) begin
+          wait (ring_parked);
+          wait (adc_parked);
+        end
+        @(posedge core_clk);
+        #1.0;
+        note($sformatf("test_mode %0d", flags[0]));
+      end
 
       default: fail($sformatf("unknown program operation %02h", operation));
     endcase
