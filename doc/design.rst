@@ -147,7 +147,10 @@ assertion on the enable backs.
 
 The divider is clocked from the core trunk near its root, so that the divided tree also ends inside the insertion
 cap. In test mode a clock mux replaces the divided, ADC, ring and JTAG clocks by ``core_clk``, and every reset
-synchronizer passes ``rst_n`` straight through.
+synchronizer passes ``rst_n`` straight through. That bypass is a kit mux cell, like the clock muxes, so that the
+case analysis on ``test_mode`` holds it in ``func`` and ``mbist``. The crossing check then sees ``rst_n`` and the
+capture reset reach only the two-flop reset synchronizers of the ADC, ring and JTAG domains, and checks them as
+reset crossings.
 
 Modes
 ~~~~~
@@ -292,7 +295,8 @@ Test
 
 Every flop is a scan flop in two balanced chains (``scan_in[1:0]`` to ``scan_out[1:0]``), stitched by placement after
 the first global placement and shifted at 25 MHz on ``core_clk``. Lockup latches sit wherever a chain passes between
-clock trees, no chain ends on a synchronizer's first stage, and ``scan_en`` has its own buffer tree. Register banks
+clock trees, and each chain ends on a ``core_clk`` flop that has a reset. A synchronizer's first stage never feeds
+a lockup latch, since the latch would be a second load on it, and ``scan_en`` has its own buffer tree. Register banks
 with a load enable use clock gates from the RTL.
 
 The BIST controller runs March C- on all nine macros through their BIST ports, both ports of each two-port macro, at

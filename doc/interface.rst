@@ -677,4 +677,14 @@ cycles with both passes). MBIST_STATUS keeps the last run's result until the nex
 memories' contents, so it is run with the datapath and capture in reset and the channels set up afresh afterwards.
 
 In scan test (``test_mode`` = 1) every clock comes from ``core_clk`` and every synchronized reset follows ``rst_n``
-directly. The scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` is 1.
+directly. The scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` is 1, and every clock gate is
+open while ``scan_en`` is 1. With ``test_mode`` at 1 and ``scan_en`` at 0 the chip works as in functional use, with
+these differences:
+
+* ``adc_clk``, ``ring_clk`` and ``tck`` are not used. Capture takes a sample at every ``core_clk`` edge, so blocks are
+  always waiting, and the ring and the TAP are clocked by ``core_clk`` with their functional latencies.
+* Capture is reset by ``rst_n`` alone. CONTROL bit 0 still keeps blocks from the core, and sample 0 is the one on
+  the pins at the first ``core_clk`` edge after the release.
+* The ring answers a frame whose first bit arrives two cycles after the release, and the TAP leaves Test-Logic-Reset
+  at the first ``tck`` (here ``core_clk``) edge after it.
+* ``res_clk`` is ``core_clk``, and a record nibble still changes once every four core cycles.

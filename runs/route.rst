@@ -58,8 +58,10 @@ pins; one repair round on the routed design closed them and rerouted the changed
      - +0.295 / +0.125 ns
 
 Signals are routed on Metal2 to TopMetal1, within the locked top layer (TopMetal2). Not judged
-here: sign-off's own extraction at the slow corner, the output pads' board pins (11 pads over their Liberty slew
-and load limits, which ``[[timing.macro_pin]]`` is for), and KLayout's DRC and LVS on the GDS.
+here: sign-off's own extraction at the slow corner, the output pads' board pins, and KLayout's DRC and LVS on the
+GDS. The router's repair counts 11 pad pins over their Liberty slew or load limit, but sign-off's electrical check,
+with the constraints' board loads of 2.0 pF (16 mA pads) and 0.6 pF (4 mA pads), finds none: the worst is
+``u_pads.pad_res_frame/pad`` at 1.175 ns of 1.2 ns at the slow corner (electrical check on the layout of 0acc60d).
 
 Antennas at the memories, stricter reading
 ------------------------------------------
