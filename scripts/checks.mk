@@ -58,7 +58,7 @@ bench_failed = ! grep -qx "BENCH PASS" $(1) && grep -q "BENCH FAIL" $(1) || { ta
 # $(1) netlist
 need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run the flow, or give NETLIST=FILE"; exit 1; }
 
-.PHONY: checks insertion grid-report grid-report-bad scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
+.PHONY: checks antenna-strict insertion grid-report grid-report-bad scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
 
 checks: insertion grid-report grid-report-bad scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
 
@@ -156,3 +156,42 @@ bist-stuck: $(LIBERTY_CELL_MODELS)
 	$(call run_bist,$(CHECKS)/bist_stuck,$(SRAM_CORES) tests/bist/stuck_sram_256x64.sv \
 	    $(filter-out %/RM_IHPSG13_1P_256x64_c2_bm_bist.v,$(SRAM_MACRO_MODELS)),-DSTUCK_ACC=$(STUCK_ACC))
 	@echo "bist-stuck: the BIST reported ACC$(STUCK_ACC) as failing"
+
+# Antenna rules on the sealed, filled GDS, by a stricter reading of the kit's deck. The kit's deck takes a gate as
+# protected when a diffusion is anywhere on its net, even one that only a higher metal joins, while the lower metal
+# still charges the gate during manufacture. The edits count a layer's area only while no diffusion is joined up to
+# that layer, hold every net to the limits without a diode, and point the copy at the kit's rule values. Each edit
+# must change exactly one line, so that a new kit cannot turn the copy back into the kit's deck unnoticed.
+KIT_ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_EDITS = 's/area(d) > 0.16 ? 1 : 0/0/' \
+                's/{ var =>/{ "d" => diode, var =>/' \
+                's/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+                "s|^ *script_dir = .*|script_dir = '$(KIT_ANTENNA_DECKS)'|"
+FINAL ?= $(BUILD)/final
+ANTENNA = $(CHECKS)/antenna
+ANTENNA_GDS ?= $(FINAL)/$(TOP).gds
+ANTENNA_TOP ?= $(TOP)
+ANTENNA_TIMEOUT ?= 90m
+
+# The deck would start a thread per core for its tiled steps, but its net evaluation runs on one, so it gets one.
+# KLayout takes a relative report path from the deck's folder, and exits with 0 when it cannot write the report,
+# so the paths are absolute and an ERROR line in the log fails the step.
+antenna-strict:
+	mkdir -p $(ANTENNA)
+	rm -f $(ANTENNA)/strict.drc $(ANTENNA)/antenna.lyrdb
+	test -f $(ANTENNA_GDS) || { echo "FAIL: $(ANTENNA_GDS) is missing"; exit 1; }
+	cp $(KIT_ANTENNA_DECKS)/antenna.drc $(ANTENNA)/strict.drc
+	@for edit in $(ANTENNA_EDITS); do \
+	    cp $(ANTENNA)/strict.drc $(ANTENNA)/before.drc; \
+	    sed -i -e "$$edit" $(ANTENNA)/strict.drc || exit 1; \
+	    changed=$$(diff $(ANTENNA)/before.drc $(ANTENNA)/strict.drc | grep -c '^>'); \
+	    test $$changed -eq 1 || { echo "FAIL: $$edit changed $$changed lines of the kit's antenna deck, not 1"; exit 1; }; \
+	done; \
+	rm $(ANTENNA)/before.drc; echo "derived $(ANTENNA)/strict.drc"
+	start=$$(date +%s); \
+	timeout -k 1m $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	    -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(ANTENNA))/antenna.lyrdb -rd threads=1 > $(ANTENNA)/antenna.log 2>&1; \
+	status=$$?; echo "antenna deck: $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 || { tail -20 $(ANTENNA)/antenna.log; echo "FAIL: the antenna deck ended with status $$status (124 is the time-out)"; exit 1; }; \
+	! grep "^ERROR" $(ANTENNA)/antenna.log || { echo "FAIL: the antenna deck reported an error"; exit 1; }
+	python3 scripts/antenna_report.py --top $(ANTENNA_TOP) $(ANTENNA)/antenna.lyrdb
