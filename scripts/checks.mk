@@ -58,7 +58,8 @@ bench_failed = ! grep -qx "BENCH PASS" $(1) && grep -q "BENCH FAIL" $(1) || { ta
 # $(1) netlist
 need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run the flow, or give NETLIST=FILE"; exit 1; }
 
-.PHONY: checks antenna-strict insertion grid-report grid-report-bad scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
+.PHONY: checks antenna-strict antenna-strict-bad antenna-strict-clean insertion grid-report grid-report-bad scan-shift \
+        scan-shift-broken xcheck bist-netlist bist-stuck
 
 checks: insertion grid-report grid-report-bad scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
 
@@ -195,3 +196,35 @@ antenna-strict:
 	test $$status -eq 0 || { tail -20 $(ANTENNA)/antenna.log; echo "FAIL: the antenna deck ended with status $$status (124 is the time-out)"; exit 1; }; \
 	! grep "^ERROR" $(ANTENNA)/antenna.log || { echo "FAIL: the antenna deck reported an error"; exit 1; }
 	python3 scripts/antenna_report.py --top $(ANTENNA_TOP) $(ANTENNA)/antenna.lyrdb
+
+# One gate on 150 um of Metal1 and 150 um of Metal2, drawn by tests/cases/antenna/gate_wire.py. With no diode, or
+# with one that only Metal3 joins, the step must fail on its markers. With the diode on the Metal1 it must pass.
+ANTENNA_CASES = $(CHECKS)/antenna_cases
+
+# The case's GDS, then the step on it, each with its log.
+# $(1) diode of the case
+define run_antenna_case
+klayout -b -r tests/cases/antenna/gate_wire.py -rd diode=$(1) -rd output=$(ANTENNA_CASES)/diode_$(1).gds \
+    > $(ANTENNA_CASES)/diode_$(1).gds.log 2>&1 || { cat $(ANTENNA_CASES)/diode_$(1).gds.log; exit 1; }; \
+$(MAKE) --no-print-directory antenna-strict ANTENNA=$(ANTENNA_CASES)/diode_$(1) \
+    ANTENNA_GDS=$(ANTENNA_CASES)/diode_$(1).gds ANTENNA_TOP=gate_wire > $(ANTENNA_CASES)/diode_$(1).log 2>&1
+endef
+
+antenna-strict-bad:
+	mkdir -p $(ANTENNA_CASES)
+	@for diode in none metal3; do \
+	    log=$(ANTENNA_CASES)/diode_$$diode.log; \
+	    if $(call run_antenna_case,$$diode); then \
+	        cat $$log; echo "FAIL: the strict antenna step passed the gate with diode $$diode"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL: [1-9][0-9]* antenna markers" $$log \
+	        || { cat $$log; echo "FAIL: the case with diode $$diode failed for another reason"; exit 1; }; \
+	    echo "antenna-strict-bad, diode $$diode: $$(grep '^FAIL' $$log)"; \
+	done
+
+antenna-strict-clean:
+	mkdir -p $(ANTENNA_CASES)
+	@log=$(ANTENNA_CASES)/diode_metal1.log; \
+	$(call run_antenna_case,metal1) && grep -q "^antenna, strict reading: 0 markers" $$log \
+	    || { cat $$log; echo "FAIL: the strict antenna step did not pass the gate with its diode on the Metal1"; exit 1; }; \
+	echo "antenna-strict-clean, diode metal1: $$(tail -1 $$log)"
