@@ -202,6 +202,8 @@ ci-flow:
 # checks of the targets that it does not measure. Each step runs even when an earlier one fails, and the target
 # fails if any did. The layout stages keep THREADS, so that a rebuild repeats the layout; the sign-off command
 # may take more cores (SIGNOFF_THREADS), and SIGNOFF_ARGS=--record writes its figures to runs/signoff.csv.
+# Our checks run two at a time, so that the strict antenna deck on the GDS takes one slot and the others share the
+# second. Each check's output is kept together.
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 signoff:
@@ -209,7 +211,7 @@ signoff:
 	status=0; \
 	$(MAKE) gds route-report routed-picture check-floorplan-routed || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -j2 --output-sync=target checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
