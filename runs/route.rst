@@ -68,7 +68,8 @@ The kit's antenna deck counts a diode as protecting a gate even where only a hig
 pass a net that the router's own check also passes and that still charges a gate through its lower metal during
 manufacture. A copy of the kit's deck that counts no diode (kept outside the repository, run once by hand with
 KLayout on the filled and sealed GDS of the layout of 0ee9389) found 0 markers on every antenna rule, in 19
-minutes. It is not part of ``make``; sign-off's own antenna check passes on the same layout.
+minutes. Sign-off's own antenna check passes on the same layout. The same reading is now ``make antenna-strict``,
+a step of ``make checks`` that derives the deck from the kit's at run time.
 
 The rebuild at 0ee9389 (narrower via stacks, hold repaired in shift mode as well) routed with 0 router markers
 and 0 antenna faults; the flow's extraction gave setup +0.499 ns and hold +0.121 ns before fill.

@@ -67,10 +67,9 @@ logic with scan_en held low, a BIST port-A command echo that fault-free memory m
 record start at 12 taps, and a block-issue end that shows only when blocks arrive faster than the ADC allows). The
 reset crossings are listed in the sign-off configuration on their reason, because a reset scheme failed on the
 synchronizers' test bypass. The routed hold repair runs one round, since a second round stopped inside the
-layout tool on this layout. A stricter reading of the kit's antenna rules, which counts no diode, was run once by
-hand on the final GDS (0 markers) and is not part of `make`. The hand-off timing model leaves out exceptions given
-with `-through` or `-to`. The multicycle path of the time mark rests on the RTL and bench assertions named beside
-it in the constraints, not on a formal proof.
+layout tool on this layout. The hand-off timing model leaves out exceptions given with `-through` or `-to`. The
+multicycle path of the time mark rests on the RTL and bench assertions named beside it in the constraints, not on a
+formal proof.
 
 ## Building and testing
 
@@ -83,7 +82,12 @@ through placement with its floorplan and scan checks, the equivalence check of t
 and the sign-off command's early checks on the placed layout. `make gds` builds the routed, filled and sealed
 layout, and `make signoff` rebuilds everything from a clean checkout and runs the sign-off command and the
 project's own checks (the floorplan check on the routed design, insertion delay, IR drop and current density at
-1.25 times peak, scan shift through both chains, the four-state reset simulation and BIST on the final netlist). The recorded run used
+1.25 times peak, scan shift through both chains, the four-state reset simulation and BIST on the final netlist,
+and the antenna rules read strictly on the sealed GDS). `make antenna-strict` runs the kit's KLayout antenna deck,
+edited in the build folder so that a diode protects a gate only from the metal level that joins the two. On the
+sealed, filled GDS of the `make signoff` run at 0acc60d it found 0 markers in 19 minutes on one core, which
+`make signoff` spends beside the other checks. `make antenna-strict-bad` passes only when the step fails on a gate
+with 300 um of Metal1 and Metal2 and no diode, or with a diode that only Metal3 joins. The recorded run used
 `make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record`: the layout stages keep 8 threads, so that a
 rebuild repeats the layout, and `--record` rewrites `runs/signoff.csv`, against which later runs are compared.
 `make signoff` ends with `make handoff`, which collects the hand-off views in `build/handoff`: GDS, DEF, netlist,
