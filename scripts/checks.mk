@@ -58,9 +58,13 @@ bench_failed = ! grep -qx "BENCH PASS" $(1) && grep -q "BENCH FAIL" $(1) || { ta
 # $(1) netlist
 need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run the flow, or give NETLIST=FILE"; exit 1; }
 
-.PHONY: checks insertion grid-report grid-report-bad scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
+.PHONY: checks antenna-strict antenna-strict-bad antenna-strict-clean insertion grid-report grid-report-bad scan-shift \
+        scan-shift-broken xcheck bist-netlist bist-stuck
 
-checks: insertion grid-report grid-report-bad scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
+# The antenna deck comes first. It runs for about 20 minutes on one core, and `make -j2 checks` runs the others
+# beside it.
+checks: antenna-strict antenna-strict-bad antenna-strict-clean insertion grid-report grid-report-bad scan-shift \
+        scan-shift-broken xcheck bist-netlist bist-stuck
 
 # clock insertion delay at the slow corner
 insertion:
@@ -156,3 +160,74 @@ bist-stuck: $(LIBERTY_CELL_MODELS)
 	$(call run_bist,$(CHECKS)/bist_stuck,$(SRAM_CORES) tests/bist/stuck_sram_256x64.sv \
 	    $(filter-out %/RM_IHPSG13_1P_256x64_c2_bm_bist.v,$(SRAM_MACRO_MODELS)),-DSTUCK_ACC=$(STUCK_ACC))
 	@echo "bist-stuck: the BIST reported ACC$(STUCK_ACC) as failing"
+
+# Antenna rules on the sealed, filled GDS, by a stricter reading of the kit's deck. The kit's deck takes a gate as
+# protected when a diffusion is anywhere on its net, even one that only a higher metal joins, while the lower metal
+# still charges the gate during manufacture. The edits count a layer's area only while no diffusion is joined up to
+# that layer, hold every net to the limits without a diode, and point the copy at the kit's rule values. Each edit
+# must change exactly one line, so that a new kit cannot turn the copy back into the kit's deck unnoticed.
+KIT_ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_EDITS = 's/area(d) > 0.16 ? 1 : 0/0/' \
+                's/{ var =>/{ "d" => diode, var =>/' \
+                's/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+                "s|^ *script_dir = .*|script_dir = '$(KIT_ANTENNA_DECKS)'|"
+FINAL ?= $(BUILD)/final
+ANTENNA = $(CHECKS)/antenna
+ANTENNA_GDS ?= $(FINAL)/$(TOP).gds
+ANTENNA_TOP ?= $(TOP)
+ANTENNA_TIMEOUT ?= 90m
+
+# The deck would start a thread per core for its tiled steps, but its net evaluation runs on one, so it gets one.
+# KLayout takes a relative report path from the deck's folder, and exits with 0 when it cannot write the report,
+# so the paths are absolute and an ERROR line in the log fails the step.
+antenna-strict:
+	mkdir -p $(ANTENNA)
+	rm -f $(ANTENNA)/strict.drc $(ANTENNA)/antenna.lyrdb
+	test -f $(ANTENNA_GDS) || { echo "FAIL: $(ANTENNA_GDS) is missing"; exit 1; }
+	cp $(KIT_ANTENNA_DECKS)/antenna.drc $(ANTENNA)/strict.drc
+	@for edit in $(ANTENNA_EDITS); do \
+	    cp $(ANTENNA)/strict.drc $(ANTENNA)/before.drc; \
+	    sed -i -e "$$edit" $(ANTENNA)/strict.drc || exit 1; \
+	    changed=$$(diff $(ANTENNA)/before.drc $(ANTENNA)/strict.drc | grep -c '^>'); \
+	    test $$changed -eq 1 || { echo "FAIL: $$edit changed $$changed lines of the kit's antenna deck, not 1"; exit 1; }; \
+	done; \
+	rm $(ANTENNA)/before.drc; echo "derived $(ANTENNA)/strict.drc"
+	start=$$(date +%s); \
+	timeout -k 1m $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	    -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(ANTENNA))/antenna.lyrdb -rd threads=1 > $(ANTENNA)/antenna.log 2>&1; \
+	status=$$?; echo "antenna deck: $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 || { tail -20 $(ANTENNA)/antenna.log; echo "FAIL: the antenna deck ended with status $$status (124 is the time-out)"; exit 1; }; \
+	! grep "^ERROR" $(ANTENNA)/antenna.log || { echo "FAIL: the antenna deck reported an error"; exit 1; }
+	python3 scripts/antenna_report.py --top $(ANTENNA_TOP) $(ANTENNA)/antenna.lyrdb
+
+# One gate on 150 um of Metal1 and 150 um of Metal2, drawn by tests/cases/antenna/gate_wire.py. With no diode, or
+# with one that only Metal3 joins, the step must fail on its markers. With the diode on the Metal1 it must pass.
+ANTENNA_CASES = $(CHECKS)/antenna_cases
+
+# The case's GDS, then the step on it, each with its log.
+# $(1) diode of the case
+define run_antenna_case
+klayout -b -r tests/cases/antenna/gate_wire.py -rd diode=$(1) -rd output=$(ANTENNA_CASES)/diode_$(1).gds \
+    > $(ANTENNA_CASES)/diode_$(1).gds.log 2>&1 || { cat $(ANTENNA_CASES)/diode_$(1).gds.log; exit 1; }; \
+$(MAKE) --no-print-directory antenna-strict ANTENNA=$(ANTENNA_CASES)/diode_$(1) \
+    ANTENNA_GDS=$(ANTENNA_CASES)/diode_$(1).gds ANTENNA_TOP=gate_wire > $(ANTENNA_CASES)/diode_$(1).log 2>&1
+endef
+
+antenna-strict-bad:
+	mkdir -p $(ANTENNA_CASES)
+	@for diode in none metal3; do \
+	    log=$(ANTENNA_CASES)/diode_$$diode.log; \
+	    if $(call run_antenna_case,$$diode); then \
+	        cat $$log; echo "FAIL: the strict antenna step passed the gate with diode $$diode"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL: [1-9][0-9]* antenna markers" $$log \
+	        || { cat $$log; echo "FAIL: the case with diode $$diode failed for another reason"; exit 1; }; \
+	    echo "antenna-strict-bad, diode $$diode: $$(grep '^FAIL' $$log)"; \
+	done
+
+antenna-strict-clean:
+	mkdir -p $(ANTENNA_CASES)
+	@log=$(ANTENNA_CASES)/diode_metal1.log; \
+	$(call run_antenna_case,metal1) && grep -q "^antenna, strict reading: 0 markers" $$log \
+	    || { cat $$log; echo "FAIL: the strict antenna step did not pass the gate with its diode on the Metal1"; exit 1; }; \
+	echo "antenna-strict-clean, diode metal1: $$(tail -1 $$log)"
