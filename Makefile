@@ -202,16 +202,20 @@ ci-flow:
 # checks of the targets that it does not measure. Each step runs even when an earlier one fails, and the target
 # fails if any did. The layout stages keep THREADS, so that a rebuild repeats the layout; the sign-off command
 # may take more cores (SIGNOFF_THREADS), and SIGNOFF_ARGS=--record writes its figures to runs/signoff.csv.
-# Our checks run two at a time, so that the strict antenna deck on the GDS takes one slot and the others share the
-# second. Each check's output is kept together.
+# The strict antenna deck runs on one core for about 20 minutes, so it starts beside the sign-off command as soon
+# as the GDS is written, and its log is printed once both have ended.
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 signoff:
-	rm -rf $(BUILD) build/signoff/$(TOP) build/checks
+	rm -rf $(BUILD) build/signoff/$(TOP) $(CHECKS)
+	mkdir -p $(CHECKS)
 	status=0; \
 	$(MAKE) gds route-report routed-picture check-floorplan-routed || status=1; \
+	$(MAKE) --no-print-directory $(ANTENNA_CHECKS) > $(CHECKS)/antenna_steps.log 2>&1 & antenna=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -j2 --output-sync=target checks || status=1; \
+	wait $$antenna || status=1; \
+	cat $(CHECKS)/antenna_steps.log; \
+	$(MAKE) $(OTHER_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

@@ -61,10 +61,9 @@ need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run
 .PHONY: checks antenna-strict antenna-strict-bad antenna-strict-clean insertion grid-report grid-report-bad scan-shift \
         scan-shift-broken xcheck bist-netlist bist-stuck
 
-# The antenna deck comes first. It runs for about 20 minutes on one core, and `make -j2 checks` runs the others
-# beside it.
-checks: antenna-strict antenna-strict-bad antenna-strict-clean insertion grid-report grid-report-bad scan-shift \
-        scan-shift-broken xcheck bist-netlist bist-stuck
+ANTENNA_CHECKS = antenna-strict antenna-strict-bad antenna-strict-clean
+OTHER_CHECKS = insertion grid-report grid-report-bad scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
+checks: $(ANTENNA_CHECKS) $(OTHER_CHECKS)
 
 # clock insertion delay at the slow corner
 insertion:
