@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
-the plan. Each finding below came with a failing case. A second reading of the plan added the cases marked S1 to S6.
+the plan. Each finding below came with a failing case. A second reading of the plan added the cases marked S1 to S6, and a reading of the sign-off configuration
+added S7.
 The "Covered by" column names the bench run (``+test=NAME``), the check or the run that shows the fix. Its status
 column says whether that check has been run on the design as it stands.
 
@@ -103,3 +104,58 @@ column says whether that check has been run on the design as it stands.
        longer integration.
      - ``+test=epochs_strobe`` steps four channels' code positions close to their next epoch while their records
        still wait for the port.
+   * - S7
+     - The reset crossings were taken on their reason, so a copy whose ring domain took ``rst_n`` without its
+       two-flop synchronizer still passed the crossing check.
+     - high
+     - The synchronizers' test-mode bypass is a kit mux that the case analysis holds, and the crossing check
+       verifies ``rst_n`` and the capture reset with the reset scheme in ``func`` and ``mbist``.
+     - Sign-off crossings on the routed layout (reset crossings verified); the copy above, placed, fails with 67
+       unlisted crossings from ``rst_n`` into the ring domain.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check draws 30 changes from the whole RTL and 20 from its control logic, and runs the bench
+against each. The survivors of the draw on the current RTL are below, with the reason that no bench run at the
+ports catches them. The bench holds at most 12 runs and may not force a signal inside the design, so a run with a
+fault injected on a memory's output is not possible there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no port test shows it
+   * - 3 (all)
+     - The port-A command of sample-buffer memory SBUF1 stuck at the port-B command during BIST (the collar's
+       command echo).
+     - With fault-free memories the echo repeats port B's March C- on port A. Port A's own pass has already made
+       those reads and writes, so the fail, done and pass bits are unchanged. Only a fault that shows on port A while
+       port B is under test would tell the two apart. A stuck output bit on either port does not: port B's own pass,
+       or port A's, then fails SBUF1 with or without the mutant.
+   * - 16 (all)
+     - Bit 26 of the core cycle count that a time-mark record carries stuck at 0.
+     - The count starts at 0 when ``rst_n`` is released and counts once a core cycle, so bit 26 is first set after
+       2^26 cycles, 0.497 s of chip time. The bench simulates about 0.5 to 1 ms per second of wall time against a
+       40 s limit per run, so no run reaches it. Every run that checks a mark compares all 32 bits of the count
+       with the bench's own count, and ``CORE_CYCLE`` is read and compared in full.
+   * - 18 (all)
+     - The ``scan_en`` pad's output stuck at 0.
+     - In the RTL ``scan_en`` only drives the clock gates' test enables; the chains are stitched in the layout. The
+       mutant shows only while ``scan_en`` is 1, and then the RTL loads each register's functional input while the
+       final netlist shifts chain data, so a bench run with ``scan_en`` at 1 would pass on the RTL and fail on the
+       netlist. The scan shift simulation on the final netlist (``make scan-shift``) exercises ``scan_en``.
+   * - 28 (all)
+     - The test enable of strip 2's entry clock gate stuck at 0.
+     - As for mutant 18: the test enable matters only while ``scan_en`` is 1. The test-mode phase of
+       ``+test=reset_chip`` runs with ``test_mode`` at 1 and ``scan_en`` at 0, and checks the clocks, resets, ring,
+       TAP and result port in that mode.
+   * - 108 (control)
+     - The dump's record-start condition inverted.
+     - At 12 taps the dump has one tap buffer, and strip 0 has free port cycles in every slot, so the first tap
+       arrives long before the second header word is needed. The mutant only lets a header leave earlier: in the
+       workload, max_rate and epochs_strobe runs the records kept their content, length and order and started 0 to
+       80 core cycles earlier. The interface page sets no latency beyond leaving as soon as the port is free, so
+       the ports cannot tell. The check that a record is never split holds what this logic protects.

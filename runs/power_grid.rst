@@ -107,7 +107,8 @@ JTAG inputs by 0.27 ns (tms into the TAP state register), since in test mode the
 core_clk's whole tree; the clock-tree stage now repairs hold in shift mode too (``flow/cts/repair.tcl``), and
 the figures of the final layout are in ``runs/signoff.csv`` and the README.
 
-Final layout (``make signoff`` at 0ee9389, 60.29 mW, judged at 75.37 mW):
+Final layout (``make signoff`` at 221daba, 59.52 mW, judged at 74.40 mW; the layout of 0ee9389 read 3.43 and
+3.94 mV at 75.37 mW):
 
 .. list-table::
    :header-rows: 1
@@ -116,20 +117,20 @@ Final layout (``make signoff`` at 0ee9389, 60.29 mW, judged at 75.37 mW):
      - VDD
      - VSS
    * - static drop at 1.25 times
-     - 3.43 mV of 24 mV
-     - 3.94 mV of 24 mV
+     - 3.09 mV of 24 mV
+     - 4.09 mV of 24 mV
    * - worst grid segment (Metal1 rail)
-     - 19.9%
-     - 23.2%
+     - 24.3%
+     - 23.8%
    * - worst via
-     - 3.8% (Via3 and Via4 of a 6-cut stack)
-     - 6.0% (TopVia2 at the ring)
+     - 3.5% (Via1 to Via4 of a 6-cut stack)
+     - 5.9% (TopVia2 at the ring)
    * - worst pad connection
-     - 24.5% (west pad, 8.2 mA)
-     - 26.3% (west pad, 8.8 mA)
+     - 24.7% (west pad, 8.3 mA)
+     - 26.4% (west pad, 8.9 mA)
    * - worst cell supply pin
-     - 23.2%
-     - 28.6%
+     - 28.4%
+     - 32.8%
 
 On the layout of e085a80 the solver joined the TopVia2 array where each west and east VDD pad strap crosses the
 ring to a strap node 2.4 um outside the array, and the grid report stopped there. It now gives such a connection
