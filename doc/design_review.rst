@@ -33,7 +33,7 @@ column says whether that check has been run on the design as it stands.
        ``rst_n`` in test mode.
      - Scan shift simulation through both chains with random patterns. On the placed netlist it found a lockup
        latch that added a shift cycle and chains ending on unreset flops; after the fix it passes on the routed
-       netlist of the flow and on the sign-off command's final netlist of the layout of 0ee9389 (4,028 and 4,027
+       netlist of the flow and on the sign-off command's final netlist of the layout of 221daba (4,028 and 4,027
        shift cycles, 0 mismatches), and fails on a copy with two scan inputs swapped.
    * - R3
      - A soft reset of one side of the sample buffer made the other side see 44 blocks in a 32-block buffer.

@@ -26,3 +26,5 @@ signoff_29c1b18,sign-off (timing; power; ir),0.223,0.000,0.043,0,not run,,shift 
 signoff_whole_0ee9389,sign-off (whole),0.223,0.000,0.043,0,0 (Pad.fR not counted),938464,make signoff from a clean build: 28 checks pass; drc and record failed only on stale pending rows; LVS clean; insertion 2.235 ns; IR 0.26% at 60.3 mW
 signoff_whole_72de132,sign-off (whole),0.223,0.000,0.043,0,0 (Pad.fR not counted),938464,make signoff from a clean build: SIGNOFF PASS (30 checks; 4 not applicable); every recorded figure equal; project checks pass
 signoff_whole_0acc60d,sign-off (whole),0.223,0.000,0.043,0,0 (Pad.fR not counted),938464,make signoff with the routed floorplan check and make handoff: SIGNOFF PASS; every recorded figure equal; project checks pass
+signoff_whole_221daba,sign-off (whole),0.035,0.000,0.120,0,0 (Pad.fR not counted),943219,make signoff --record with the reset bypass cell and new chain stitching: SIGNOFF PASS (29 checks); reset crossings verified; strict antenna 0 markers; insertion 2.188 ns; IR 0.27% at 59.5 mW
+signoff_whole_066fd43,sign-off (whole),0.035,0.000,0.120,0,0 (Pad.fR not counted),943219,make signoff without --record: SIGNOFF PASS (30 checks; 4 not applicable); same routed DEF; every recorded figure equal; project checks pass
