@@ -663,9 +663,9 @@ def read_power(path):
 
 # checks
 
-def drop(voltages, rail):
+def drop(voltages, rail, scale):
     worst = max(voltages, key=lambda row: abs(row[3] - rail))
-    return abs(worst[3] - rail) * LOAD_FACTOR, worst
+    return abs(worst[3] - rail) * LOAD_FACTOR * scale, worst
 
 
 def box_gap(box, other):
@@ -675,7 +675,7 @@ def box_gap(box, other):
     return (gap_x ** 2 + gap_y ** 2) ** 0.5
 
 
-def densities(net, currents, layout, technology):
+def densities(net, currents, layout, technology, scale):
     """Each wire segment, via and pad connection with its current at 1.25 times the load."""
     shapes = {layer: Index(items) for layer, items in layout.shapes[net].items()}
     vias = defaultdict(list)
@@ -698,7 +698,7 @@ def densities(net, currents, layout, technology):
         for name in (layer, other):
             if name not in technology.kind:
                 raise CannotRun(f"{net}: layer {name} is not in the technology LEF")
-        milliamperes = amperes * 1e3 * LOAD_FACTOR
+        milliamperes = amperes * 1e3 * LOAD_FACTOR * scale
         if layer == other:
             if layer not in technology.limit:
                 raise CannotRun(f"{net}: the technology LEF gives {layer} no DCCURRENTDENSITY")
@@ -762,6 +762,9 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+", type=Path, help="technology LEF first, then cells")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--supply", type=float, default=1.2, help="supply of the power corner, V")
+    parser.add_argument("--corner-power", type=float, help="the workload's power at another corner, mW; the "
+                        "solver's currents are scaled to it")
+    parser.add_argument("--corner-supply", type=float, help="supply of that corner, V")
     parser.add_argument("--out", type=Path, help="report file")
     args = parser.parse_args()
 
@@ -784,23 +787,33 @@ def main():
             raise CannotRun(f"{args.lef[0]} gives no DCCURRENTDENSITY")
         layout = Layout(args.layout, technology, args.nets)
 
-        limit_mv = DROP_SHARE * args.supply * 1e3
-        say(f"workload power {power:.2f} mW, judged at {LOAD_FACTOR} times: {power * LOAD_FACTOR:.2f} mW, "
-            f"about {power * LOAD_FACTOR / args.supply:.1f} mA a rail")
-        say(f"static drop limit {limit_mv:.1f} mV ({DROP_SHARE * 100:.0f}% of {args.supply} V), "
+        # Static drop and current are linear in the load current, so another corner's power scales the solution
+        # by the ratio of the currents, each power over its own supply.
+        scale, supply, judged = 1.0, args.supply, power
+        if args.corner_power is not None or args.corner_supply is not None:
+            if args.corner_power is None or args.corner_supply is None:
+                raise CannotRun("--corner-power and --corner-supply go together")
+            scale = (args.corner_power / args.corner_supply) / (power / args.supply)
+            supply, judged = args.corner_supply, args.corner_power
+            say(f"sign-off's solution at {power:.2f} mW and {args.supply} V, scaled by {scale:.3f} to "
+                f"{judged:.2f} mW at {supply} V")
+        limit_mv = DROP_SHARE * supply * 1e3
+        say(f"workload power {judged:.2f} mW, judged at {LOAD_FACTOR} times: {judged * LOAD_FACTOR:.2f} mW, "
+            f"about {judged * LOAD_FACTOR / supply:.1f} mA a rail")
+        say(f"static drop limit {limit_mv:.1f} mV ({DROP_SHARE * 100:.0f}% of {supply} V), "
             f"current density limit {DENSITY_SHARE * 100:.0f}% of the technology LEF's DC limit")
         say()
 
         for net in args.nets:
             voltages = read_voltages(args.ir / f"{net}.voltage.csv")
             currents = read_currents(args.ir / f"{net}.current.csv")
-            value, worst = drop(voltages, 0.0 if net in layout.ground else args.supply)
+            value, worst = drop(voltages, 0.0 if net in layout.ground else args.supply, scale)
             verdict = "ok" if value * 1e3 <= limit_mv else "FAIL"
             failed |= verdict == "FAIL"
             say(f"{net} static drop {value * 1e3:.2f} mV of {limit_mv:.1f} mV at {worst[0]} "
                 f"({worst[1]:.1f}, {worst[2]:.1f}): {verdict}")
 
-            items, nearest = densities(net, currents, layout, technology)
+            items, nearest = densities(net, currents, layout, technology, scale)
             if nearest:
                 say(f"  {len(nearest)} of the solver's via connections lie off every via and were given to the "
                     f"nearest via of their cut layer, at most {max(item[4] for item in nearest):.2f} um away:")

@@ -182,6 +182,12 @@ if {[llength $rows] > 0} {
     foreach row [lrange [lreverse $rows] 0 9] {
         say [format "  %.3f  %-4s  %s" {*}$row]
     }
+    # the time mark's capture register, whose clock edge is the instant at which the chip latches a mark
+    foreach row $rows {
+        if {[string match "u_core.u_mark.mark_sample_q*" [lindex $row 2]]} {
+            say [format "time mark register  %.3f ns at %s" [lindex $row 0] [lindex $row 2]]
+        }
+    }
     if {$worst > $target_ns} {
         say [format "target %.1f ns missed by %.3f ns" $target_ns [expr {$worst - $target_ns}]]
     } else {
