@@ -24,6 +24,9 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 # the routed design and its extraction, as the sign-off run used them
 ROUTED_DEF ?= $(shell python3 scripts/signoff_files.py $(SIGNOFF_CONFIG) def)
 SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CORNER_typ = typ_1p20V_25C
+CORNER_fast = fast_1p32V_m40C
+upper = $(if $(filter typ,$(1)),TYP,FAST)
 INSERTION_SDC ?= flow/constraints/func.sdc
 
 # The final netlist is the one that sign-off writes; until there is one, the placed netlist of the flow.
@@ -58,11 +61,12 @@ bench_failed = ! grep -qx "BENCH PASS" $(1) && grep -q "BENCH FAIL" $(1) || { ta
 # $(1) netlist
 need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run the flow, or give NETLIST=FILE"; exit 1; }
 
-.PHONY: checks antenna-strict antenna-strict-bad antenna-strict-clean insertion grid-report grid-report-bad scan-shift \
-        scan-shift-broken xcheck bist-netlist bist-stuck
+.PHONY: checks antenna-strict antenna-strict-bad antenna-strict-clean insertion insertion-corners grid-report \
+        grid-report-bad power-fast grid-report-fast scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
 
 ANTENNA_CHECKS = antenna-strict antenna-strict-bad antenna-strict-clean
-OTHER_CHECKS = insertion grid-report grid-report-bad scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
+OTHER_CHECKS = insertion insertion-corners grid-report grid-report-bad grid-report-fast scan-shift scan-shift-broken \
+               xcheck bist-netlist bist-stuck
 checks: $(ANTENNA_CHECKS) $(OTHER_CHECKS)
 
 # clock insertion delay at the slow corner
@@ -72,6 +76,16 @@ insertion:
 	    SDC=$(INSERTION_SDC) REPORT=$(CHECKS)/insertion.rpt \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/insertion.tcl > $(CHECKS)/insertion.log 2>&1; \
 	    status=$$?; grep -v "^\[\|^read" $(CHECKS)/insertion.log | tail -25; exit $$status
+
+# the same at the typical and fast corners, on sign-off's extraction of each, for the spread between chips
+insertion-corners:
+	mkdir -p $(CHECKS)
+	$(foreach corner,typ fast,TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" LIBS="$($(call upper,$(corner))_LIBS)" \
+	    DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/$(CORNER_$(corner)).spef SDC=$(INSERTION_SDC) \
+	    REPORT=$(CHECKS)/insertion_$(corner).rpt \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/insertion.tcl > $(CHECKS)/insertion_$(corner).log 2>&1 \
+	    || { tail -20 $(CHECKS)/insertion_$(corner).log; exit 1; }; \
+	    echo "$(corner): $$(grep -m1 '^worst' $(CHECKS)/insertion_$(corner).rpt)";)
 
 # static drop and current density at 1.25 times the workload's power
 grid-report:
@@ -90,6 +104,25 @@ grid-report-bad:
 	grep -q "pad connections: 1, 1 over the limit" $(CHECKS)/grid_bad.log && ! grep -q "cannot run" $(CHECKS)/grid_bad.log \
 	    || { cat $(CHECKS)/grid_bad.log; echo "FAIL: $$case failed for another reason"; exit 1; }
 	echo "grid-report-bad: the overloaded pad strap was found"
+
+# The workload's power at the fast corner, from sign-off's activity and fast extraction. Sign-off computes it at
+# the typical corner only, and the fast corner draws more.
+power-fast:
+	mkdir -p $(CHECKS)
+	LIBS="$(FAST_LIBS)" ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$(CORNER_fast).spef \
+	    PORTS=$(SIGNOFF_OUT)/power/ports.sdc ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+	    REPORT=$(CHECKS)/power_fast.rpt \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/power_corner.tcl > $(CHECKS)/power_fast.log 2>&1 \
+	    || { tail -20 $(CHECKS)/power_fast.log; exit 1; }
+	awk '$$1 == "Total" { printf "%.3f\n", $$5 * 1e3; found = 1 } END { exit !found }' $(CHECKS)/power_fast.rpt \
+	    > $(CHECKS)/power_fast.mw || { echo "FAIL: no total in $(CHECKS)/power_fast.rpt"; exit 1; }
+	echo "workload power at $(CORNER_fast): $$(cat $(CHECKS)/power_fast.mw) mW"
+
+# drop and current density at 1.25 times the fast corner's power, on its 1.32 V supply
+grid-report-fast: power-fast
+	python3 scripts/grid_report.py --ir $(SIGNOFF_OUT)/ir --figures $(SIGNOFF_OUT)/report.json \
+	    --def $(ROUTED_DEF) --lef $(TECH_LEF) $(LAYOUT_LEFS) --corner-power $$(cat $(CHECKS)/power_fast.mw) \
+	    --corner-supply 1.32 --out $(CHECKS)/grid_fast.rpt
 
 # cell models from Liberty, for netlists in Verilator; the latches come from tests/cells
 $(CHECKS)/cells/sg13g2_cells.v: $(CELL_LIBS)
