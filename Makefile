@@ -37,7 +37,7 @@ RUNTIME = $(abspath $(BUILD))/runtime.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s" >> $(RUNTIME); exit $$status
 
 .PHONY: all synth floorplan place cts grt route route-report gds place-report channels picture check-floorplan \
-        check-floorplan-case check-floorplan-routed equivalence signoff-early ci ci-flow signoff-function model-tests signoff handoff routed-picture clean-flow versions
+        check-floorplan-case check-floorplan-routed equivalence signoff-early ci ci-flow signoff-function model-tests signoff handoff pad-order routed-picture clean-flow versions
 
 all: place-report picture
 
@@ -210,7 +210,7 @@ signoff:
 	rm -rf $(BUILD) build/signoff/$(TOP) $(CHECKS)
 	mkdir -p $(CHECKS)
 	status=0; \
-	$(MAKE) gds route-report routed-picture check-floorplan-routed || status=1; \
+	$(MAKE) gds route-report routed-picture check-floorplan-routed pad-order || status=1; \
 	$(MAKE) --no-print-directory $(ANTENNA_CHECKS) > $(CHECKS)/antenna_steps.log 2>&1 & antenna=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$antenna || status=1; \
@@ -220,34 +220,41 @@ signoff:
 	exit $$status
 
 # Hand-off views of the signed-off layout, in $(HANDOFF): GDS, DEF, netlist, the sign-off extraction at each
-# corner, a LEF abstract, a timing model for each corner and an SDC for each mode, the pad order, and the reports
-# of the grid and the BIST netlist simulations from `make checks`. It needs the sign-off run and the checks.
+# corner, a LEF abstract, an SDC for each mode, the pad order, and the reports of the grid and the BIST netlist
+# simulations from `make checks`. It needs the sign-off run and the checks. A packaged chip needs no timing model,
+# and the one that the router writes leaves out exceptions given with -through or -to, so none is handed off.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TYP_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
            $(foreach m,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
-corner_libs = $(if $(filter slow%,$(1)),$(SYNTH_LIBS),$(if $(filter typ%,$(1)),$(TYP_LIBS),$(FAST_LIBS)))
-HANDOFF_REPORTS = $(CHECKS)/grid.rpt $(CHECKS)/bist/run.log $(CHECKS)/bist_stuck/run.log
+HANDOFF_REPORTS = $(CHECKS)/grid.rpt $(CHECKS)/grid_fast.rpt $(CHECKS)/power_fast.rpt $(CHECKS)/bist/run.log \
+                  $(CHECKS)/bist_stuck/run.log
 SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
 
-handoff: $(FINAL)/$(TOP).gds $(RESULTS)/6_final.def flow/scripts/handoff_views.tcl scripts/pad_order.py
+# The pad order from the routed DEF, as a table and as the hand-off notes' reStructuredText, which sign-off
+# compares with the committed copy in doc/.
+PAD_ORDER = $(BUILD)/pad_order
+pad-order: $(RESULTS)/6_final.def scripts/pad_order.py
+	mkdir -p $(PAD_ORDER)
+	python3 scripts/pad_order.py --def $(RESULTS)/6_final.def --out $(PAD_ORDER)/pad_order.csv \
+	    --rst $(PAD_ORDER)/pad_order.rst
+
+handoff: $(FINAL)/$(TOP).gds $(RESULTS)/6_final.def flow/scripts/handoff_views.tcl pad-order
 	@for file in $(HANDOFF_REPORTS) $(foreach c,$(HANDOFF_CORNERS),$(SIGNOFF_PARASITICS)/$(c).spef); do \
 	    test -f $$file || { echo "FAIL: $$file is missing; run make signoff first"; exit 1; }; done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/reports
 	cp $(FINAL)/$(TOP).gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(HANDOFF)/
 	mv $(HANDOFF)/6_final.def $(HANDOFF)/$(TOP).def && mv $(HANDOFF)/6_final.v $(HANDOFF)/$(TOP).v
 	$(foreach c,$(HANDOFF_CORNERS),cp $(SIGNOFF_PARASITICS)/$(c).spef $(HANDOFF)/$(TOP)_$(c).spef;)
-	VIEW=abstract ROUTED_DB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) CORNER_LIBS="$(SYNTH_LIBS)" \
+	ROUTED_DB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) CORNER_LIBS="$(SYNTH_LIBS)" \
 	    MODE_SDCS="func flow/constraints/func.sdc shift flow/constraints/shift.sdc mbist flow/constraints/mbist.sdc" \
 	    PORT_SDC=flow/constraints/pads.tcl \
 	    $(call layout_script,flow/scripts/handoff_views.tcl,$(HANDOFF)/reports/abstract.log)
-	$(foreach c,$(HANDOFF_CORNERS),VIEW=liberty CORNER=$(c) ROUTED_DB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
-	    CORNER_LIBS="$(call corner_libs,$(c))" FUNC_SDC=flow/constraints/func.sdc \
-	    CORNER_SPEF=$(SIGNOFF_PARASITICS)/$(c).spef \
-	    $(call layout_script,flow/scripts/handoff_views.tcl,$(HANDOFF)/reports/liberty_$(c).log);)
-	python3 scripts/pad_order.py --def $(RESULTS)/6_final.def --out $(HANDOFF)/pad_order.csv
+	cp $(PAD_ORDER)/pad_order.csv $(HANDOFF)/
 	cp $(CHECKS)/grid.rpt $(HANDOFF)/reports/grid.rpt
+	cp $(CHECKS)/grid_fast.rpt $(HANDOFF)/reports/grid_fast.rpt
+	cp $(CHECKS)/power_fast.rpt $(HANDOFF)/reports/power_fast.rpt
 	cp $(CHECKS)/bist/run.log $(HANDOFF)/reports/bist_netlist.log
 	cp $(CHECKS)/bist_stuck/run.log $(HANDOFF)/reports/bist_stuck.log
 	ls $(HANDOFF) $(HANDOFF)/reports
