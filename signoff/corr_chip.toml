@@ -97,7 +97,7 @@ modes = ["shift"]
 load_ff = 600
 output_ns = [0.0, 10.0]
 
-# The tester changes the chain inputs in the second half of the 40 ns shift cycle, so their hold window is 5 ns.
+# The tester changes the chain inputs from 5 ns after the rising edge of the 40 ns shift cycle, so their hold window is 5 ns.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -185,3 +185,28 @@ reason = "port A of the sample buffer is read only by BIST, whose clock is core_
 [[timing.offset]]
 name = ["u_core.u_framer.divider_q*"]
 reason = "clocked near the root of the core trunk by design, so that the divided clock's tree ends inside the insertion cap"
+
+# Planted faults that the project's hand-off checks must catch. The routed DEF is taken as up to date (make -o), so
+# that no check rebuilds the layout in the copy. The grid report has none: it reads the IR solution that this run
+# writes, and its own case with an overloaded pad strap runs in make signoff (grid-report-bad).
+[[fault]]
+name = "swapped_pad"
+build = "sed -i -f tests/cases/floorplan_swapped_pad.sed build/flow/results/ihp-sg13g2/corr_chip/base/6_final.def"
+command = "make --no-print-directory -o build/flow/results/ihp-sg13g2/corr_chip/base/6_final.def check-floorplan-routed"
+says = "FAIL west pads in order"
+
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 scripts/break_chain.py build/flow/results/ihp-sg13g2/corr_chip/base/6_final.v build/flow/broken.v && mv build/flow/broken.v build/flow/results/ihp-sg13g2/corr_chip/base/6_final.v"
+command = "make --no-print-directory scan-shift NETLIST=build/flow/results/ihp-sg13g2/corr_chip/base/6_final.v"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/stuck_acc3.patch"
+command = "make --no-print-directory bist-netlist NETLIST=build/flow/results/ihp-sg13g2/corr_chip/base/6_final.v"
+says = "failing macros: ACC3"
+
+# the pad order in the hand-off notes, as the routed layout gives it
+[[rebuilt]]
+committed = "doc/pad_order.rst"
+built = "build/flow/pad_order/pad_order.rst"

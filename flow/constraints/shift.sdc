@@ -18,7 +18,7 @@ set_case_analysis 1 [design_pins u_pads.pad_rst_n/p2c]
 # chains and their enable
 set_input_delay -clock core_clk -max 10.0 [get_ports {scan_in[*] scan_en}]
 set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
-# The tester changes the chain inputs in the second half of the 40 ns cycle, which leaves them 5 ns of hold.
+# The tester changes the chain inputs from 5 ns after the rising edge, which leaves them 5 ns of hold.
 set_input_delay -clock core_clk -min 5.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]

@@ -1,8 +1,12 @@
 // Accumulator memory with one read bit stuck in the instance of strip STUCK_ACC, in place of the kit's model
 `timescale 1ns / 1ps
 
-`ifndef STUCK_ACC
-`define STUCK_ACC 3
+// The strip defaults to 3 under a name of its own, so that a bench compiled after this file sees STUCK_ACC only
+// where the command line sets it.
+`ifdef STUCK_ACC
+`define STUCK_STRIP `STUCK_ACC
+`else
+`define STUCK_STRIP 3
 `endif
 `ifndef STUCK_BIT
 `define STUCK_BIT 17
@@ -75,7 +79,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   endfunction
 
   initial begin
-    faulty = names_strip($sformatf("%m"), `STUCK_ACC);
+    faulty = names_strip($sformatf("%m"), `STUCK_STRIP);
     if (faulty) begin
       $display("stuck bit %0d at %b in %m", `STUCK_BIT, `STUCK_VALUE);
     end
