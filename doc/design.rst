@@ -313,47 +313,11 @@ Hand-off
 --------
 
 ``make handoff``, which ``make signoff`` runs last, collects the views of the signed-off layout in
-``build/handoff``:
+``build/handoff``: the sealed and filled GDS, the routed DEF and netlist, sign-off's extraction at each corner, a LEF
+abstract, an SDC for each mode, the pad order, and the reports of the grid at 1.25 times peak and of BIST on the
+final netlist. The hand-off notes (``doc/handoff.rst``) list each view with its target, and give the pad order,
+the grid as built, the IR and current-density basis, BIST, scan and the clock insertion at each corner.
 
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - source
-   * - layout with seal ring and fill
-     - ``corr_chip.gds``
-     - the GDS that sign-off's DRC and LVS read
-   * - placement and routing
-     - ``corr_chip.def``
-     - the routed database
-   * - netlist
-     - ``corr_chip.v``
-     - the routed database, without supply pins
-   * - parasitics
-     - ``corr_chip_CORNER.spef``, slow, typical and fast
-     - sign-off's extraction of each corner
-   * - abstract
-     - ``corr_chip.lef``
-     - the routed database; every layer in use is blocked over the die
-   * - timing model
-     - ``corr_chip_CORNER.lib``, slow, typical and fast
-     - the functional constraints on sign-off's extraction, one corner a session
-   * - constraints
-     - ``corr_chip_func.sdc``, ``corr_chip_shift.sdc``, ``corr_chip_mbist.sdc``
-     - each mode's constraints as the router reads them, with the derates and input transitions of the port
-       constraints added, since the writer leaves those out
-   * - pad order
-     - ``pad_order.csv``
-     - the routed DEF, counterclockwise from the south-west corner
-   * - IR drop and current density at 1.25 times peak
-     - ``reports/grid.rpt``
-     - ``make grid-report`` on sign-off's static IR solution
-   * - BIST on the final netlist
-     - ``reports/bist_netlist.log``, ``reports/bist_stuck.log``
-     - ``make bist-netlist bist-stuck``
-
-Integration notes. The chip is one flat level with its own pad ring, so the abstract and the timing model serve a
-board or package flow, not a larger die. The timing model leaves out path exceptions given with ``-through`` or
-``-to``, so it may be tighter than the chip. The extraction holds no wire for the 34 nets from each signal pad's pin
-to its port, where the bond pad covers the pin.
+The chip is one flat level with its own pad ring, so the abstract serves a board or package flow, not a larger die,
+and no timing model is handed off. The extraction holds no wire for the 34 nets from each signal pad's pin to its
+port, where the bond pad covers the pin.

@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
-the plan. Each finding below came with a failing case. A second reading of the plan added the cases marked S1 to S6, and a reading of the sign-off configuration
-added S7.
+Before design work the plan was read against the requirements, and each finding below came with a failing case. A
+second reading of the plan added the cases marked S1 to S6, and a reading of the sign-off configuration added S7.
 The "Covered by" column names the bench run (``+test=NAME``), the check or the run that shows the fix. Its status
 column says whether that check has been run on the design as it stands.
 

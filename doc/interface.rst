@@ -678,7 +678,9 @@ memories' contents, so it is run with the datapath and capture in reset and the 
 
 In scan test (``test_mode`` = 1) every clock comes from ``core_clk`` and every synchronized reset follows ``rst_n``
 directly. The scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` is 1, and every clock gate is
-open while ``scan_en`` is 1. With ``test_mode`` at 1 and ``scan_en`` at 0 the chip works as in functional use, with
+open while ``scan_en`` is 1. Shift runs at 25 MHz (a 40 ns ``core_clk`` cycle). The tester changes ``scan_in`` and
+``scan_en`` between 5 ns and 10 ns after a rising edge of ``core_clk`` (``scan_en`` from 0 ns), and strobes
+``scan_out`` from 10 ns after the rising edge until the next one. With ``test_mode`` at 1 and ``scan_en`` at 0 the chip works as in functional use, with
 these differences:
 
 * ``adc_clk``, ``ring_clk`` and ``tck`` are not used. Capture takes a sample at every ``core_clk`` edge, so blocks are

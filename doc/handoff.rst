@@ -1,0 +1,196 @@
+Hand-off notes
+==============
+
+``corr_chip`` is handed to chip integration as a whole die: a sealed and filled GDS of 2,536 um square with 52 pads,
+ready for packaging. These notes list the views, the pad order, the supply grid as built and the reports that go
+with them. Every figure comes from the release run, ``make signoff`` with the release bars from a clean checkout
+(``runs/release.rst`` names its commit and verdict), unless another run is named.
+
+Views
+-----
+
+``make signoff`` rebuilds the layout from a clean build folder, runs sign-off and the project's checks, and ends
+with ``make handoff``, which collects the views in ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - built by
+     - source
+   * - layout with seal ring and fill
+     - ``corr_chip.gds``
+     - ``make gds``
+     - the GDS that sign-off's DRC and LVS read
+   * - placement and routing
+     - ``corr_chip.def``
+     - ``make route``
+     - the routed database
+   * - netlist
+     - ``corr_chip.v``
+     - ``make route``
+     - the routed database, without supply pins
+   * - parasitics
+     - ``corr_chip_CORNER.spef``, slow, typical and fast
+     - the sign-off command
+     - sign-off's extraction of each corner
+   * - abstract
+     - ``corr_chip.lef``
+     - ``make handoff``
+     - the routed database, every used layer blocked over the die
+   * - constraints
+     - ``corr_chip_func.sdc``, ``corr_chip_shift.sdc``, ``corr_chip_mbist.sdc``
+     - ``make handoff``
+     - the mode constraints, with the port derates and input transitions
+   * - pad order
+     - ``pad_order.csv``; the table below
+     - ``make pad-order``
+     - the routed DEF, by ``scripts/pad_order.py``
+   * - grid reports at 1.25 times peak
+     - ``reports/grid.rpt``, ``reports/grid_fast.rpt``, ``reports/power_fast.rpt``
+     - ``make grid-report grid-report-fast``
+     - sign-off's IR solution and the fast corner's power
+   * - BIST on the netlist
+     - ``reports/bist_netlist.log``, ``reports/bist_stuck.log``
+     - ``make bist-netlist bist-stuck``
+     - sign-off's final netlist
+
+No Liberty model of the chip is handed off. A packaged chip needs none, and the one that the router writes leaves
+out path exceptions given with ``-through`` or ``-to``, so it would time the time-mark input and the crossings
+wrongly.
+
+Pad order
+---------
+
+The table is written from the routed DEF by ``make pad-order``, and sign-off checks that the copy here equals the
+one just built. Positions are the pad cell's origin, measured along its edge from the edge's first corner in the
+counter-clockwise order. The die is 2,536 um square, the pads stand on a 90 um pitch, and a bond pad of 70 um sits
+outside each one.
+
+.. include:: pad_order.rst
+
+Supply grid
+-----------
+
+Six VDD and six VSS pads feed the core: one pair mid-edge on each side, a second pair on the north edge (east
+quarter) and a second on the south edge beside the clock pad. Three IOVDD and IOVSS pairs, on the west, east and
+north edges, feed the pad ring, whose IO rails run all the way round. As built, the core grid is:
+
+* a core ring of 10 um on TopMetal1 and TopMetal2 for each net, 4 um from the core and 4 um apart;
+* a 20 um strap from each core supply pad's pin to the ring, with TopVia2 arrays where it crosses the ring on the
+  other layer;
+* a top mesh of 10 um straps at 75 um pitch for each net, TopMetal1 vertical and TopMetal2 horizontal, with a
+  TopVia2 array at every crossing;
+* Metal1 followpins on every standard-cell row, joined to the TopMetal1 straps by via stacks of up to six cuts a
+  layer (Via1 to TopVia1);
+* over each of the nine SRAMs, Metal5 straps 3 um wide at 20 um pitch across the macro's ``VDD!``,
+  ``VDDARRAY!`` and ``VSS!`` stripes on Metal4, joined down to them and up to the TopMetal1 straps.
+
+``doc/design.rst`` (section Power grid) derives the sizes, and ``runs/power_grid.rst`` records how the maps set them.
+
+IR drop and current density
+---------------------------
+
+Sign-off solves the static drop with the pads as the only sources, at the typical corner (typ_1p20V_25C), with the
+activity of the workload run (16 channels, every tap, results streaming) simulated without cell delays, so glitch
+power is left out. The figures are therefore estimates. ``make grid-report`` scales that solution to 1.25 times the
+workload's power and judges the drop (2% of the supply) and the current density (70% of the technology LEF's DC
+limits) of every grid segment, via, pad connection and cell supply pin. ``make grid-report-fast`` does the same at
+1.25 times the workload's power at the fast corner, computed from the same activity on the fast extraction
+(``make power-fast``), on its 1.32 V supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - basis
+     - workload power
+     - judged at
+     - drop VDD / VSS
+     - worst current density, share of the 70% limit
+   * - typical corner
+     - 59.52 mW
+     - 74.40 mW
+     - 3.09 / 4.09 mV of 24 mV
+     - 32.8% (a Metal1 cell supply pin), pads 26.4%
+   * - fast corner, 1.32 V
+     - 74.48 mW
+     - 93.10 mW
+     - 3.51 / 4.65 mV of 26.4 mV
+     - 37.3% (a Metal1 cell supply pin), pads 30.0%
+
+The fast corner draws more, so it is the peak. Nothing is over its limit at either.
+
+BIST on the netlist
+-------------------
+
+``make bist-netlist`` simulates sign-off's final netlist (the routed layout written as Verilog) in Verilator, with
+cell models from the kit's Liberty and the kit's behavioural SRAM models. The bench resets the chip, starts March
+C- on all nine macros through JTAG (MBIST_CTRL, both ports of each sample-buffer memory), polls MBIST_STATUS and
+checks IDCODE, done, pass and the failing-macro mask. It passes with no failing macro. ``make bist-stuck`` runs the
+same bench with the model of accumulator memory ACC3 replaced by one whose read bit 17 is stuck at 0: BIST then
+fails and names ACC3 alone. Sign-off also plants that stuck bit in a copy of the project (``[[fault]]``), and
+``make bist-netlist`` must fail there.
+
+Scan
+----
+
+Every flop is a scan flop, stitched by placement into two chains of 4,028 flops: ``scan_in[0]`` to ``scan_out[0]``
+shifts in 4,028 cycles and ``scan_in[1]`` to ``scan_out[1]`` in 4,027, since a falling-edge flop behind a
+rising-edge one adds no cycle. Eight lockup latches sit where a chain passes between six clock trees. Each chain ends
+on a ``core_clk`` flop with a reset, and no synchronizer's first stage feeds a lockup latch. ``make scan-shift``
+shifts random patterns through both chains of sign-off's final netlist with 0 mismatches, and fails on a copy with
+two scan inputs swapped.
+
+The shift constraints assume this tester timing: ``core_clk`` at 25 MHz (40 ns), ``test_mode`` and ``rst_n`` held
+at 1, ``scan_in`` changed between 5 ns and 10 ns after a rising edge (so 5 ns of hold), ``scan_en`` changed up to
+10 ns after a rising edge, and ``scan_out`` and the other outputs strobed from 10 ns after the rising edge. The
+interface page (section Test access) states the same.
+
+Clock insertion and the time mark
+---------------------------------
+
+Insertion is measured from the ``core_clk`` pad to every flop and SRAM clock pin on sign-off's extraction of each
+corner (``make insertion insertion-corners``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst flop
+     - SRAMs
+     - time-mark register
+   * - slow_1p08V_125C
+     - 2.188 ns
+     - 1.903 to 2.073 ns
+     - 2.004 ns
+   * - typ_1p20V_25C
+     - 1.358 ns
+     - 1.194 to 1.296 ns
+     - 1.248 ns
+   * - fast_1p32V_m40C
+     - 0.880 ns
+     - 0.785 to 0.847 ns
+     - 0.808 ns
+
+The four chips of a station latch a time mark on their own ``core_clk`` edge, at the clock pin of the mark
+register. Two chips at opposite corners therefore latch it 1.196 ns apart, which is 0.359 m of range
+at the speed of light (0.2998 m/ns). Chips on one board at one temperature and supply lie far closer, and between
+the typical and the fast corner the spread is 0.440 ns (0.132 m).
+
+Known weaknesses and open items
+-------------------------------
+
+The README lists them, and at this release they are:
+
+* Five mutants survive the sign-off draw, each argued in the review table (``doc/design_review.rst``): the BIST
+  command echo on SBUF1, bit 26 of the mark's cycle count, the ``scan_en`` pad and a clock gate's test enable stuck
+  at 0, and an inverted record start at 12 taps.
+* The setup margin is thin: +0.035 ns on ``rst_n`` into the TAP's reset synchronizer, a long buffered net within a
+  7.405 ns bound.
+* The routed hold repair runs one round, since a second round stopped the layout tool with an internal error on an
+  earlier layout.
+* The multicycle path of the time mark rests on the RTL and bench assertions named beside it in the constraints, not
+  on a formal proof.
+* The power, drop and current density are estimates from activity without cell delays.
+* The unit benches in ``tests/unit`` are not run by ``make`` or CI.

@@ -80,7 +80,6 @@ Known weaknesses:
   7.405 ns bound. `runs/signoff.rst` says what would widen it.
 - The routed hold repair runs one round, since a second round stopped the layout tool with an internal error on an
   earlier layout (`tools/README.rst` gives the message).
-- The hand-off timing model leaves out exceptions given with `-through` or `-to`.
 - The multicycle path of the time mark rests on the RTL and bench assertions named beside it in the constraints, not
   on a formal proof.
 - The unit benches in `tests/unit` are not run by `make` or CI.
@@ -105,8 +104,14 @@ or with a diode that only Metal3 joins. The recorded run used
 `make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record`: the layout stages keep 8 threads, so that a
 rebuild repeats the layout, and `--record` rewrites `runs/signoff.csv`, against which later runs are compared.
 `make signoff` ends with `make handoff`, which collects the hand-off views in `build/handoff`: GDS, DEF, netlist,
-the sign-off extraction of each corner, a LEF abstract, a Liberty timing model of each corner, an SDC of each
-mode, the pad order, and the grid and BIST netlist reports (doc/design.rst, section Hand-off).
+the sign-off extraction of each corner, a LEF abstract, an SDC of each mode, the pad order, and the grid and BIST
+netlist reports. No timing model is handed off, since a packaged chip needs none. The hand-off notes
+(`doc/handoff.rst`) list each view with its target and give the pad order, the supply grid as built, the drop and
+current density at 1.25 times peak at the typical and the fast corner (`make grid-report grid-report-fast`), BIST,
+scan and the clock insertion at each corner (`make insertion insertion-corners`). The sign-off configuration plants
+three faults in copies of the project (a swapped pad, a broken scan chain, a stuck memory bit), which the floorplan
+check, the scan shift and BIST on the netlist must catch, and checks that the committed pad order
+(`doc/pad_order.rst`) equals the one just built.
 
 The tools that the project needs are the sign-off command `signoff`, the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), the OpenROAD flow scripts, OpenROAD, KLayout,
