@@ -3,8 +3,8 @@ Hand-off notes
 
 ``corr_chip`` is handed to chip integration as a whole die: a sealed and filled GDS of 2,536 um square with 52 pads,
 ready for packaging. These notes list the views, the pad order, the supply grid as built and the reports that go
-with them. Every figure comes from the release run, ``make signoff`` with the release bars from a clean checkout
-(``runs/release.rst`` names its commit and verdict), unless another run is named.
+with them. Every figure comes from the release run of release 1.0, ``make signoff`` with the release bars from a clean
+checkout of commit 2b817c2, which ended in SIGNOFF PASS (``runs/release.rst``).
 
 Views
 -----

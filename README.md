@@ -5,9 +5,10 @@ channels at 135.036 MHz in IHP SG13G2: eight-lane carrier wipe-off, a carrier-ai
 taps at sub-chip offsets plus a programmable strobe tap, 24-bit accumulators in six SRAM strips with two epoch
 banks, pair metrics at every 1 ms epoch, a daisy-chained register ring and a nibble-wide result port. It is one
 flat level, `corr_chip`, with nine SRAM macros inside a 52-pad ring, so no hierarchy needs flat timing of its own.
-It is signed off: `make signoff` from a clean build folder ended in SIGNOFF PASS at commit 221daba, where
-`--record` wrote the figures, and again at 066fd43 (30 checks passed, 4 not applicable), and the project's own
-checks passed in both runs. `signoff/pending` is empty.
+It is signed off and released as 1.0 (commit 2b817c2): `make signoff` from a clean checkout with the release bars
+ended in SIGNOFF PASS (32 checks passed, 2 not applicable), as did the runs at 221daba, where `--record` wrote the
+figures, and 066fd43. The project's own checks passed in each run, and `signoff/pending` is empty. The hand-off
+notes are in `doc/handoff.rst`.
 
 <img src="runs/corr_chip_routed.png" width="360" alt="routed corr_chip">
 
@@ -18,9 +19,9 @@ north-west) of the layout of 221daba.
 
 Figures come from the whole run of `make signoff` at commit 221daba, recorded in `runs/signoff.csv` and excerpted
 in `runs/signoff.rst`: the layout rebuilt from a clean build folder, the sign-off command in the func, shift and
-mbist modes at the slow, typical and fast corners, and the project's own checks. The run at 066fd43, which gave
-SIGNOFF PASS without `--record`, rebuilt the same layout and matched every recorded figure. The run table is
-`runs/runs.csv`.
+mbist modes at the slow, typical and fast corners, and the project's own checks. The runs at 066fd43 and the
+release run at 2b817c2 (`runs/release.rst`) rebuilt the same layout and matched every recorded figure. The run table
+is `runs/runs.csv`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -33,12 +34,14 @@ SIGNOFF PASS without `--record`, rebuilt the same layout and matched every recor
 | hold, routed, every mode and corner | 0 | +0.120 ns (fast) | sign-off slack |
 | clock-domain and reset crossings, func, shift and mbist | every one listed and its scheme verified | 13 of 13 items; `rst_n` and the capture reset verified as reset crossings | sign-off crossings |
 | reset release (recovery and removal) | 0 | met (within the slack check) | sign-off slack |
-| insertion, core_clk pad to flops and SRAM clocks | 3.5 ns at slow (target 3.0) | 2.188 ns worst, SRAMs 1.903 to 2.073 ns | `make insertion` |
+| insertion, core_clk pad to flops and SRAM clocks | 3.5 ns at slow (target 3.0) | 2.188 ns worst, SRAMs 1.903 to 2.073 ns (typical 1.358, fast 0.880) | `make insertion insertion-corners` |
 | static IR drop at the workload's power | 1.6% (2% at 1.25 times peak) | 0.27% (3.27 mV, VSS) at 59.5 mW | sign-off power and ir |
 | static drop at 1.25 times peak | 2% (24 mV) a rail | VDD 3.09 mV, VSS 4.09 mV | `make grid-report` |
 | current density at 1.25 times peak | 70% of the LEF's DC limits | no grid segment, via or pad connection over it; worst 32.8% of it (a Metal1 cell supply pin), pads 26.4% | `make grid-report` |
+| drop and current density at 1.25 times the fast corner's power (74.48 mW, the peak) | 2% of 1.32 V (26.4 mV); 70% of the DC limits | VDD 3.51 mV, VSS 4.65 mV; worst 37.3% of the density limit | `make grid-report-fast` |
 | accumulator channels at placement | under 70% full | 46% to 52% | placement run |
 | die area | at most 6,431,300 um2 (the outline fixed at RTL freeze) | 6,431,296 um2 (2,536 um square) | sign-off goals |
+| planted faults in the hand-off checks | each caught | 3 of 3 (swapped pad, broken scan chain, stuck memory bit) | sign-off faults |
 | utilization at RTL freeze | 50% | 50.0% at placement on a 1,816 um core | floorplan check |
 | DRC with density and extra rules, sealed and filled GDS | clean | 0 markers (the bond pads' Pad.fR markers are not counted) | sign-off drc |
 | antennas, the kit's rules read strictly (a diode counts only from the metal that joins it) | 0 markers | 0 in 31 rules | `make antenna-strict` |
@@ -66,8 +69,8 @@ and the antenna rules read strictly, all run by `make signoff`. RTL freeze is de
 the reset synchronizers' test bypass from a kit mux so that the crossing check can verify the resets; the function
 is unchanged.
 
-Signed off: clean `make signoff` runs at 221daba (with `--record`) and 066fd43 ended in SIGNOFF PASS with every
-project check passing. Nothing is open in `signoff/pending`; what remains is listed as known weaknesses below.
+Signed off: clean `make signoff` runs at 221daba (with `--record`) and 066fd43, and the release run at 2b817c2 with
+the release bars, ended in SIGNOFF PASS with every project check passing. Nothing is open in `signoff/pending`; what remains is listed as known weaknesses below.
 
 Known weaknesses:
 
@@ -83,6 +86,16 @@ Known weaknesses:
 - The multicycle path of the time mark rests on the RTL and bench assertions named beside it in the constraints, not
   on a formal proof.
 - The unit benches in `tests/unit` are not run by `make` or CI.
+
+## Release 1.0
+
+Release 1.0 is commit 2b817c2. From a clean clone of it and an empty build folder, `make signoff THREADS=8
+SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release` rebuilt the layout, ran the sign-off command with the release bars, the
+project's checks and the hand-off in 40 minutes, and ended in SIGNOFF PASS: 32 checks passed (frozen and levels
+not applicable), the locked die-area goal met, the three planted faults caught, the committed pad order equal to the
+one built, and every recorded figure equal (`runs/release.rst`). Closed at this release: everything listed under
+Status above, and the hand-off notes with their views. Open: nothing in `signoff/pending`; the known weaknesses
+listed above.
 
 ## Building and testing
 
