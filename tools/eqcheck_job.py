@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--gatesyn", default="gatesyn")
     parser.add_argument("--wall", default="1200")
+    parser.add_argument("--before-scan", action="store_true",
+                        help="a netlist from before scan insertion, whose scan ports are still the RTL's")
     args = parser.parse_args()
 
     # The checker refuses paths through links and inputs in its own folder.
@@ -88,7 +90,8 @@ def main():
         print(result.stdout[-2000:] + result.stderr[-2000:])
         return result.returncode
 
-    rewrite(args.netlist, os.path.join(inputs, "net.v"), tie_scan_outputs, hold_scan_enables)
+    edits = [] if args.before_scan else [tie_scan_outputs, hold_scan_enables]
+    rewrite(args.netlist, os.path.join(inputs, "net.v"), *edits)
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
 
     boxes = "in/ref.v.boxes"

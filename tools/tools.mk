@@ -27,10 +27,10 @@ endef
 
 # The equivalence check of a netlist against the RTL; the job writer puts reference, netlist and job in
 # one real folder, as the checker wants.
-# $(1) folder, $(2) netlist, $(3) stages of its synthesis, $(4) RTL files
+# $(1) folder, $(2) netlist, $(3) stages of its synthesis, $(4) RTL files, $(5) more options of the job writer
 define prove_equivalent
 python3 $(TOOLS_DIR)eqcheck_job.py --folder $(1) --netlist $(2) --stages $(3) --top $(TOP) \
-    --libs "$(EQ_LIBS)" --rtl "$(4)" --threads $(THREADS) --gatesyn $(GATESYN) && \
+    --libs "$(EQ_LIBS)" --rtl "$(4)" --threads $(THREADS) --gatesyn $(GATESYN) $(5) && \
     cd $$(realpath $(1)) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; \
     test $$status -eq 0; }
 endef
