@@ -269,6 +269,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 include scripts/checks.mk
+include eco/eco.mk
 
 clean-flow:
 	rm -rf $(BUILD)
