@@ -270,6 +270,7 @@ versions:
 
 include scripts/checks.mk
 include eco/eco.mk
+include tests/unit/unit.mk
 
 clean-flow:
 	rm -rf $(BUILD)

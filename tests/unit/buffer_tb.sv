@@ -9,7 +9,7 @@ module buffer_tb;
 
   logic        core_clk = 1'b0;
   logic        adc_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        capture_reset = 1'b1;
   logic        datapath_reset = 1'b1;
   logic        capture_arst_n;
@@ -300,6 +300,9 @@ module buffer_tb;
     longint index_at_release;
     int     events_before;
 
+    // rst_n falls just before the first clock edge, because a flop with an
+    // asynchronous reset leaves its random power-up state only on that edge.
+    #1 rst_n = 1'b0;
     repeat (4) @(posedge core_clk);
     #1 rst_n = 1'b1;
     repeat (10) @(posedge core_clk);

@@ -6,7 +6,7 @@ module framer_tb;
   localparam real CORE_PERIOD = 7.405;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        datapath_reset = 1'b1;
   logic [1:0]  phase;
   logic        time_mark = 1'b0;
@@ -432,6 +432,9 @@ module framer_tb;
   end
 
   initial begin
+    // rst_n falls just before the first clock edge, because a flop with an
+    // asynchronous reset leaves its random power-up state only on that edge.
+    #1 rst_n = 1'b0;
     repeat (5) @(posedge clk);
     #2 rst_n = 1'b1;
     repeat (3) @(posedge clk);

@@ -190,7 +190,7 @@ module ring_tb;
 
   logic        core_clk = 1'b0;
   logic        ring_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        sync_chain [CHIPS + 1];
   logic        data_chain [CHIPS + 1];
   logic        ring_rst_n [CHIPS];
@@ -466,6 +466,9 @@ module ring_tb;
     end
     model_reset();
 
+    // rst_n falls just before the first clock edge, because a flop with an
+    // asynchronous reset leaves its random power-up state only on that edge.
+    #1 rst_n = 1'b0;
     repeat (5) @(posedge core_clk);
     #1 rst_n = 1'b1;
     wait (ring_rst_n[CHIPS - 1]);
