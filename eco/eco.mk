@@ -61,3 +61,64 @@ $(ECO_CELLS) $(ECO_SPLICED) &: $(ECO_PATCH) $(SYNTHESIZED) flow/eco/patch_ports.
 
 eco-prove: $(ECO_SPLICED) $(ECO_DESIGN)
 	@$(call prove_equivalent,$(ECO)/prove,$(ECO_SPLICED),$(STAGES),$(ECO_RTL_FILES),--before-scan)
+
+# The ECO on the routed 1.0 database that make has just rebuilt: placement with every 1.0 cell locked, then
+# routing of the new and changed nets, then fill cells, the stream, seal ring and fill as in 1.0.
+ECO_LAYOUT = $(ECO)/layout
+
+.PHONY: eco-place
+
+eco-place: $(ECO_LAYOUT)/placed.def
+
+$(ECO_LAYOUT)/placed.def: $(RESULTS)/6_final.def $(ECO_CELLS) flow/eco/place.tcl $(wildcard flow/constraints/*)
+	mkdir -p $(ECO_LAYOUT)
+	@$(call timed,eco placement,ECO_START_DB=$(RESULTS)/6_final.odb ECO_CELLS=$(ECO_CELLS) ECO_OUT=$(ECO_LAYOUT) \
+	    ECO_SDC=flow/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	    $(call layout_script,flow/eco/place.tcl,$(ECO_LAYOUT)/place.log))
+	grep "FLW-08" $(ECO_LAYOUT)/place.log
+
+$(ECO_LAYOUT)/routed.odb: $(ECO_LAYOUT)/placed.def flow/eco/route.tcl flow/floorplan/layers.tcl flow/route/layers.tcl
+	@$(call timed,eco route,ECO_OUT=$(ECO_LAYOUT) PROJECT_DIR=$(CURDIR) MIN_ROUTING_LAYER=Metal2 \
+	    MAX_ROUTING_LAYER=TopMetal2 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	    $(call layout_script,flow/eco/route.tcl,$(ECO_LAYOUT)/route.log))
+	grep "FLW-08\|violations" $(ECO_LAYOUT)/route.log | tail -6
+
+# The flow's final report and stream take the routed ECO as the fill stage of a variant of their own, with the
+# constraints of 1.0.
+ECO_RESULTS = $(ECO)/flow/results/ihp-sg13g2/$(TOP)/eco1
+ECO_LAYOUT_MAKE = $(subst WORK_HOME=$(abspath $(BUILD)),WORK_HOME=$(abspath $(ECO)/flow) FLOW_VARIANT=eco1,$(LAYOUT_MAKE))
+
+$(ECO_RESULTS)/6_final.def: $(ECO_LAYOUT)/routed.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_LAYOUT)/routed.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	@$(call timed,eco final report,$(ECO_LAYOUT_MAKE) do-6_report > $(ECO_LAYOUT)/final_report.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/final_report.log; exit 1; })
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	@$(call timed,eco stream,$(ECO_LAYOUT_MAKE) do-gds > $(ECO_LAYOUT)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; })
+
+# the views that sign-off and the checks read
+$(ECO_LAYOUT)/$(TOP).def: $(ECO_RESULTS)/6_final.def
+	cp $(ECO_RESULTS)/6_final.def $@
+	cp $(ECO_RESULTS)/6_final.v $(ECO_LAYOUT)/$(TOP).v
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_LAYOUT)/$(TOP).odb
+
+ECO_FINAL = $(ECO)/final
+
+$(ECO_FINAL)/sealring.gds: $(ECO_LAYOUT)/$(TOP).def
+	mkdir -p $(ECO_FINAL)
+	side=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $<); \
+	    PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$side -rd height=$$side -rd output=$@ > $(ECO_FINAL)/sealring.log 2>&1 \
+	    || { cat $(ECO_FINAL)/sealring.log; exit 1; }
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/sealring.gds flow/finish/fill.py
+	@$(call timed,eco fill,klayout -b -r flow/finish/fill.py -rd input=$< -rd seal=$(ECO_FINAL)/sealring.gds \
+	    -rd output=$@ > $(ECO_FINAL)/fill.log 2>&1 || { tail -20 $(ECO_FINAL)/fill.log; exit 1; })
+	tail -1 $(ECO_FINAL)/fill.log
+
+.PHONY: eco
+eco: $(ECO_LAYOUT)/$(TOP).def $(ECO_FINAL)/$(TOP).gds
