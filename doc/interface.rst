@@ -170,6 +170,11 @@ Registers
 All registers are 32 bits wide. Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore writes.
 Reset values apply after ``rst_n``.
 
+This page describes release 1.1, whose ``ID`` reads version 0x02. Release 1.1 adds ``METRIC_FLOOR`` (0x00E) and
+changes nothing else at the pins: ports, pad order, record format and throughput are those of release 1.0. Release
+1.0 reads version 0x01 and has no register at 0x00E (it reads 0 and ignores writes there), so its flags are those
+of a floor of 0.
+
 .. list-table::
    :header-rows: 1
 
@@ -182,7 +187,7 @@ Reset values apply after ``rst_n``.
      - ``ID``
      - RO
      - see fields
-     - [31:16] 0x4D43, [15:8] version 0x01, [7:0] ``NUM_TAPS``
+     - [31:16] 0x4D43, [15:8] version 0x02 (0x01 in release 1.0), [7:0] ``NUM_TAPS``
    * - 0x001
      - ``CONTROL``
      - RW
@@ -240,6 +245,12 @@ Reset values apply after ``rst_n``.
      - RO
      - 0x0
      - [31:0] core cycle counter
+   * - 0x00E
+     - ``METRIC_FLOOR``
+     - RW
+     - 0x0
+     - [23:0] floor on prompt's metric ``mP``: below it every flag of the integration is 0 (see Metrics).
+       Release 1.1 (``ID`` version 0x02) only
    * - 0x020 + t
      - ``TAP_OFFSET`` t
      - RW
@@ -457,8 +468,19 @@ i (i from 0 to ``(NUM_TAPS - 1) / 2 - 1``, rounded down) is early tap 2i + 1 and
 - difference flag i is set when ``|diff| > (mP * difference fraction) >> 8``
 - sum flag i is set when ``sum < (mP * sum fraction) >> 8``
 
-At 19 and 20 taps there are nine pairs, and the ninth is not flagged. The fractions are read when the dump forms the
-flags, so software changes them only between integrations.
+unless ``mP`` is below the prompt floor: when ``mP < METRIC_FLOOR[23:0]`` (unsigned, 24 bits) every difference flag
+and every sum flag of the integration is 0. ``mP`` equal to the floor is not below it. With the floor at 0, its
+reset value, the flags are exactly those of release 1.0, and the largest floor, 0xFFFFFF, clears the flags of
+every integration (``mP`` is at most 0xC00000).
+
+At 19 and 20 taps there are nine pairs, and the ninth is not flagged.
+
+Each record uses the floor and the fractions that are in force when the dump forms its prompt metric: the same clock
+edge loads prompt's metric, the fractions and the comparison with the floor, and every flag of the record is formed
+from these. A write to ``METRIC_FLOOR`` or ``METRIC_FRACTION`` that meets a dump therefore gives that record either
+the old or the new value, for all its flags and never a mix; the records of other integrations may differ in which
+they get. Software that wants one value for a given integration writes it between integrations, before that
+integration's dump starts.
 
 Result records
 --------------
@@ -644,6 +666,9 @@ Where requests meet
      - one status record is sent
    * - a time mark while the previous one is still in progress
      - the new mark is dropped and the mark dropped flag is set
+   * - a ``METRIC_FLOOR`` or ``METRIC_FRACTION`` write and a dump
+     - the record takes the values in force when its prompt metric is formed: the old or the new value, for all of
+       its flags (see Metrics)
 
 Test access
 -----------
