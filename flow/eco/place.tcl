@@ -364,8 +364,22 @@ $gate setLocation {*}$floor_centre
 foreach group [groups_of $gated_flops 8] {
     new_leaf [$clock_leaf_master getName] $gated_net $group eco_floor_clock
 }
+# The gate and its buffers add about two buffers' delay, and the floor flops take rst_n, whose registers must
+# stay within 0.5 ns of the mean clock arrival. So the gate hangs from a net one level above the leaves, and the
+# comparison flop, which is clocked like its neighbours, from a leaf.
+set clock_parents {}
+foreach net [tree_nets $clock_root] {
+    foreach iterm [signal_loads $net] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] in $clock_leaves} {
+            lappend clock_parents $net
+            break
+        }
+    }
+}
 foreach iterm [dict get $tree_pins clock] {
-    set leaf [nearest_room $clock_leaves [centre [$iterm getInst]] 1]
+    set candidates [expr {[$iterm getInst] eq $gate ? $clock_parents : $clock_leaves}]
+    set leaf [nearest_room $candidates [centre [$iterm getInst]] 1]
     attach $iterm $leaf
     dict set changed_nets [$leaf getName] $leaf
     utl::info FLW 810 "[[$iterm getInst] getName] clocked from [$leaf getName]"
@@ -597,8 +611,9 @@ foreach index {0 1} {
     }
 }
 
-# Long branches: where a net reaches a new cell's input far from its driver, a buffer beside the driver takes the
-# far pins, so that neither a 1.0 driver nor a small patch cell drives the long wire itself.
+# Long branches and fanout: where a net reaches a new cell's input far from its driver, a buffer beside the driver
+# takes the far pins, so that neither a 1.0 driver nor a small patch cell drives the long wire itself. Where the new
+# pins take a net over the fanout limit of 8, they go behind buffers of their own, at most eight to each.
 set reach [ord::microns_to_dbu 150]
 set wire_count 0
 set branch_nets {}
@@ -621,28 +636,86 @@ dict for {name net} $branch_nets {
         continue
     }
     set origin [centre [$driver getInst]]
+    set loads [signal_loads $net]
+    set new_loads {}
     set far {}
-    foreach iterm [signal_loads $net] {
+    foreach iterm $loads {
         set inst [$iterm getInst]
-        if {[$inst getName] in $new_names && [distance [centre $inst] $origin] > $reach} {
-            lappend far "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$inst getName] in $new_names} {
+            lappend new_loads $iterm
+            if {[distance [centre $inst] $origin] > $reach} {
+                lappend far $iterm
+            }
         }
     }
-    if {![llength $far]} {
+    set over [expr {[llength $loads] > 8}]
+    if {!$over && ![llength $far]} {
         continue
     }
-    set number [incr wire_count]
-    set cell [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far -buffer_name eco_wire_$number \
-        -net_name eco_wire_net_$number -location [lmap value $origin {ord::dbu_to_microns $value}]]
-    set cell [$block findInst [get_name $cell]]
-    lappend new_cells $cell
-    foreach term [$cell getITerms] {
-        if {[$term getNet] ne "NULL"} {
-            dict set changed_nets [[$term getNet] getName] [$term getNet]
+    # A net that is full already lends the new pins one of its fanout buffers, which carry the same signal.
+    if {$over} {
+        foreach iterm $new_loads {
+            $iterm disconnect
+        }
+        set sources [list $net]
+        foreach iterm [signal_loads $net] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getName] ni $new_names} {
+                lappend sources [[$inst findITerm X] getNet]
+            }
+        }
+        # With no room anywhere, the old pins nearest to the new ones join them behind the buffer.
+        set room 0
+        foreach source $sources {
+            set room [expr {$room + 8 - [llength [signal_loads $source]]}]
+        }
+        if {$room < [llength [groups_of $new_loads 8]]} {
+            set centre_new [mean [lmap iterm $new_loads {centre [$iterm getInst]}]]
+            set old_loads [lsort -command [list apply {{point a b} {
+                expr {[distance [centre [$a getInst]] $point] - [distance [centre [$b getInst]] $point]}
+            }} $centre_new] [signal_loads $net]]
+            set joining [lrange $old_loads 0 [expr {[llength $old_loads] - 8}]]
+            if {[llength $joining] + [llength $new_loads] > 8} {
+                utl::error FLW 824 "$name: no room for [llength $new_loads] new pins"
+            }
+            utl::info FLW 825 "$name is full: [llength $joining] of its pins join the new ones behind a buffer"
+            foreach iterm $joining {
+                $iterm disconnect
+            }
+            set new_loads [concat $new_loads $joining]
+        }
+        foreach group [groups_of $new_loads 8] {
+            set parent [nearest_room $sources [mean [lmap iterm $group {centre [$iterm getInst]}]] 1]
+            set buffer [new_leaf sg13g2_buf_4 $parent $group eco_fanout]
+            lappend new_names [$buffer getName]
+            incr wire_count
+        }
+        continue
+    }
+    foreach group [groups_of $far 8] {
+        set location [mean [lmap iterm $group {centre [$iterm getInst]}]]
+        foreach iterm $group {
+            if {$iterm in $far} {
+                set location $origin
+            }
+        }
+        set number [incr wire_count]
+        set pins [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        set cell [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name eco_wire_$number \
+            -net_name eco_wire_net_$number -location [lmap value $location {ord::dbu_to_microns $value}]]
+        set cell [$block findInst [get_name $cell]]
+        lappend new_cells $cell
+        foreach term [$cell getITerms] {
+            if {[$term getNet] ne "NULL"} {
+                dict set changed_nets [[$term getNet] getName] [$term getNet]
+            }
         }
     }
+    if {[llength [signal_loads $net]] > 8} {
+        utl::error FLW 823 "$name keeps [llength [signal_loads $net]] loads after its new pins were buffered"
+    }
 }
-utl::info FLW 822 "$wire_count buffers on long branches"
+utl::info FLW 822 "$wire_count buffers on long branches and on nets over the fanout limit"
 
 # supplies, then placement with every 1.0 cell locked
 global_connect
@@ -776,6 +849,12 @@ foreach inst [concat $new_flops $changed_registers] {
 }
 report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*]] -corner slow -group_path_count 3 \
     -fields {fanout capacitance slew} >> $out/placed_timing.rpt
+
+set cells [open $out/new_cells.txt w]
+foreach inst $new_cells {
+    puts $cells [$inst getName]
+}
+close $cells
 
 set nets [open $out/changed_nets.txt w]
 foreach name [lsort [dict keys $changed_nets]] {
