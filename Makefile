@@ -27,6 +27,9 @@ endif
 
 include tools/tools.mk
 
+# The level's routed DEF and GDS come from its sign-off configuration, and the rules below need them.
+include scripts/checks.mk
+
 RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/base
 SYNTHESIZED = $(BUILD)/synth/$(TOP).v
 STAGES = $(BUILD)/synth/stages
@@ -37,7 +40,8 @@ RUNTIME = $(abspath $(BUILD))/runtime.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s" >> $(RUNTIME); exit $$status
 
 .PHONY: all synth floorplan place cts grt route route-report gds place-report channels picture check-floorplan \
-        check-floorplan-case check-floorplan-routed equivalence signoff-early ci ci-flow signoff-function model-tests signoff handoff pad-order routed-picture clean-flow versions
+        check-floorplan-case check-floorplan-routed equivalence signoff-early ci ci-flow signoff-function model-tests signoff handoff pad-order routed-picture clean-flow versions \
+        signoff-level signoff-function-eco ci-flow-eco
 
 all: place-report picture
 
@@ -155,9 +159,9 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk $(f
 check-floorplan: $(PLACED)/$(TOP).def
 	$(CHECK_FLOORPLAN) --def $<
 
-# the same check on the routed design, after the clock tree and the repairs
-check-floorplan-routed: $(RESULTS)/6_final.def
-	$(CHECK_FLOORPLAN) --def $<
+# the same check on the level's routed design, after the clock tree and the repairs, or after the ECO
+check-floorplan-routed: $(ROUTED_DEF)
+	$(CHECK_FLOORPLAN) --limits $(LEVEL_LIMITS) --def $<
 
 # Each case edits the placed DEF into a fault that the check must find; its first line names the failure.
 check-floorplan-case: $(PLACED)/$(TOP).def
@@ -176,16 +180,18 @@ check-floorplan-case: $(PLACED)/$(TOP).def
 equivalence: $(PLACED)/$(TOP).def
 	@$(call timed,equivalence,$(call prove_equivalent,$(BUILD)/equivalence,$(PLACED)/$(TOP).v,$(STAGES),$(RTL_FILES)))
 
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-
 signoff-early: $(PLACED)/$(TOP).def
 	@$(call timed,signoff-early,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early)
 
-# CI: the sign-off command's function checks, the model's tests and the flow through placement
-ci: signoff-function model-tests ci-flow
+# CI: the sign-off command's function checks, the model's tests and the flow through placement, then the same for
+# the ECO level
+ECO_LEVEL = $(TOP)_eco1
+
+ci: signoff-function model-tests ci-flow signoff-function-eco ci-flow-eco
 
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(call level_folder,build/signoff-function,$(LEVEL))
 
 model-tests:
 	python3 -m pytest -q tests/model
@@ -198,24 +204,60 @@ ci-flow:
 	$(MAKE) signoff-early
 	cat $(RUNTIME)
 
-# The whole sign-off from a clean checkout: every stage to the sealed GDS, the sign-off command, then our own
-# checks of the targets that it does not measure. Each step runs even when an earlier one fails, and the target
-# fails if any did. The layout stages keep THREADS, so that a rebuild repeats the layout; the sign-off command
-# may take more cores (SIGNOFF_THREADS), and SIGNOFF_ARGS=--record writes its figures to runs/signoff.csv.
-# The strict antenna deck runs on one core for about 20 minutes, so it starts beside the sign-off command as soon
-# as the GDS is written, and its log is printed once both have ended.
+signoff-function-eco:
+	$(MAKE) eco-src
+	$(MAKE) signoff-function LEVEL=$(ECO_LEVEL)
+
+# The ECO starts from the routed database of release 1.0, so the flow's placement is routed first.
+ci-flow-eco:
+	$(MAKE) $(RESULTS)/6_final.def
+	$(MAKE) eco-place
+	@$(call timed,signoff-early-eco,signoff run signoff/$(ECO_LEVEL).toml -j $(THREADS) \
+	    --early $(ECO)/layout/placed.def --out $(call level_folder,build/signoff-early,$(ECO_LEVEL)))
+	cat $(RUNTIME)
+
+# The whole sign-off from a clean checkout: release 1.0 from RTL to the sealed GDS, then the ECO of release 1.1
+# on its routed database. Each level has its layout, the sign-off command, then our own checks of the targets that
+# it does not measure, and its hand-off views. Each step runs even when an earlier one fails, and the target fails
+# if any did. The layout stages keep THREADS, so that a rebuild repeats the layout; the sign-off command may take
+# more cores (SIGNOFF_THREADS). SIGNOFF_ARGS goes to both levels' runs, unless ECO_SIGNOFF_ARGS is given for the
+# ECO. With --record, each run replaces the rows of its own configuration's name in runs/signoff.csv; a level
+# without rows fails the record check, so the ECO's first run is the one that records it. The strict antenna deck
+# runs on one core for about 20 minutes, so it starts beside the sign-off command as soon as the GDS is written,
+# and its log is printed once both have ended.
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 signoff:
-	rm -rf $(BUILD) build/signoff/$(TOP) $(CHECKS)
+	rm -rf $(BUILD) $(ECO)
+	status=0; \
+	$(MAKE) signoff-level LEVEL=$(TOP) || status=1; \
+	$(MAKE) eco LEVEL=$(TOP) || status=1; \
+	$(MAKE) signoff-level LEVEL=$(ECO_LEVEL) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
+	exit $$status
+
+# One level: its layout (the flow's stages for release 1.0, checks of the ECO's layout that make eco wrote), the
+# sign-off command with the antenna deck beside it, the checks and the hand-off. The checks run with -k, so that
+# one failure leaves the others' results. `make signoff-level LEVEL=corr_chip_eco1` signs off the ECO again.
+# Never try these two targets with make -n: their lines call make, so a dry run still starts the sign-off command,
+# which empties its folder.
+ifeq ($(LEVEL),$(TOP))
+LEVEL_LAYOUT = gds route-report routed-picture check-floorplan-routed pad-order
+else
+LEVEL_LAYOUT = check-floorplan-routed pad-order
+endif
+
+signoff-level:
+	rm -rf $(SIGNOFF_OUT) $(CHECKS)
 	mkdir -p $(CHECKS)
 	status=0; \
-	$(MAKE) gds route-report routed-picture check-floorplan-routed pad-order || status=1; \
+	$(MAKE) $(LEVEL_LAYOUT) || status=1; \
 	$(MAKE) --no-print-directory $(ANTENNA_CHECKS) > $(CHECKS)/antenna_steps.log 2>&1 & antenna=$$!; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$antenna || status=1; \
 	cat $(CHECKS)/antenna_steps.log; \
-	$(MAKE) $(OTHER_CHECKS) || status=1; \
+	$(MAKE) -k $(OTHER_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -223,31 +265,33 @@ signoff:
 # corner, a LEF abstract, an SDC for each mode, the pad order, and the reports of the grid and the BIST netlist
 # simulations from `make checks`. It needs the sign-off run and the checks. A packaged chip needs no timing model,
 # and the one that the router writes leaves out exceptions given with -through or -to, so none is handed off.
-HANDOFF = build/handoff
+HANDOFF = $(call level_folder,build/handoff,$(LEVEL))
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TYP_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
            $(foreach m,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 HANDOFF_REPORTS = $(CHECKS)/grid.rpt $(CHECKS)/grid_fast.rpt $(CHECKS)/power_fast.rpt $(CHECKS)/bist/run.log \
                   $(CHECKS)/bist_stuck/run.log
-SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
 
 # The pad order from the routed DEF, as a table and as the hand-off notes' reStructuredText, which sign-off
-# compares with the committed copy in doc/.
-PAD_ORDER = $(BUILD)/pad_order
-pad-order: $(RESULTS)/6_final.def scripts/pad_order.py
+# compares with the committed copy in doc/. An ECO level writes it among its checks.
+PAD_ORDER = $(if $(filter $(TOP),$(LEVEL)),$(BUILD)/pad_order,$(CHECKS)/pad_order)
+pad-order: $(ROUTED_DEF) scripts/pad_order.py
 	mkdir -p $(PAD_ORDER)
-	python3 scripts/pad_order.py --def $(RESULTS)/6_final.def --out $(PAD_ORDER)/pad_order.csv \
+	python3 scripts/pad_order.py --def $(ROUTED_DEF) --out $(PAD_ORDER)/pad_order.csv \
 	    --rst $(PAD_ORDER)/pad_order.rst
 
-handoff: $(FINAL)/$(TOP).gds $(RESULTS)/6_final.def flow/scripts/handoff_views.tcl pad-order
+# The layout writes its netlist and database beside the routed DEF: 6_final.v of the flow, corr_chip.v of the ECO.
+handoff: $(LEVEL_GDS) $(ROUTED_DEF) flow/scripts/handoff_views.tcl pad-order
 	@for file in $(HANDOFF_REPORTS) $(foreach c,$(HANDOFF_CORNERS),$(SIGNOFF_PARASITICS)/$(c).spef); do \
 	    test -f $$file || { echo "FAIL: $$file is missing; run make signoff first"; exit 1; }; done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/reports
-	cp $(FINAL)/$(TOP).gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(HANDOFF)/
-	mv $(HANDOFF)/6_final.def $(HANDOFF)/$(TOP).def && mv $(HANDOFF)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(LEVEL_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(ROUTED_DEF) $(HANDOFF)/$(TOP).def
+	cp $(ROUTED_DEF:.def=.v) $(HANDOFF)/$(TOP).v
 	$(foreach c,$(HANDOFF_CORNERS),cp $(SIGNOFF_PARASITICS)/$(c).spef $(HANDOFF)/$(TOP)_$(c).spef;)
-	ROUTED_DB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) CORNER_LIBS="$(SYNTH_LIBS)" \
+	ROUTED_DB=$(ROUTED_DEF:.def=.odb) HANDOFF_DIR=$(HANDOFF) CORNER_LIBS="$(SYNTH_LIBS)" \
 	    MODE_SDCS="func flow/constraints/func.sdc shift flow/constraints/shift.sdc mbist flow/constraints/mbist.sdc" \
 	    PORT_SDC=flow/constraints/pads.tcl \
 	    $(call layout_script,flow/scripts/handoff_views.tcl,$(HANDOFF)/reports/abstract.log)
@@ -268,7 +312,6 @@ routed-picture: $(RESULTS)/6_final.def flow/scripts/picture.tcl
 versions:
 	@$(TOOL_VERSIONS)
 
-include scripts/checks.mk
 include eco/eco.mk
 include tests/unit/unit.mk
 

@@ -3,9 +3,14 @@
 TOP ?= corr_chip
 BUILD ?= build/flow
 THREADS ?= 4
-CHECKS = build/checks
-SIGNOFF_CONFIG = signoff/$(TOP).toml
-SIGNOFF_OUT = build/signoff/$(TOP)
+
+# The level under check is a sign-off configuration's name: corr_chip for release 1.0, corr_chip_eco1 for the ECO
+# of release 1.1. A later level keeps its own folders, named by its suffix (build/checks-eco1).
+LEVEL ?= $(TOP)
+level_folder = $(1)$(if $(filter-out $(TOP),$(2)),-$(patsubst $(TOP)_%,%,$(2)))
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SIGNOFF_OUT = build/signoff/$(LEVEL)
+CHECKS = $(call level_folder,build/checks,$(LEVEL))
 
 include tools/sim/sim.mk
 
@@ -21,19 +26,32 @@ LAYOUT_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/s
                $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(foreach m,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-# the routed design and its extraction, as the sign-off run used them
-ROUTED_DEF ?= $(shell python3 scripts/signoff_files.py $(SIGNOFF_CONFIG) def)
+# the level's routed design, GDS and limits as its sign-off configuration names them, and the extraction of the
+# sign-off run
+level_file = $(shell python3 scripts/signoff_files.py $(SIGNOFF_CONFIG) $(1))
+ROUTED_DEF ?= $(call level_file,def)
+LEVEL_GDS ?= $(call level_file,gds)
+LEVEL_LIMITS ?= $(call level_file,include)
 SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CORNER_typ = typ_1p20V_25C
 CORNER_fast = fast_1p32V_m40C
 upper = $(if $(filter typ,$(1)),TYP,FAST)
 INSERTION_SDC ?= flow/constraints/func.sdc
 
-# The final netlist is the one that sign-off writes; until there is one, the placed netlist of the flow.
+# The final netlist is the one that sign-off writes. Until there is one, release 1.0 takes the placed netlist of
+# the flow, and an ECO level the netlist that the ECO stage writes beside its routed DEF, as it does the chain report.
 FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+ifeq ($(LEVEL),$(TOP))
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
-NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST) $(PLACED_NETLIST)))
+LAYOUT_NETLIST ?= $(PLACED_NETLIST)
 CHAIN_REPORT ?= $(BUILD)/logs/ihp-sg13g2/$(TOP)/base/3_1_place_gp_skip_io.log
+LEVEL_RTL_FILES ?= $(RTL_FILES)
+else
+LAYOUT_NETLIST ?= $(ROUTED_DEF:.def=.v)
+CHAIN_REPORT ?= $(dir $(ROUTED_DEF))chains.rpt
+LEVEL_RTL_FILES ?= $(call level_file,rtl)
+endif
+NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST) $(LAYOUT_NETLIST)))
 
 # simulation models: kit SRAMs, kit cells from their Verilog (four-state) or from Liberty (netlists)
 SRAM_CORES = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -60,6 +78,10 @@ bench_failed = ! grep -qx "BENCH PASS" $(1) && grep -q "BENCH FAIL" $(1) || { ta
 # The netlist under test must exist.
 # $(1) netlist
 need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run the flow, or give NETLIST=FILE"; exit 1; }
+
+# The level's RTL files must exist.
+# $(1) files
+need_rtl = test -n "$(1)" && ls $(1) > /dev/null || { echo "FAIL: no RTL of $(LEVEL); for an ECO level, run make eco-src"; exit 1; }
 
 .PHONY: checks antenna-strict antenna-strict-bad antenna-strict-clean insertion insertion-corners grid-report \
         grid-report-bad power-fast grid-report-fast scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
@@ -157,10 +179,10 @@ scan-shift-broken: $(LIBERTY_CELL_MODELS)
 
 # four-state reset from unknown, on the RTL or, with XCHECK_DESIGN=netlist, on the netlist
 XCHECK_DESIGN ?= rtl
-XCHECK_FILES = $(if $(filter netlist,$(XCHECK_DESIGN)),$(NETLIST),$(RTL_FILES))
+XCHECK_FILES = $(if $(filter netlist,$(XCHECK_DESIGN)),$(NETLIST),$(LEVEL_RTL_FILES))
 
 xcheck:
-	$(if $(filter netlist,$(XCHECK_DESIGN)),@$(call need_netlist,$(NETLIST)))
+	@$(if $(filter netlist,$(XCHECK_DESIGN)),$(call need_netlist,$(NETLIST)),$(call need_rtl,$(XCHECK_FILES)))
 	mkdir -p $(CHECKS)/xcheck
 	@printf '%s\n' -DFUNCTIONAL $(KIT_CELL_MODELS) $(SRAM_MODELS) $(XCHECK_FILES) tests/xcheck/xcheck_tb.sv \
 	    > $(CHECKS)/xcheck/files.f
@@ -171,12 +193,12 @@ xcheck:
 # Memory BIST through JTAG on the netlist, with the kit's models and with one accumulator bit stuck.
 # BIST_DESIGN=rtl runs it on the RTL.
 BIST_DESIGN ?= netlist
-BIST_FILES = $(if $(filter rtl,$(BIST_DESIGN)),$(RTL_FILES),$(NETLIST))
+BIST_FILES = $(if $(filter rtl,$(BIST_DESIGN)),$(LEVEL_RTL_FILES),$(NETLIST))
 STUCK_ACC ?= 3
 
 # $(1) folder, $(2) SRAM models, $(3) defines
 define run_bist
-$(if $(filter rtl,$(BIST_DESIGN)),,@$(call need_netlist,$(NETLIST)))
+@$(if $(filter rtl,$(BIST_DESIGN)),$(call need_rtl,$(BIST_FILES)),$(call need_netlist,$(NETLIST)))
 mkdir -p $(1)
 @printf '%s\n' -DFUNCTIONAL $(LIBERTY_CELL_MODELS) $(2) $(BIST_FILES) tests/bist/bist_tb.sv > $(1)/files.f
 $(VERILATE) $(3) --top-module bist_tb -Mdir $(1)/obj -f $(1)/files.f > $(1)/build.log 2>&1 \
@@ -203,9 +225,8 @@ ANTENNA_EDITS = 's/area(d) > 0.16 ? 1 : 0/0/' \
                 's/{ var =>/{ "d" => diode, var =>/' \
                 's/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
                 "s|^ *script_dir = .*|script_dir = '$(KIT_ANTENNA_DECKS)'|"
-FINAL ?= $(BUILD)/final
 ANTENNA = $(CHECKS)/antenna
-ANTENNA_GDS ?= $(FINAL)/$(TOP).gds
+ANTENNA_GDS ?= $(LEVEL_GDS)
 ANTENNA_TOP ?= $(TOP)
 ANTENNA_TIMEOUT ?= 90m
 
@@ -215,7 +236,7 @@ ANTENNA_TIMEOUT ?= 90m
 antenna-strict:
 	mkdir -p $(ANTENNA)
 	rm -f $(ANTENNA)/strict.drc $(ANTENNA)/antenna.lyrdb
-	test -f $(ANTENNA_GDS) || { echo "FAIL: $(ANTENNA_GDS) is missing"; exit 1; }
+	test -f "$(ANTENNA_GDS)" || { echo "FAIL: $(ANTENNA_GDS) is missing"; exit 1; }
 	cp $(KIT_ANTENNA_DECKS)/antenna.drc $(ANTENNA)/strict.drc
 	@for edit in $(ANTENNA_EDITS); do \
 	    cp $(ANTENNA)/strict.drc $(ANTENNA)/before.drc; \
