@@ -123,11 +123,9 @@ $(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/sealring.gds fl
 .PHONY: eco
 eco: $(ECO_LAYOUT)/$(TOP).def $(ECO_FINAL)/$(TOP).gds
 
-# pictures of the ECO layout with its new cells highlighted, for the run records
+# pictures of the ECO layout with its new cells in red, whole and around them, for the run records
 .PHONY: eco-picture
-eco-picture: $(ECO_LAYOUT)/$(TOP).def flow/eco/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< NEW_CELLS=$(ECO_LAYOUT)/new_cells.txt PNG=$(ECO_LAYOUT)/$(TOP)_eco1.png \
-	    ZOOM_PNG=$(ECO_LAYOUT)/$(TOP)_eco1_zoom.png TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" \
-	    openroad -exit -no_splash flow/eco/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1 \
-	    || { tail -20 $(ECO_LAYOUT)/picture.log; exit 1; }
+eco-picture: $(ECO_LAYOUT)/$(TOP).def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< $(foreach lef,$(TECH_LEF) $(LAYOUT_LEFS),--lef $(lef)) \
+	    --marked $(ECO_LAYOUT)/new_cells.txt --png $(ECO_LAYOUT)/$(TOP)_eco1.png --zoom-png $(ECO_LAYOUT)/$(TOP)_eco1_zoom.png
 	mkdir -p runs && cp $(ECO_LAYOUT)/$(TOP)_eco1.png $(ECO_LAYOUT)/$(TOP)_eco1_zoom.png runs/
