@@ -183,11 +183,11 @@ equivalence: $(PLACED)/$(TOP).def
 signoff-early: $(PLACED)/$(TOP).def
 	@$(call timed,signoff-early,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early)
 
-# CI: the sign-off command's function checks, the model's tests and the flow through placement, then the same for
-# the ECO level
+# CI: the sign-off command's function checks, the model's tests, the unit benches and the flow through placement,
+# then the function checks of the ECO level and the ECO through placement
 ECO_LEVEL = $(TOP)_eco1
 
-ci: signoff-function model-tests ci-flow signoff-function-eco ci-flow-eco
+ci: signoff-function model-tests unit-tests ci-flow signoff-function-eco ci-flow-eco
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \

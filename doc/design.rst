@@ -315,9 +315,123 @@ Hand-off
 ``make handoff``, which ``make signoff`` runs last, collects the views of the signed-off layout in
 ``build/handoff``: the sealed and filled GDS, the routed DEF and netlist, sign-off's extraction at each corner, a LEF
 abstract, an SDC for each mode, the pad order, and the reports of the grid at 1.25 times peak and of BIST on the
-final netlist. The hand-off notes (``doc/handoff.rst``) list each view with its target, and give the pad order,
+final netlist. The hand-off notes list each view with its target, and give the pad order,
 the grid as built, the IR and current-density basis, BIST, scan and the clock insertion at each corner.
 
 The chip is one flat level with its own pad ring, so the abstract serves a board or package flow, not a larger die,
 and no timing model is handed off. The extraction holds no wire for the 34 nets from each signal pad's pin to its
 port, where the bond pad covers the pin.
+
+Release 1.1: the prompt floor
+-----------------------------
+
+A channel that is searching, or has lost lock, has a prompt metric made of noise, and fractions of it flag every
+pair at every epoch. Release 1.1 adds ``METRIC_FLOOR`` (0x00E): below the floor every flag of the record is clear.
+Release 1.0 is signed off, so the change is an ECO on its routed database, and the 1.0 RTL, constraints and flow
+scripts stay as they are. ``make`` rebuilds the 1.0 layout and applies the change on top of it.
+
+Change
+~~~~~~
+
+The floor register sits in ``config_regs`` with a clock gate of its own, like every other register there. In the
+metric unit one flop takes ``mP < floor`` on the edge that loads prompt's metric and the fractions, and gates every
+flag bit as it is formed. The comparison therefore sees the floor and fractions of one moment, which gives the rule
+on the interface page that a write meeting a dump lands whole in one record or the next. The RTL, model, bench and
+case changes are patches in ``eco/``, which ``make eco-src`` applies to a copy in the build folder. The 1.0 bench
+keeps running on the 1.0 RTL.
+
+The patch netlist
+~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL restructures logic far from the change. Its cell count and its worst path at synthesis
+both move, so its cones could not be copied into the 1.0 database without replacing most of it. We write the change
+instead as a small RTL module, ``eco/floor_patch.sv``, whose inputs are 1.0 register outputs and the present
+next-state nets of the 40 registers it changes, and whose outputs are their new next states. The 24 read-back bits
+of ``response_q`` become ``old | (read_floor & floor)`` and the two version bits flip at ``ID``. Each of the 16
+flags becomes ``old & !(below_floor & writing_this_flag)``. The floor flops, their gate and the comparison flop are
+inside the module, in the chip's hierarchy, so they take the names that synthesis of the patched RTL gives.
+
+Two details were not obvious. The kit's flops reset only to 0, so ``prompt_q``, which resets to 1, holds its
+complement in the 1.0 netlist, and the patch reads it inverted (``scripts/eco_patch.py`` checks that the port table
+says so). And the patch is mapped for a 2 ns clock, because its cells sit on long wires and below a deeper clock
+than synthesis sees. At 7.4 ns the comparison came out as a 20-gate ripple that missed setup by 8 ns once placed.
+
+``make eco-prove`` splices the patch into the 1.0 synthesized netlist and proves the result equal to the patched
+RTL. Sign-off then proves the routed ECO netlist against the patched RTL's own synthesis and against the RTL.
+
+Cells and sizes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - what they are
+   * - patch netlist
+     - 183
+     - 24 floor flops and the comparison flop (as scan flops), the clock gate, a tie cell, the comparison, the
+       decode, the read-back and version bits and the flag gating
+   * - tree leaves
+     - 9
+     - three clock buffers under the gate, three ``rst_n`` and three ``scan_en`` leaves, eight flops each
+   * - branch and fanout buffers
+     - 102
+     - on every net that reaches a new pin more than 150 um from its driver, or that the new pins would take over the
+       fanout limit of 8
+   * - delay cells
+     - 2
+     - scan inputs where a chain enters the floor register
+   * - total
+     - 296
+     - the estimate before layout was 200 to 350, the ECO's goal is at most 350
+
+The branch buffers are the largest share. The floor register stands beside the prompt metric's register, so the
+comparison is short, and the long wires fall on the register's load from ``command_wdata_q`` and on its read-back
+into ``response_q``, which have a whole cycle each. Each such wire gets a buffer beside its driver, so that neither a
+1.0 register nor a small patch cell drives 400 um of wire. Two 1.0 registers, ``step_q[0]`` and ``pair_q[1]`` of the
+metric unit, already drove eight pins, so one of their pins joins the new ones behind a buffer.
+
+The new nets and the 1.0 nets that gain or lose a pin come to 482 (sign-off's ``nets_rerouted``). We estimated up to
+350 new nets and about 160 touched 1.0 nets (110 register outputs read, 40 next states, the tree and chain nets),
+and the goal is 510.
+
+Clock, reset and scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty fanout limit of 8 holds on clock nets too, so the gate drives three new ``sg13g2_buf_16`` leaves of
+eight floor flops each, grouped by position, and no tree is rebuilt. A gate and a leaf buffer add about 0.6 ns at
+the slow corner. Hung from a leaf, the floor flops came out at 2.55 ns against a mean of 1.90 ns, and since they take
+``rst_n`` they must stay within 0.5 ns of the mean. The gate therefore hangs from a net one level above the leaves.
+The comparison flop is clocked like its neighbours and takes a free load of the nearest leaf.
+
+The ``rst_n`` and ``scan_en`` trees are balanced like a clock's, so a new leaf hangs from a net that already drives
+register pins. Hung near the pad, the floor flops' reset failed removal by 2.2 ns at the fast corner. The floor flops
+then need no delay cell on their reset, and their data inputs are met at the fast corner by the length of their
+wires from ``command_wdata_q``.
+
+Scan and placement
+~~~~~~~~~~~~~~~~~~
+
+The 25 new flops are scan flops on ``core_clk``, split 13 and 12 so that the chains stay one flop apart: 12 floor
+flops on each chain, in position order, and the comparison flop on chain 1, which had one shift cycle fewer. Each
+group goes in where its chain passes nearest to it, between two flops of the core clock's ungated tree, so no lockup
+latch is needed and both chains still end on ``core_clk`` flops. The chains become 4,040 and 4,041 flops with 4,040
+shift cycles each, and the ECO writes its own chain report, which the scan shift simulation reads.
+
+Every 1.0 cell is locked while the new cells are legalized, so none moves. The gates that give a 1.0 register its
+new next state stand beside that register, so that its old next-state net keeps its length. Fill cells are taken
+out first and put back after routing.
+
+Route and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The wires of the 482 touched nets are destroyed, and incremental global routing and detailed routing take them and
+the new nets around the 1.0 wires. Global routing foresaw six antenna violations, which detailed routing cured,
+and the antenna check after it found none, so no repair round was needed. Final report, stream, seal ring and fill are those of 1.0, and the whole ECO stage takes about three minutes.
+
+``signoff/corr_chip_eco1.toml`` includes the locked limits of ``corr_chip_eco1``, the same as 1.0's. Its frozen
+check starts from the 1.0 routed DEF and keeps ports, pins, pin order, outline, placement and clock tree. Only the
+clock tree changes: the gate, its three leaves and the 25 new flops, each named under ``except``. The new logic
+cells appear in no kept item and are bounded by the goals on cells added, cells moved and nets rerouted.
+

@@ -112,6 +112,59 @@ column says whether that check has been run on the design as it stands.
      - Sign-off crossings on the routed layout (reset crossings verified); the copy above, placed, fails with 67
        unlisted crossings from ``rst_n`` into the ring domain.
 
+Release 1.1
+-----------
+
+The plan of release 1.1, the prompt floor made as an ECO on the routed 1.0 layout, was read against the requirements
+and the 1.0 design as built, before work on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The kit has one clock-gate size and the ECO rebuilds no tree, so the floor register's gate would drive 24
+       clock pins against the fanout limit of 8, and the extra level would clock the floor flops about 0.6 ns after
+       their sources with no hold cells planned.
+     - medium
+     - The gate drives three new leaf buffers of eight flops each. It hangs one level above the leaves, so that
+       the floor flops stay within 0.5 ns of the mean arrival, and their data, scan and reset inputs are checked for
+       hold, with delay cells where needed.
+     - Sign-off's electrical, clocks and slack checks on the ECO layout, and the insertion check on its final
+       netlist at the three corners.
+   * - E2
+     - All 25 new flops in one chain would leave the chains 25 flops apart, and the scan shift would compare at the
+       1.0 lengths and fail.
+     - medium
+     - 13 and 12 new flops, the 13 on the chain with fewer shift cycles, and a chain report written by the ECO.
+     - Scan shift through both chains of the ECO's final netlist with the ECO's chain report; the floorplan check
+       (chain balance) on the ECO's routed DEF.
+   * - E3
+     - New logic cells appear in no kept item, so naming each under ``except`` would fail the frozen check, and a
+       1.0 gate swept by the ECO would show as removed.
+     - medium
+     - ``except`` names only what the clock tree reports (the gate, its leaves, the new flops). New logic is bounded
+       by goals on cells added, moved and nets rerouted, and nothing of 1.0 is swept or moved.
+     - Sign-off's frozen and goals checks on the ECO layout.
+   * - E4
+     - A frozen start on the router's database cannot be read by the sign-off tools.
+     - medium
+     - The start is the 1.0 routed DEF, which ``make`` rebuilds unchanged.
+     - Sign-off's frozen check runs and passes on the ECO layout.
+   * - E5
+     - Some channel is always integrating, so a floor write cannot be placed between integrations, and a comparison
+       loaded during the multiply steps would pair old fractions with a new floor.
+     - medium
+     - The comparison flop loads on the edge that loads prompt's metric and the fractions, and the interface page
+       states that a write meeting a dump gives each record either value for all its flags.
+     - ``+test=max_rate`` writes the floor in the middle of a burst of 16 dumps, and each record is checked against
+       the model's outcome with the old or the new floor.
+
 Surviving mutants
 -----------------
 

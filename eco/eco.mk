@@ -129,3 +129,17 @@ eco-picture: $(ECO_LAYOUT)/$(TOP).def scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $< $(foreach lef,$(TECH_LEF) $(LAYOUT_LEFS),--lef $(lef)) \
 	    --marked $(ECO_LAYOUT)/new_cells.txt --png $(ECO_LAYOUT)/$(TOP)_eco1.png --zoom-png $(ECO_LAYOUT)/$(TOP)_eco1_zoom.png
 	mkdir -p runs && cp $(ECO_LAYOUT)/$(TOP)_eco1.png $(ECO_LAYOUT)/$(TOP)_eco1_zoom.png runs/
+
+# the worst paths through the new cells, on sign-off's extraction, setup at slow and hold at fast
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_LAYOUT)
+	$(foreach corner,slow_1p08V_125C:SYNTH fast_1p32V_m40C:FAST,TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" \
+	    LIBS="$($(word 2,$(subst :, ,$(corner)))_LIBS)" DEF=$(ECO_LAYOUT)/$(TOP).def \
+	    SPEF=build/signoff/$(TOP)_eco1/parasitics/$(word 1,$(subst :, ,$(corner))).spef SDC=flow/constraints/func.sdc \
+	    NEW_CELLS=$(ECO_LAYOUT)/new_cells.txt CORNER=$(word 1,$(subst :, ,$(corner))) \
+	    REPORT=$(ECO_LAYOUT)/paths_$(word 1,$(subst :, ,$(corner))).rpt \
+	    openroad -exit -no_splash -threads $(THREADS) flow/eco/paths.tcl \
+	    > $(ECO_LAYOUT)/paths_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/paths_$(word 1,$(subst :, ,$(corner))).log; exit 1; }; \
+	    head -1 $(ECO_LAYOUT)/paths_$(word 1,$(subst :, ,$(corner))).rpt;)
