@@ -184,10 +184,10 @@ signoff-early: $(PLACED)/$(TOP).def
 	@$(call timed,signoff-early,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early)
 
 # CI: the sign-off command's function checks, the model's tests, the unit benches and the flow through placement,
-# then the function checks of the ECO level and the ECO through placement
+# then the function checks of the ECO level, the hand-made mutants of the floor logic and the ECO through placement
 ECO_LEVEL = $(TOP)_eco1
 
-ci: signoff-function model-tests unit-tests ci-flow signoff-function-eco ci-flow-eco
+ci: signoff-function model-tests unit-tests ci-flow signoff-function-eco eco-floor-mutants ci-flow-eco
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
@@ -313,6 +313,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 include eco/eco.mk
+include tests/eco/floor_mutants.mk
 include tests/unit/unit.mk
 
 clean-flow:

@@ -170,7 +170,14 @@ Surviving mutants
 
 Sign-off's mutant check draws 30 changes from the whole RTL and 20 from its control logic, and runs the bench
 against each. The survivors of the draw on the current RTL are below, with the reason that no bench run at the
-ports catches them. The bench holds at most 12 runs and may not force a signal inside the design, so a run with a
+ports catches them. The draw on the release 1.1 RTL, with the patched bench, leaves the same five (26 of 30 and 19
+of 20), since it takes none of its mutants from the floor logic. Fifteen mutants of the floor logic written by hand
+(the write decode both ways, a lost reset, the read-back at 0, a stuck floor bit, the comparison inverted and as
+``<=``, the comparison loaded every cycle, never or on the early tap, the sum or difference flags not floored, the
+old version, floor bit 23 ignored, and the floor compared live at each pair) are each caught by the patched bench
+(``make eco-floor-mutants``, which CI runs). Five of them are caught by one run only: a stuck floor bit and ``<=`` by
+``epochs_strobe``, the unfloored sum flags by ``reset_tap``, floor bit 23 by ``time_mark`` and the live comparison
+by ``max_rate``. The bench holds at most 12 runs and may not force a signal inside the design, so a run with a
 fault injected on a memory's output is not possible there.
 
 .. list-table::
