@@ -185,6 +185,9 @@ def check_mutant(mutant, settings):
         return {"built": False, "problem": f"{problem}, see {folder}/build.log"}
     failures = run_all(folder, binary, mutant["runs"], settings["runs"], settings["start"], settings["period"],
                        settings["timeout"])
+
+    # Each build takes about 300 MB; the logs and command files stay.
+    shutil.rmtree(folder / "obj", ignore_errors=True)
     return {"built": True, "failures": failures}
 
 

@@ -187,7 +187,8 @@ name = ["u_core.u_framer.divider_q*"]
 reason = "clocked near the root of the core trunk by design, so that the divided clock's tree ends inside the insertion cap"
 
 # Planted faults that the project's hand-off checks must catch. The routed DEF is taken as up to date (make -o), so
-# that no check rebuilds the layout in the copy. The grid report has none: it reads the IR solution that this run
+# that no check rebuilds the layout in the copy. A copy of a project over 3 GB leaves out large built files that
+# the run does not read, so the netlist is named. The grid report has none: it reads the IR solution that this run
 # writes, and its own case with an overloaded pad strap runs in make signoff (grid-report-bad).
 [[fault]]
 name = "swapped_pad"
@@ -199,11 +200,13 @@ says = "FAIL west pads in order"
 name = "broken_scan_chain"
 build = "python3 scripts/break_chain.py build/flow/results/ihp-sg13g2/corr_chip/base/6_final.v build/flow/broken.v && mv build/flow/broken.v build/flow/results/ihp-sg13g2/corr_chip/base/6_final.v"
 command = "make --no-print-directory scan-shift NETLIST=build/flow/results/ihp-sg13g2/corr_chip/base/6_final.v"
+needs = ["build/flow/results/ihp-sg13g2/corr_chip/base/6_final.v"]
 says = "BENCH FAIL"
 
 [[fault]]
 patch = "tests/faults/stuck_acc3.patch"
 command = "make --no-print-directory bist-netlist NETLIST=build/flow/results/ihp-sg13g2/corr_chip/base/6_final.v"
+needs = ["build/flow/results/ihp-sg13g2/corr_chip/base/6_final.v"]
 says = "failing macros: ACC3"
 
 # the pad order in the hand-off notes, as the routed layout gives it

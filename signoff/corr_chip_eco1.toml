@@ -215,7 +215,8 @@ figure = "nets_rerouted"
 max = 510
 
 # Planted faults of release 1.0, on the ECO's layout and netlist. The routed DEF is taken as up to date (make -o),
-# so that no check rebuilds the layout in the copy.
+# so that no check rebuilds the layout in the copy. A copy of a project over 3 GB leaves out large built files that
+# the run does not read, so the netlist is named.
 [[fault]]
 name = "swapped_pad"
 build = "sed -i -f tests/cases/floorplan_swapped_pad.sed build/eco/layout/corr_chip.def"
@@ -226,11 +227,13 @@ says = "FAIL west pads in order"
 name = "broken_scan_chain"
 build = "python3 scripts/break_chain.py build/eco/layout/corr_chip.v build/eco/broken.v && mv build/eco/broken.v build/eco/layout/corr_chip.v"
 command = "make --no-print-directory -o build/eco/layout/corr_chip.def scan-shift LEVEL=corr_chip_eco1 NETLIST=build/eco/layout/corr_chip.v"
+needs = ["build/eco/layout/corr_chip.v"]
 says = "BENCH FAIL"
 
 [[fault]]
 patch = "tests/faults/stuck_acc3.patch"
 command = "make --no-print-directory -o build/eco/layout/corr_chip.def bist-netlist LEVEL=corr_chip_eco1 NETLIST=build/eco/layout/corr_chip.v"
+needs = ["build/eco/layout/corr_chip.v"]
 says = "failing macros: ACC3"
 
 # the pad order, unchanged by the ECO, as the ECO's routed layout gives it
