@@ -14,3 +14,18 @@ corr_chip,setup_slack_ns,0.034594
 corr_chip,synth_cells,40117
 corr_chip,timed_endpoints,63258
 corr_chip,wire_length_um,3.11353e+06
+corr_chip_eco1,bench_channel_msps,720.2
+corr_chip_eco1,cell_area_um2,948000
+corr_chip_eco1,core_area_um2,3.3024e+06
+corr_chip_eco1,die_area_um2,6.4313e+06
+corr_chip_eco1,excepted_endpoints,906
+corr_chip_eco1,exceptions,26
+corr_chip_eco1,hold_slack_ns,0.097937
+corr_chip_eco1,max_delays_ns,7.405
+corr_chip_eco1,multicycles,7
+corr_chip_eco1,period_ns,7.405
+corr_chip_eco1,power_mw,59.5721
+corr_chip_eco1,setup_slack_ns,0.008036
+corr_chip_eco1,synth_cells,40104
+corr_chip_eco1,timed_endpoints,63485
+corr_chip_eco1,wire_length_um,3.19549e+06
