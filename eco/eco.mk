@@ -120,8 +120,9 @@ $(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/sealring.gds fl
 	    -rd output=$@ > $(ECO_FINAL)/fill.log 2>&1 || { tail -20 $(ECO_FINAL)/fill.log; exit 1; })
 	tail -1 $(ECO_FINAL)/fill.log
 
+# the layout with its sources and the patched RTL's synthesis, which sign-off compares it with
 .PHONY: eco
-eco: $(ECO_LAYOUT)/$(TOP).def $(ECO_FINAL)/$(TOP).gds
+eco: $(ECO_DESIGN) $(ECO_SYNTH) $(ECO_LAYOUT)/$(TOP).def $(ECO_FINAL)/$(TOP).gds
 
 # pictures of the ECO layout with its new cells in red, whole and around them, for the run records
 .PHONY: eco-picture
