@@ -259,7 +259,7 @@ tracks of Metal2 and Metal4 on every row under a stripe. The stacks now have six
 16% of capacity on Metal2 and Metal4, and the drop rose to 3.4 and 3.9 mV. The top mesh keeps its 10 um at 75 um,
 since it carries the drop that matters and TopMetal1 and TopMetal2 need its metal for their 25% minimum density;
 the six supply pairs keep their places, since each pad carries 5.6 to 8.9 mA, under 27% of its connection's limit.
-The record is in ``runs/power_grid.rst``.
+The run record "Power grid: maps and sizing" gives the maps before and after.
 
 Timing budgets
 --------------
@@ -402,8 +402,9 @@ Clock, reset and scan enable
 The Liberty fanout limit of 8 holds on clock nets too, so the gate drives three new ``sg13g2_buf_16`` leaves of
 eight floor flops each, grouped by position, and no tree is rebuilt. A gate and a leaf buffer add about 0.6 ns at
 the slow corner. Hung from a leaf, the floor flops came out at 2.55 ns against a mean of 1.90 ns, and since they take
-``rst_n`` they must stay within 0.5 ns of the mean. The gate therefore hangs from a net one level above the leaves.
-The comparison flop is clocked like its neighbours and takes a free load of the nearest leaf.
+``rst_n`` they must stay within 0.5 ns of the mean. The gate therefore hangs from a net one level above the leaves,
+which brings them to 2.39 ns, 0.495 ns after the mean. That is inside the rule by only 5 ps, and a change that adds
+load to that trunk net would break it. The comparison flop is clocked like its neighbours and takes a free load of the nearest leaf.
 
 The ``rst_n`` and ``scan_en`` trees are balanced like a clock's, so a new leaf hangs from a net that already drives
 register pins. Hung near the pad, the floor flops' reset failed removal by 2.2 ns at the fast corner. The floor flops

@@ -3,8 +3,9 @@ Hand-off notes
 
 ``corr_chip`` is handed to chip integration as a whole die: a sealed and filled GDS of 2,536 um square with 52 pads,
 ready for packaging. These notes list the views, the pad order, the supply grid as built and the reports that go
-with them. Every figure comes from the release run of release 1.0, ``make signoff`` with the release bars from a clean
-checkout of commit 2b817c2, which ended in SIGNOFF PASS (``runs/release.rst``).
+with them. The figures of the sections up to Release 1.1 come from the release run of release 1.0, ``make signoff``
+with the release bars from a clean checkout of commit 2b817c2, which ended in SIGNOFF PASS (run record "Release 1.0 run").
+Release 1.1, below, adds a register by an ECO on that layout and keeps all else.
 
 Views
 -----
@@ -87,7 +88,7 @@ north edges, feed the pad ring, whose IO rails run all the way round. As built, 
 * over each of the nine SRAMs, Metal5 straps 3 um wide at 20 um pitch across the macro's ``VDD!``,
   ``VDDARRAY!`` and ``VSS!`` stripes on Metal4, joined down to them and up to the TopMetal1 straps.
 
-``doc/design.rst`` (section Power grid) derives the sizes, and ``runs/power_grid.rst`` records how the maps set them.
+The design notes (section Power grid) derive the sizes, and the run record "Power grid: maps and sizing" shows how the maps set them.
 
 IR drop and current density
 ---------------------------
@@ -178,19 +179,61 @@ register. Two chips at opposite corners therefore latch it 1.196 ns apart, which
 at the speed of light (0.2998 m/ns). Chips on one board at one temperature and supply lie far closer, and between
 the typical and the fast corner the spread is 0.440 ns (0.132 m).
 
+Release 1.1
+-----------
+
+Release 1.1 is the same die with ``METRIC_FLOOR`` added (interface page, ``ID`` version 0x02), made as an ECO on
+the routed 1.0 layout. Ports, pad order, outline, pads, grid and every 1.0 cell's place are unchanged, which
+sign-off's frozen check confirms against the 1.0 routed DEF, so a package or board made for 1.0 takes 1.1 as it is.
+A customer takes release 1.1: it does everything 1.0 does, and with the floor at its reset value of 0 its records
+are those of 1.0.
+
+``make signoff`` builds 1.0 and then the ECO, signs off both, and collects the ECO's views in ``build/handoff-eco1``
+with the same files and names as above. The ECO's layout comes from ``make eco`` (``flow/eco/``), not from the
+flow's stages. Its figures come from the ECO's recorded run (run record "Release 1.1 ECO: the prompt floor on the routed 1.0 layout").
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+   * - cells added, moved, removed
+     - 296, 0, 0
+   * - setup and hold, every mode and corner
+     - +0.008 ns and +0.098 ns
+   * - insertion, worst flop, slow / typ / fast
+     - 2.546 / 1.606 / 1.060 ns (the floor register)
+   * - insertion, time-mark register, slow / typ / fast
+     - 2.008 / 1.250 / 0.809 ns
+   * - static drop at 1.25 times, typical (59.57 mW) and fast (74.54 mW)
+     - 3.09 / 4.09 mV of 24 mV and 3.52 / 4.65 mV of 26.4 mV
+   * - worst current density, typical and fast
+     - 33.5% and 38.1% of the limit
+   * - scan chains
+     - 4,040 and 4,041 flops, 4,040 shift cycles each, 0 mismatches
+   * - BIST on the final netlist
+     - pass; with the stuck bit, ACC3 named
+
+The time-mark latch spread between chips at opposite corners is 2.008 - 0.809 = 1.199 ns (0.359 m), as in 1.0. The
+tester timing of scan is unchanged, and the chain lengths are those above, as the ECO's chain report gives them.
+
 Known weaknesses and open items
 -------------------------------
 
 The README lists them, and at this release they are:
 
-* Five mutants survive the sign-off draw, each argued in the review table (``doc/design_review.rst``): the BIST
+* Five mutants survive the sign-off draw, each argued in the design review (section Surviving mutants): the BIST
   command echo on SBUF1, bit 26 of the mark's cycle count, the ``scan_en`` pad and a clock gate's test enable stuck
   at 0, and an inverted record start at 12 taps.
 * The setup margin is thin: +0.035 ns on ``rst_n`` into the TAP's reset synchronizer, a long buffered net within a
-  7.405 ns bound.
+  7.405 ns bound, and +0.008 ns in release 1.1.
+* In release 1.1 the floor register's clock arrives 0.495 ns after the mean of the port registers, 5 ps inside the
+  0.5 ns rule.
 * The routed hold repair runs one round, since a second round stopped the layout tool with an internal error on an
   earlier layout.
 * The multicycle path of the time mark rests on the RTL and bench assertions named beside it in the constraints, not
   on a formal proof.
 * The power, drop and current density are estimates from activity without cell delays.
-* The unit benches in ``tests/unit`` are not run by ``make`` or CI.
+* The check of a floor write that meets a dump (``+test=max_rate``) was timed to land inside one channel's metric
+  steps by trying write times. Should the dump timing move, the run still passes with either outcome, but it no
+  longer shows that one record takes one value for all its flags.
