@@ -29,3 +29,5 @@ signoff_whole_0acc60d,sign-off (whole),0.223,0.000,0.043,0,0 (Pad.fR not counted
 signoff_whole_221daba,sign-off (whole),0.035,0.000,0.120,0,0 (Pad.fR not counted),943219,make signoff --record with the reset bypass cell and new chain stitching: SIGNOFF PASS (29 checks); reset crossings verified; strict antenna 0 markers; insertion 2.188 ns; IR 0.27% at 59.5 mW
 signoff_whole_066fd43,sign-off (whole),0.035,0.000,0.120,0,0 (Pad.fR not counted),943219,make signoff without --record: SIGNOFF PASS (30 checks; 4 not applicable); same routed DEF; every recorded figure equal; project checks pass
 release_2b817c2,sign-off (whole; release bars),0.035,0.000,0.120,0,0 (Pad.fR not counted),943219,release 1.0 from a clean clone: SIGNOFF PASS (32 checks; 2 not applicable); 3 planted faults caught; pad order rebuilt equal; die 6431296 um2; same routed DEF
+eco1_record_b2b1eb0,ECO sign-off (whole),0.008,0.000,0.098,0,0 (Pad.fR not counted),948000,make signoff-level LEVEL=corr_chip_eco1 --record: 31 passed; faults failed before planting (copies past 3 GB lacked the netlist); passed after needs (--only faults); 296 cells added; 0 moved; 482 nets rerouted
+release11_76d6a0b,sign-off of both levels (release bars),0.008,0.000,0.098,0,0 (Pad.fR not counted),948000,release 1.1 from a clean clone: corr_chip SIGNOFF PASS (32) and corr_chip_eco1 SIGNOFF PASS (33); both routed DEFs rebuilt unchanged; every project check passes; 79 min

@@ -5,17 +5,19 @@ channels at 135.036 MHz in IHP SG13G2: eight-lane carrier wipe-off, a carrier-ai
 taps at sub-chip offsets plus a programmable strobe tap, 24-bit accumulators in six SRAM strips with two epoch
 banks, pair metrics at every 1 ms epoch, a daisy-chained register ring and a nibble-wide result port. It is one
 flat level, `corr_chip`, with nine SRAM macros inside a 52-pad ring, so no hierarchy needs flat timing of its own.
-It is signed off and released as 1.0 (commit 2b817c2): `make signoff` from a clean checkout with the release bars
-ended in SIGNOFF PASS (32 checks passed, 2 not applicable), as did the runs at 221daba, where `--record` wrote the
-figures, and 066fd43. The project's own checks passed in each run, and `signoff/pending` is empty. The hand-off
-notes are in `doc/handoff.rst`.
+Release 1.0 (commit 2b817c2) is signed off. Release 1.1 adds a programmed prompt floor below which a record's
+metric flags stay clear (`METRIC_FLOOR`, `ID` version 0x02), made as an ECO on the routed 1.0 layout, so ports,
+pads, outline and every 1.0 cell's place are unchanged. **A customer takes release 1.1**: with the floor at its reset
+value of 0 it behaves exactly as 1.0. The Release 1.1 section below gives its commit, run and verdicts. The
+hand-off notes (`doc/handoff.rst`) describe both.
 
-<img src="runs/corr_chip_routed.png" width="360" alt="routed corr_chip">
+<img src="runs/corr_chip_routed.png" width="360" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="360" alt="release 1.1 ECO, new cells in red">
 
-The picture is the routed design (pad ring, accumulator column on the east, sample buffer south-west, state memory
-north-west) of the layout of 221daba.
+The left picture is the routed 1.0 design (pad ring, accumulator column on the east, sample buffer south-west, state
+memory north-west) of the layout of 221daba. The right one is the release 1.1 layout with the 296 cells of the ECO
+in red (run record "Release 1.1 ECO: the prompt floor on the routed 1.0 layout", `runs/eco1.rst`).
 
-## Targets and measured results
+## Targets and measured results, release 1.0
 
 Figures come from the whole run of `make signoff` at commit 221daba, recorded in `runs/signoff.csv` and excerpted
 in `runs/signoff.rst`: the layout rebuilt from a clean build folder, the sign-off command in the func, shift and
@@ -50,42 +52,73 @@ is `runs/runs.csv`.
 | BIST through JTAG, final netlist | pass; a stuck bit names its macro | pass; ACC3 named with a stuck bit | `make bist-netlist bist-stuck` |
 | four-state reset simulation | no control output unknown | 0 unknown output samples | `make xcheck` |
 
+### Release 1.1, the ECO level `corr_chip_eco1`
+
+Figures come from the ECO's recorded run at commit b2b1eb0 (`runs/signoff.csv`, rows `corr_chip_eco1`), excerpted
+in `runs/eco1.rst`, with its planted faults run again once they named the netlist they need. The limits are the
+same as 1.0's (`signoff/corr_chip_eco1.limits.toml`); rows that did not change are left out.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed new clock cells | 0 changes, clock tree changes only as listed | sign-off frozen |
+| cells added, moved; nets rerouted | at most 350, 0; at most 510 (estimate in the design notes) | 296, 0; 482 | sign-off goals |
+| equivalence with the patched RTL and its synthesis | proved | proved | sign-off equiv and rtl |
+| bench and gate simulation, patched bench | all pass | 12 of 12 on RTL, both netlists | sign-off bench and gatesim |
+| mutants, all and control | 85% and 70% | 26 of 30 and 19 of 20 (the same five survivors); 15 of 15 hand-made floor mutants caught | sign-off mutants, `make eco-floor-mutants` |
+| setup, hold, routed, every mode and corner | 0 | +0.008 ns (`rst_n` into the TAP reset synchronizer), +0.098 ns | sign-off slack |
+| registers on port paths near the mean clock arrival | 0.5 ns | 0.495 ns (the floor register) | sign-off clocks |
+| insertion, worst flop and time-mark register, slow | 3.5 ns | 2.546 ns (floor register), 2.008 ns | `make insertion insertion-corners LEVEL=corr_chip_eco1` |
+| drop at 1.25 times, typical and fast | 24 mV and 26.4 mV | 3.09 / 4.09 mV and 3.52 / 4.65 mV; current density 33.5% and 38.1% of the limit | `make grid-report grid-report-fast LEVEL=corr_chip_eco1` |
+| scan shift, both chains | 0 mismatches | 4,040 and 4,040 shift cycles (4,040 and 4,041 flops), 0 mismatches | `make scan-shift LEVEL=corr_chip_eco1` |
+| DRC, LVS, strict antenna deck | clean | clean, clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
+
 The power, and the IR drop and current density that follow from it, are estimates: sign-off computes them at the
 typical corner (typ_1p20V_25C) from the workload run's activity without cell delays, so glitch power is left out.
 
 ## Status
 
-Closed: the interface specification and the design plan, the review table, the reference model, the RTL of every
-unit at full size (NUM_TAPS 12, sized from the first synthesis), the self-checking testbench (12 runs, one of them
-with a test-mode phase), constraints for the func, shift and mbist modes, the floorplan with the pad ring, macros,
-designed power grid and scan chains, placement, clock tree, routing, fill, seal ring and GDS through `make`; the grid
-sized from the IR and current maps, with a record of before and after (`runs/power_grid.rst`); the whole sign-off
-run on the final layout and its record, with the worst paths of each mode (`runs/signoff.rst`); the reset crossings,
-which the sign-off command now verifies as reset crossings in func and mbist; the output pads, which meet their
-Liberty limits at the constraints' board loads and need no listing; the project's checks of insertion, drop and
-current density at 1.25 times peak, scan shift, the four-state reset simulation, BIST on sign-off's final netlist
-and the antenna rules read strictly, all run by `make signoff`. RTL freeze is declared at the outline: the core is
-1,816 um square (50% at placement), giving a 2,536 um die. The RTL last changed at 7529f87, after freeze, to build
-the reset synchronizers' test bypass from a kit mux so that the crossing check can verify the resets; the function
-is unchanged.
+Closed, release 1.0: the interface specification and the design plan, the review table, the reference model, the
+RTL of every unit at full size (NUM_TAPS 12, sized from the first synthesis), the self-checking testbench (12 runs,
+one of them with a test-mode phase), constraints for the func, shift and mbist modes, the floorplan with the pad
+ring, macros, designed power grid and scan chains, placement, clock tree, routing, fill, seal ring and GDS through
+`make`; the grid sized from the IR and current maps, with a record of before and after; the whole sign-off run on
+the final layout and its record, with the worst paths of each mode; the reset crossings, verified by the sign-off
+command as reset crossings in func and mbist; the output pads within their Liberty limits at the constraints' board
+loads; the project's checks of insertion, drop and current density at 1.25 times peak, scan shift, the four-state
+reset simulation, BIST on sign-off's final netlist and the antenna rules read strictly, all run by `make signoff`;
+the hand-off notes with their views. RTL freeze is declared at the outline: the core is 1,816 um square (50% at
+placement), giving a 2,536 um die.
 
-Signed off: clean `make signoff` runs at 221daba (with `--record`) and 066fd43, and the release run at 2b817c2 with
-the release bars, ended in SIGNOFF PASS with every project check passing. Nothing is open in `signoff/pending`; what remains is listed as known weaknesses below.
+Closed, release 1.1: `METRIC_FLOOR` in the interface page, the design notes (section Release 1.1) and the review
+rows E1 to E5; the RTL, model, bench and case changes as patches in `eco/`, applied by `make eco-src` to a copy in
+the build folder, with the 1.0 sources unchanged; the change as a patch netlist, proved equal to the patched RTL once
+spliced into the 1.0 netlist (`make eco-prove`); the ECO stage in `flow/eco/` on the rebuilt 1.0 database (`make
+eco`, about three minutes) with its own chain report; the ECO's sign-off configuration with the frozen check from
+the 1.0 routed DEF, goals on cells added, moved and nets rerouted, and 1.0's crossings, scan entries and planted
+faults; every project check on the ECO layout (`LEVEL=corr_chip_eco1`); `make signoff` for both levels; CI with the
+ECO's function checks, the hand-made floor mutants and the ECO through placement with the early check; the unit
+benches in `tests/unit`, run by `make unit-tests` and CI; the ECO's record and pictures (`runs/eco1.rst`).
 
-Known weaknesses:
+Nothing is open in `signoff/pending`. Known weaknesses:
 
-- Five mutants survive: the BIST command echo on SBUF1, bit 26 of the mark's cycle count, the `scan_en` pad and a
-  clock gate's test enable stuck at 0 (both show only while `scan_en` is 1, which the RTL and the netlist answer
-  differently), and an inverted record start at 12 taps. `doc/design_review.rst` gives the argument for each. The
-  sign-off bench holds at most 12 runs and may not force a signal inside the design, so the BIST run with a fault on
-  a memory's output that would catch the command echo cannot be one of its runs.
-- The setup margin is thin: +0.035 ns on `rst_n` into the TAP's reset synchronizer, a long buffered net within a
-  7.405 ns bound. `runs/signoff.rst` says what would widen it.
-- The routed hold repair runs one round, since a second round stopped the layout tool with an internal error on an
-  earlier layout (`tools/README.rst` gives the message).
+- Five mutants survive the sign-off draw at both releases: the BIST command echo on SBUF1, bit 26 of the mark's
+  cycle count, the `scan_en` pad and a clock gate's test enable stuck at 0 (both show only while `scan_en` is 1,
+  which the RTL and the netlist answer differently), and an inverted record start at 12 taps. The design review
+  (section Surviving mutants) gives the argument for each. The sign-off bench holds at most 12 runs and may not
+  force a signal inside the design, so the BIST run with a fault on a memory's output that would catch the command
+  echo cannot be one of its runs. Five of the hand-made floor mutants are caught by one bench run only.
+- The setup margin is thin: +0.035 ns at 1.0 and +0.008 ns at 1.1 on `rst_n` into the TAP's reset synchronizer, a
+  long buffered net within a 7.405 ns bound. The ECO keeps the path's cells, and the loss was not traced further
+  than the load and wires that the ECO added to the `rst_n` tree.
+- At 1.1 the floor register's clock arrives 0.495 ns after the mean of the port registers, 5 ps inside the 0.5 ns
+  rule, because its gate and leaf add a buffer level to the tree.
+- The check that a floor write meeting a dump gives one record one value for all its flags (`+test=max_rate`) was
+  timed by trying write times. If the dump timing moves, the run still passes with either outcome, but no longer
+  shows that property.
+- The routed hold repair of 1.0 runs one round, since a second round stopped the layout tool with an internal error
+  on an earlier layout (`tools/README.rst` gives the message).
 - The multicycle path of the time mark rests on the RTL and bench assertions named beside it in the constraints, not
   on a formal proof.
-- The unit benches in `tests/unit` are not run by `make` or CI.
 
 ## Release 1.0
 
@@ -97,34 +130,58 @@ one built, and every recorded figure equal (`runs/release.rst`). Closed at this 
 Status above, and the hand-off notes with their views. Open: nothing in `signoff/pending`; the known weaknesses
 listed above.
 
+## Release 1.1
+
+Release 1.1 is commit 76d6a0b. From a clean clone of it and an empty build folder, `make signoff THREADS=8
+SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release` rebuilt release 1.0 from RTL to the sealed GDS (routed DEF equal to the
+1.0 release run's) and signed it off, built the ECO on its routed database (routed DEF equal to the recorded ECO
+run's), signed that off, and ran every project check and the hand-off of both levels:
+
+- `corr_chip` (release 1.0): SIGNOFF PASS, 32 checks passed (frozen and levels not applicable), every recorded
+  figure within its bounds, the three planted faults caught.
+- `corr_chip_eco1` (release 1.1): SIGNOFF PASS, 33 checks passed (levels not applicable), among them frozen against
+  the 1.0 routed DEF, the goals on cells added (296), moved (0) and nets rerouted (482), equivalence with the patched
+  RTL and its synthesis, the patched bench on both netlists, the three planted faults on the ECO's layout, and every
+  recorded figure.
+
+The project's checks passed at both levels (run record "Release 1.0 run", section Release 1.1, `runs/release.rst`).
+Closed at this release: everything listed under Status. Open: nothing in `signoff/pending`; the known weaknesses
+listed above. The level to take is release 1.1.
+
 ## Building and testing
 
 The tests that CI runs:
 
     make ci
 
-This runs the sign-off command's lock, design, bench, coverage and mutants checks, the model's unit tests, the flow
-through placement with its floorplan and scan checks, the equivalence check of the placed netlist against the RTL
-and the sign-off command's early checks on the placed layout. `make gds` builds the routed, filled and sealed
-layout, and `make signoff` rebuilds everything from a clean checkout and runs the sign-off command and the
-project's own checks (the floorplan check on the routed design, insertion delay, IR drop and current density at
-1.25 times peak, scan shift through both chains, the four-state reset simulation and BIST on the final netlist,
-and the antenna rules read strictly on the sealed GDS). `make antenna-strict` runs the kit's KLayout antenna deck,
-edited in the build folder so that a diode protects a gate only from the metal level that joins the two. In the run
-at 221daba it found 0 markers in 19 minutes on one core, which `make signoff` spends beside the sign-off command.
-`make antenna-strict-bad` passes only when the step fails on a gate with 300 um of Metal1 and Metal2 and no diode,
-or with a diode that only Metal3 joins. The recorded run used
-`make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record`: the layout stages keep 8 threads, so that a
-rebuild repeats the layout, and `--record` rewrites `runs/signoff.csv`, against which later runs are compared.
-`make signoff` ends with `make handoff`, which collects the hand-off views in `build/handoff`: GDS, DEF, netlist,
-the sign-off extraction of each corner, a LEF abstract, an SDC of each mode, the pad order, and the grid and BIST
-netlist reports. No timing model is handed off, since a packaged chip needs none. The hand-off notes
-(`doc/handoff.rst`) list each view with its target and give the pad order, the supply grid as built, the drop and
-current density at 1.25 times peak at the typical and the fast corner (`make grid-report grid-report-fast`), BIST,
-scan and the clock insertion at each corner (`make insertion insertion-corners`). The sign-off configuration plants
-three faults in copies of the project (a swapped pad, a broken scan chain, a stuck memory bit), which the floorplan
-check, the scan shift and BIST on the netlist must catch, and checks that the committed pad order
-(`doc/pad_order.rst`) equals the one just built.
+This runs, for release 1.0, the sign-off command's lock, design, bench, coverage and mutants checks, the model's
+unit tests, the unit benches in `tests/unit` (`make unit-tests`), the flow through placement with its floorplan and
+scan checks, the equivalence check of the placed netlist against the RTL and the sign-off command's early checks on
+the placed layout. For release 1.1 it then applies the patches (`make eco-src`), runs the same function checks on
+the patched sources, builds the patched bench on each of 15 hand-made mutants of the floor logic (`make
+eco-floor-mutants`), routes the 1.0 layout and runs the ECO through placement (`make eco-place`) with the sign-off
+command's early checks. A clean clone of 509665d took 16 minutes.
+
+`make gds` builds the routed, filled and sealed 1.0 layout and `make eco` the release 1.1 layout on it. `make
+signoff` rebuilds both from a clean checkout and signs off each level in turn, 1.0 (`corr_chip`) and then the ECO
+(`corr_chip_eco1`): the sign-off command with the strict antenna deck beside it, then the project's own checks (the
+floorplan check on the routed design, insertion delay at three corners, IR drop and current density at 1.25 times
+peak at the typical and fast corners, scan shift through both chains, the four-state reset simulation and BIST on
+the final netlist) and the hand-off views, in `build/handoff` and `build/handoff-eco1`. Each check takes
+`LEVEL=corr_chip_eco1` to run on the ECO, and `make signoff-level LEVEL=corr_chip_eco1` signs off the ECO again.
+`make eco-prove` proves the 1.0 synthesized netlist with the patch spliced in equal to the patched RTL, `make
+eco-paths` reports the worst paths through the new cells, and `make eco-picture` draws the ECO with its new cells
+marked.
+
+`make antenna-strict` runs the kit's KLayout antenna deck, edited in the build folder so that a diode protects a
+gate only from the metal level that joins the two, and `make antenna-strict-bad` passes only when that step fails
+on a gate with 300 um of Metal1 and Metal2 and no diode, or with a diode that only Metal3 joins. The recorded runs
+used `SIGNOFF_ARGS=--record`, which rewrites a level's rows of `runs/signoff.csv`, against which later runs are
+compared, and the release runs `SIGNOFF_ARGS=--release`, with `THREADS=8 SIGNOFF_THREADS=12`: the layout stages
+keep 8 threads, so that a rebuild repeats the layout. No timing model is handed off, since a packaged chip needs
+none. Each sign-off configuration plants three faults in copies of the project (a swapped pad, a broken scan chain,
+a stuck memory bit), which the floorplan check, the scan shift and BIST on the netlist must catch, and checks that
+the committed pad order (`doc/pad_order.rst`) equals the one built from its layout.
 
 The tools that the project needs are the sign-off command `signoff`, the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), the OpenROAD flow scripts, OpenROAD, KLayout,
@@ -134,13 +191,14 @@ Verilator, Python 3 with numpy and pytest, and the ihp-sg13g2 kit.
 
 | folder | contents |
 | --- | --- |
-| `doc/` | the design plan, the interface specification and the design review |
+| `doc/` | the design plan, the interface specification, the design review and the hand-off notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the Python reference model |
 | `tb/` | the top testbench and the generator of its cases |
 | `tests/` | unit benches, model tests, cases and the project's own check benches |
-| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings |
+| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/eco/` the release 1.1 ECO stage |
+| `eco/` | release 1.1: the RTL, model, bench and case changes as patches, the patch netlist's RTL and the make rules of the ECO |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both levels, the locked limits and the pending list |
 | `runs/` | the run table, run records and the layout pictures |
