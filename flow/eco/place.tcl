@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# helpers
+# lookups on the database
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

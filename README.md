@@ -19,7 +19,8 @@ in red (run record "Release 1.1 ECO: the prompt floor on the routed 1.0 layout",
 
 ## Targets and measured results, release 1.0
 
-Figures come from the whole run of `make signoff` at commit 221daba, recorded in `runs/signoff.csv` and excerpted
+Release 1.0's figures, which release 1.1 keeps unless its own table below says otherwise, come from the whole run of
+`make signoff` at commit 221daba, recorded in `runs/signoff.csv` and excerpted
 in `runs/signoff.rst`: the layout rebuilt from a clean build folder, the sign-off command in the func, shift and
 mbist modes at the slow, typical and fast corners, and the project's own checks. The runs at 066fd43 and the
 release run at 2b817c2 (`runs/release.rst`) rebuilt the same layout and matched every recorded figure. The run table
@@ -127,8 +128,8 @@ SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release` rebuilt the layout, ran the sign-off 
 project's checks and the hand-off in 40 minutes, and ended in SIGNOFF PASS: 32 checks passed (frozen and levels
 not applicable), the locked die-area goal met, the three planted faults caught, the committed pad order equal to the
 one built, and every recorded figure equal (`runs/release.rst`). Closed at this release: everything listed under
-Status above, and the hand-off notes with their views. Open: nothing in `signoff/pending`; the known weaknesses
-listed above.
+Status as closed for release 1.0. Open then: nothing in `signoff/pending`; the weaknesses above that concern 1.0,
+and the unit benches, which were not yet run by `make` or CI.
 
 ## Release 1.1
 
