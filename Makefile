@@ -1,7 +1,6 @@
 # corr_chip: synthesis, the layout through routing to GDS, and the checks that CI runs on them
 
 TOP = corr_chip
-BUILD ?= build/flow
 THREADS ?= 4
 
 # kit views
@@ -25,14 +24,22 @@ else
 RTL_FILES ?= $(wildcard rtl/corr_pkg.sv) $(filter-out rtl/corr_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
+# The level: corr_chip (release 1.0), corr_chip_eco1 (release 1.1, an ECO on 1.0's routed database) or
+# corr_chip_compact (release 2.0, laid out anew). Its settings file in flow/levels gives what differs by level: the
+# build folder, the RTL and netlist that the layout starts from, and the layout's own settings.
+LEVEL ?= $(TOP)
+export LEVEL_SETTINGS = $(abspath flow/levels/$(LEVEL).mk)
+include $(LEVEL_SETTINGS)
+BUILD ?= $(LEVEL_BUILD)
+
 include tools/tools.mk
 
 # The level's routed DEF and GDS come from its sign-off configuration, and the rules below need them.
 include scripts/checks.mk
 
 RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/base
-SYNTHESIZED = $(BUILD)/synth/$(TOP).v
-STAGES = $(BUILD)/synth/stages
+SYNTHESIZED = $(LEVEL_SYNTH)/$(TOP).v
+STAGES = $(LEVEL_SYNTH)/stages
 PLACED = $(BUILD)/place
 RUNTIME = $(abspath $(BUILD))/runtime.txt
 
@@ -41,22 +48,27 @@ timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - sta
 
 .PHONY: all synth floorplan place cts grt route route-report gds place-report channels picture check-floorplan \
         check-floorplan-case check-floorplan-routed equivalence signoff-early ci ci-flow signoff-function model-tests signoff handoff pad-order routed-picture clean-flow versions \
-        signoff-level signoff-function-eco ci-flow-eco
+        signoff-level signoff-function-eco ci-flow-eco mark-multicycle mark-multicycle-bad
 
 all: place-report picture
 
 synth: $(SYNTHESIZED)
 
-$(SYNTHESIZED): $(RTL_FILES) $(wildcard flow/constraints/*) tools/synth.tcl
+# A level whose netlist lies in its own build folder synthesizes it here; the compact level takes the patched
+# RTL's synthesis that the ECO level's sign-off reads (eco/eco.mk).
+ifeq ($(LEVEL_SYNTH),$(LEVEL_BUILD)/synth)
+$(SYNTHESIZED): $(LEVEL_RTL) $(wildcard flow/constraints/*) tools/synth.tcl
 	mkdir -p $(BUILD)/synth
-	@$(call timed,synthesis,$(call synthesize,$@,$(STAGES),flow/constraints/func.sdc,$(RTL_FILES)) \
+	@$(call timed,synthesis,$(call synthesize,$@,$(STAGES),flow/constraints/func.sdc,$(LEVEL_RTL)) \
 	    > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; })
 	grep -A3 "^area\|^wns\|^tns" $(BUILD)/synth/synth.log | head -3
+endif
 
 # floorplan: pad ring, macros, scan flops, rows and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(SYNTHESIZED) flow/config.mk $(wildcard flow/floorplan/*.tcl) flow/scan/replace.tcl
+$(RESULTS)/2_floorplan.odb: $(SYNTHESIZED) flow/config.mk $(LEVEL_SETTINGS) $(wildcard flow/floorplan/*.tcl) \
+                            flow/scan/replace.tcl
 	mkdir -p $(RESULTS)
 	cp $(SYNTHESIZED) $(RESULTS)/1_2_yosys.v
 	cp flow/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
@@ -151,17 +163,18 @@ picture: $(PLACED)/$(TOP).png
 $(PLACED)/$(TOP).png: $(PLACED)/$(TOP).def flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" \
 	    openroad -exit -no_splash flow/scripts/picture.tcl > $(PLACED)/picture.log 2>&1
-	mkdir -p runs && cp $@ runs/$(TOP)_placed.png
+	mkdir -p runs && cp $@ runs/$(LEVEL)_placed.png
 
 # floorplan and scan targets on the placed design
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --config $(LEVEL_SETTINGS) \
+    --limits $(LEVEL_LIMITS) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 
 check-floorplan: $(PLACED)/$(TOP).def
 	$(CHECK_FLOORPLAN) --def $<
 
 # the same check on the level's routed design, after the clock tree and the repairs, or after the ECO
 check-floorplan-routed: $(ROUTED_DEF)
-	$(CHECK_FLOORPLAN) --limits $(LEVEL_LIMITS) --def $<
+	$(CHECK_FLOORPLAN) --routed --def $<
 
 # Each case edits the placed DEF into a fault that the check must find; its first line names the failure.
 check-floorplan-case: $(PLACED)/$(TOP).def
@@ -177,11 +190,38 @@ check-floorplan-case: $(PLACED)/$(TOP).def
 	    echo "$$name: $$(grep "^FAIL" $(BUILD)/cases/$$name.log | head -1)"; \
 	done
 
+# The time mark's multicycle in every saved stage of the layout, each stage's database with the SDC that the flow
+# wrote beside it; the stages that are built are checked, and placement at least. MARK_STAGES names others.
+MARK_STAGES ?= 2_floorplan 3_place $(if $(wildcard $(RESULTS)/6_final.odb),4_cts 5_1_grt 5_route 6_final)
+MARK_CHECK = SLOW_LIBS="$(SYNTH_LIBS)" PERIOD=7.405
+
+mark-multicycle: $(RESULTS)/3_place.odb flow/scripts/mark_multicycle.tcl
+	mkdir -p $(BUILD)/mark
+	@for stage in $(MARK_STAGES); do \
+	    $(MARK_CHECK) STAGE=$$stage DB=$(RESULTS)/$$stage.odb SDC=$(RESULTS)/$$stage.sdc \
+	        $(LAYPNR) -threads $(THREADS) -exit -no_splash flow/scripts/mark_multicycle.tcl \
+	        > $(BUILD)/mark/$$stage.log 2>&1; status=$$?; \
+	    grep "^PASS\|^FAIL" $(BUILD)/mark/$$stage.log || tail -5 $(BUILD)/mark/$$stage.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# the same on the placed stage with its SDC stripped of the multicycle, which must fail
+mark-multicycle-bad: $(RESULTS)/3_place.odb flow/scripts/mark_multicycle.tcl tests/cases/mark_multicycle/drop.sed
+	mkdir -p $(BUILD)/mark
+	sed -f tests/cases/mark_multicycle/drop.sed $(RESULTS)/3_place.sdc > $(BUILD)/mark/dropped.sdc
+	@if $(MARK_CHECK) STAGE=3_place DB=$(RESULTS)/3_place.odb SDC=$(BUILD)/mark/dropped.sdc \
+	    $(LAYPNR) -threads $(THREADS) -exit -no_splash flow/scripts/mark_multicycle.tcl > $(BUILD)/mark/dropped.log 2>&1; \
+	then cat $(BUILD)/mark/dropped.log; echo "FAIL: the check passed a stage without the multicycle"; exit 1; fi
+	@grep -q "^FAIL 3_place: .* (1 cycles)" $(BUILD)/mark/dropped.log \
+	    || { tail -5 $(BUILD)/mark/dropped.log; echo "FAIL: the check failed for another reason"; exit 1; }
+	@echo "mark-multicycle-bad: $$(grep '^FAIL' $(BUILD)/mark/dropped.log)"
+
 equivalence: $(PLACED)/$(TOP).def
-	@$(call timed,equivalence,$(call prove_equivalent,$(BUILD)/equivalence,$(PLACED)/$(TOP).v,$(STAGES),$(RTL_FILES)))
+	@$(call timed,equivalence,$(call prove_equivalent,$(BUILD)/equivalence,$(PLACED)/$(TOP).v,$(STAGES),$(LEVEL_RTL)))
 
 signoff-early: $(PLACED)/$(TOP).def
-	@$(call timed,signoff-early,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early)
+	@$(call timed,signoff-early,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< \
+	    --out $(call level_folder,build/signoff-early,$(LEVEL)))
 
 # CI: the sign-off command's function checks, the model's tests, the unit benches and the flow through placement,
 # then the function checks of the ECO level, the hand-made mutants of the floor logic and the ECO through placement
@@ -242,10 +282,10 @@ signoff:
 # one failure leaves the others' results. `make signoff-level LEVEL=corr_chip_eco1` signs off the ECO again.
 # Never try these two targets with make -n: their lines call make, so a dry run still starts the sign-off command,
 # which empties its folder.
-ifeq ($(LEVEL),$(TOP))
-LEVEL_LAYOUT = gds route-report routed-picture check-floorplan-routed pad-order
-else
+ifeq ($(LEVEL),$(ECO_LEVEL))
 LEVEL_LAYOUT = check-floorplan-routed pad-order
+else
+LEVEL_LAYOUT = gds route-report routed-picture check-floorplan-routed pad-order
 endif
 
 signoff-level:
@@ -276,7 +316,7 @@ SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
 
 # The pad order from the routed DEF, as a table and as the hand-off notes' reStructuredText, which sign-off
 # compares with the committed copy in doc/. An ECO level writes it among its checks.
-PAD_ORDER = $(if $(filter $(TOP),$(LEVEL)),$(BUILD)/pad_order,$(CHECKS)/pad_order)
+PAD_ORDER = $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(CHECKS)/pad_order,$(BUILD)/pad_order)
 pad-order: $(ROUTED_DEF) scripts/pad_order.py
 	mkdir -p $(PAD_ORDER)
 	python3 scripts/pad_order.py --def $(ROUTED_DEF) --out $(PAD_ORDER)/pad_order.csv \
@@ -307,7 +347,7 @@ handoff: $(LEVEL_GDS) $(ROUTED_DEF) flow/scripts/handoff_views.tcl pad-order
 routed-picture: $(RESULTS)/6_final.def flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(ROUTE_REPORT)/$(TOP)_routed.png TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" \
 	    openroad -exit -no_splash flow/scripts/picture.tcl > $(ROUTE_REPORT)/picture.log 2>&1
-	mkdir -p runs && cp $(ROUTE_REPORT)/$(TOP)_routed.png runs/$(TOP)_routed.png
+	mkdir -p runs && cp $(ROUTE_REPORT)/$(TOP)_routed.png runs/$(LEVEL)_routed.png
 
 versions:
 	@$(TOOL_VERSIONS)

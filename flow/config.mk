@@ -2,6 +2,11 @@
 
 PROJECT_DIR ?= $(CURDIR)
 FLOW_DIR = $(PROJECT_DIR)/flow
+
+# What differs by level (core side, macro places, grid pitch, placement density, port trees, routed hold repair)
+# is in the level's settings file, which the top make file names.
+LEVEL_SETTINGS ?= $(FLOW_DIR)/levels/corr_chip.mk
+include $(LEVEL_SETTINGS)
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 export DESIGN_NAME = corr_chip
@@ -35,8 +40,7 @@ export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
 
 # floorplan: a square core inside the pad ring, with 40 um between the pads and the core for the supply ring.
 # The core starts on a whole site and a whole row and takes the sites and rows that cover CORE_SIDE.
-# The side holds the cells and macros measured at placement (1,648,800 um2) at 50% utilization.
-CORE_SIDE ?= 1816
+# The level's settings give the side.
 CORE_INSET = 360
 DIE_SIDE := $(shell echo $$(( $(CORE_SIDE) + 2 * $(CORE_INSET) )))
 CORE_X0 := $(shell awk 'BEGIN {printf "%.2f", int($(CORE_INSET) / 0.48 + 0.999) * 0.48}')
@@ -62,8 +66,8 @@ export DONT_BUFFER_PORTS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan/replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan/stitch.tcl
 
-# placement; the trees of the reset and scan enable pads are built once slew and load are repaired
-export PLACE_DENSITY = 0.60
+# placement, at the level's density target; the trees of the reset and scan enable pads are built once slew and
+# load are repaired
 export POST_RESIZE_TCL = $(FLOW_DIR)/place/port_trees.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -2,6 +2,7 @@
 """Holds a placed corr_chip DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 import tomllib
@@ -23,9 +24,7 @@ ACC = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 STATE = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SBUF = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 MACRO_SIZE = {ACC: (784.48, 118.78), STATE: (784.48, 64.36), SBUF: (702.83, 136.97)}
-CHANNEL = 170.0
 HALO = 20.0
-MAX_UTILIZATION = 70.0
 TOLERANCE = 0.5
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 
@@ -95,13 +94,27 @@ class Report:
             self.failures += 1
 
 
-def read_settings(config_path, limits_path):
+def read_settings(config_paths, limits_path):
+    """The flow's configuration, then the level's settings file, each a make file of NAME = VALUE lines."""
     settings = {}
-    with open(config_path) as handle:
-        for line in handle:
-            match = re.match(r"^(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+
+    def read(config_path):
+        with open(config_path) as handle:
+            for line in handle:
+                match = re.match(r"^(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
+                # a settings file that takes another level's, beside it
+                included = re.match(r"^include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+\.mk)\s*$", line)
+                if included:
+                    read(os.path.join(os.path.dirname(config_path), included.group(1)))
+
+    for config_path in config_paths:
+        read(config_path)
+    for name in ("CORE_SIDE", "CORE_INSET", "CHECK_CHANNEL", "CHECK_UTILIZATION_MIN", "CHECK_UTILIZATION_MAX",
+                 "CHECK_UTILIZATION_ROUTED_MAX", "ACC_COLUMN"):
+        if name not in settings:
+            raise SystemExit(f"FAIL settings: {name} is in none of {', '.join(config_paths)}")
     with open(limits_path, "rb") as handle:
         settings["limits"] = tomllib.load(handle)
     return settings
@@ -158,7 +171,8 @@ def check_outline(design, settings, report):
     return core
 
 
-def check_macros(design, core, core_box, report):
+def check_macros(design, settings, core_box, report):
+    channel = float(settings["CHECK_CHANNEL"])
     macros = {name: value for name, value in design.components.items() if value[0] in MACRO_SIZE}
     report.check(len(macros) == 9, "nine memory macros", f"{len(macros)} found")
     boxes = {}
@@ -192,7 +206,7 @@ def check_macros(design, core, core_box, report):
             report.check(orient == ("FS" if index % 2 == 0 else "N"), f"ACC{index} is {'MX' if index % 2 == 0 else 'R0'}")
         for pair in range(3):
             lower, upper = boxes[strips[2 * pair]], boxes[strips[2 * pair + 1]]
-            report.check(close(upper[1] - lower[3], CHANNEL), f"channel {pair} between ACC{2 * pair} and ACC{2 * pair + 1}",
+            report.check(close(upper[1] - lower[3], channel), f"channel {pair} between ACC{2 * pair} and ACC{2 * pair + 1}",
                          f"{upper[1] - lower[3]:.2f} um")
             if pair:
                 below = boxes[strips[2 * pair - 1]]
@@ -204,6 +218,10 @@ def check_macros(design, core, core_box, report):
         report.check(design.components[states[0]][1][2] == "N", "STATE is R0, pins down")
         report.check(close(box[0], core_box[0]) and close(box[3], core_box[3]), "STATE in the north-west corner",
                      f"({box[0]:.2f}, {box[3]:.2f})")
+        if settings["ACC_COLUMN"] == "below_state" and all(strips):
+            top = max(boxes[name][3] for name in strips)
+            report.check(top + 2 * HALO <= box[1] + TOLERANCE, "accumulator column below the state macro's halo",
+                         f"column top {top:.2f}, STATE bottom {box[1]:.2f}")
     halves = {}
     for name in boxes:
         if design.components[name][0] == SBUF:
@@ -218,7 +236,7 @@ def check_macros(design, core, core_box, report):
     return boxes
 
 
-def check_cells(design, boxes, core_box, lef_sizes, report):
+def check_cells(design, settings, boxes, core_box, lef_sizes, report):
     cell_total = 0.0
     crowded = []
     expanded = [(b[0] - HALO + 0.01, b[1] - HALO + 0.01, b[2] + HALO - 0.01, b[3] + HALO - 0.01) for b in boxes.values()]
@@ -243,8 +261,16 @@ def check_cells(design, boxes, core_box, lef_sizes, report):
     macro_total = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
     core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
     utilization = 100.0 * (cell_total + macro_total) / core_area
-    report.check(utilization <= MAX_UTILIZATION, "utilization",
-                 f"{utilization:.1f}% (cells {cell_total:.0f} um2, macros {macro_total:.0f} um2, core {core_area:.0f} um2)")
+    figures = f"{utilization:.1f}% (cells {cell_total:.0f} um2, macros {macro_total:.0f} um2, core {core_area:.0f} um2)"
+    if settings["stage"] == "placed":
+        low, high = float(settings["CHECK_UTILIZATION_MIN"]), float(settings["CHECK_UTILIZATION_MAX"])
+    elif settings["CHECK_UTILIZATION_ROUTED_MAX"] == "none":
+        # the level's range holds at placement, before the clock tree; the routed figure is recorded beside it
+        print(f"NOTE utilization of the routed layout, not judged: {figures}")
+        return
+    else:
+        low, high = 0.0, float(settings["CHECK_UTILIZATION_ROUTED_MAX"])
+    report.check(low <= utilization <= high, f"utilization within {low:g}% to {high:g}%", figures)
 
 
 def check_pads(design, core_box, report):
@@ -428,18 +454,20 @@ def check_layers(settings, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", action="append", help="make file of settings; the flow's, then the level's")
     parser.add_argument("--limits", default="signoff/corr_chip.limits.toml")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--routed", action="store_true", help="the DEF is the routed layout, not the placed one")
     args = parser.parse_args()
 
     report = Report()
-    settings = read_settings(args.config, args.limits)
+    settings = read_settings(args.config or ["flow/config.mk", "flow/levels/corr_chip.mk"], args.limits)
+    settings["stage"] = "routed" if args.routed else "placed"
     design = Design(args.def_path)
     lef_sizes = read_lef_sizes(args.lef)
     core_box = check_outline(design, settings, report)
     boxes = check_macros(design, settings, core_box, report)
-    check_cells(design, boxes, core_box, lef_sizes, report)
+    check_cells(design, settings, boxes, core_box, lef_sizes, report)
     check_pads(design, core_box, report)
     check_supply_straps(design, report)
     check_chains(design, report)

@@ -5,7 +5,8 @@ BUILD ?= build/flow
 THREADS ?= 4
 
 # The level under check is a sign-off configuration's name: corr_chip for release 1.0, corr_chip_eco1 for the ECO
-# of release 1.1. A later level keeps its own folders, named by its suffix (build/checks-eco1).
+# of release 1.1, corr_chip_compact for release 2.0. A later level keeps its own folders, named by its suffix
+# (build/checks-eco1, build/checks-compact).
 LEVEL ?= $(TOP)
 level_folder = $(1)$(if $(filter-out $(TOP),$(2)),-$(patsubst $(TOP)_%,%,$(2)))
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
@@ -39,13 +40,14 @@ upper = $(if $(filter typ,$(1)),TYP,FAST)
 INSERTION_SDC ?= flow/constraints/func.sdc
 
 # The final netlist is the one that sign-off writes. Until there is one, release 1.0 takes the placed netlist of
-# the flow, and an ECO level the netlist that the ECO stage writes beside its routed DEF, as it does the chain report.
+# the flow, as does the compact level in its own build folder, and the ECO level the netlist that the ECO stage
+# writes beside its routed DEF, as it does the chain report.
 FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
-ifeq ($(LEVEL),$(TOP))
+ifneq ($(LEVEL),$(TOP)_eco1)
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 LAYOUT_NETLIST ?= $(PLACED_NETLIST)
 CHAIN_REPORT ?= $(BUILD)/logs/ihp-sg13g2/$(TOP)/base/3_1_place_gp_skip_io.log
-LEVEL_RTL_FILES ?= $(RTL_FILES)
+LEVEL_RTL_FILES ?= $(if $(filter $(TOP),$(LEVEL)),$(RTL_FILES),$(call level_file,rtl))
 else
 LAYOUT_NETLIST ?= $(ROUTED_DEF:.def=.v)
 CHAIN_REPORT ?= $(dir $(ROUTED_DEF))chains.rpt
@@ -83,19 +85,24 @@ need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run
 # $(1) files
 need_rtl = test -n "$(1)" && ls $(1) > /dev/null || { echo "FAIL: no RTL of $(LEVEL); for an ECO level, run make eco-src"; exit 1; }
 
+.PHONY: insertion-mark-bad
 .PHONY: checks antenna-strict antenna-strict-bad antenna-strict-clean insertion insertion-corners grid-report \
         grid-report-bad power-fast grid-report-fast scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
 
 ANTENNA_CHECKS = antenna-strict antenna-strict-bad antenna-strict-clean
-OTHER_CHECKS = insertion insertion-corners grid-report grid-report-bad grid-report-fast scan-shift scan-shift-broken \
-               xcheck bist-netlist bist-stuck
+OTHER_CHECKS = insertion insertion-corners $(if $(MARK_INSERTION_slow),insertion-mark-bad) grid-report grid-report-bad \
+               grid-report-fast scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
 checks: $(ANTENNA_CHECKS) $(OTHER_CHECKS)
+
+# The time-mark register's insertion at each corner, where the level's settings name one (MARK_INSERTION_slow, _typ
+# and _fast), must lie within MARK_TOLERANCE of it.
+mark_target = MARK_TARGET=$(MARK_INSERTION_$(1)) MARK_TOLERANCE=$(MARK_TOLERANCE)
 
 # clock insertion delay at the slow corner
 insertion:
 	mkdir -p $(CHECKS)
 	TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" LIBS="$(SYNTH_LIBS)" DEF=$(ROUTED_DEF) SPEF=$(SLOW_SPEF) \
-	    SDC=$(INSERTION_SDC) REPORT=$(CHECKS)/insertion.rpt \
+	    SDC=$(INSERTION_SDC) REPORT=$(CHECKS)/insertion.rpt $(call mark_target,slow) \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/insertion.tcl > $(CHECKS)/insertion.log 2>&1; \
 	    status=$$?; grep -v "^\[\|^read" $(CHECKS)/insertion.log | tail -25; exit $$status
 
@@ -104,10 +111,24 @@ insertion-corners:
 	mkdir -p $(CHECKS)
 	$(foreach corner,typ fast,TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" LIBS="$($(call upper,$(corner))_LIBS)" \
 	    DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/$(CORNER_$(corner)).spef SDC=$(INSERTION_SDC) \
-	    REPORT=$(CHECKS)/insertion_$(corner).rpt \
+	    REPORT=$(CHECKS)/insertion_$(corner).rpt $(call mark_target,$(corner)) \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/insertion.tcl > $(CHECKS)/insertion_$(corner).log 2>&1 \
 	    || { tail -20 $(CHECKS)/insertion_$(corner).log; exit 1; }; \
-	    echo "$(corner): $$(grep -m1 '^worst' $(CHECKS)/insertion_$(corner).rpt)";)
+	    echo "$(corner): $$(grep -m1 '^worst' $(CHECKS)/insertion_$(corner).rpt)"; \
+	    grep '^time mark register' $(CHECKS)/insertion_$(corner).rpt;)
+
+# The same slow-corner check with the time mark's target moved by 0.2 ns, which must fail on the register.
+insertion-mark-bad:
+	@test -n "$(MARK_INSERTION_slow)" || { echo "FAIL: the level $(LEVEL) names no time-mark insertion"; exit 1; }
+	mkdir -p $(CHECKS)/insertion_bad
+	if TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" LIBS="$(SYNTH_LIBS)" DEF=$(ROUTED_DEF) SPEF=$(SLOW_SPEF) \
+	    SDC=$(INSERTION_SDC) REPORT=$(CHECKS)/insertion_bad/insertion.rpt \
+	    MARK_TARGET=$$(awk "BEGIN {print $(MARK_INSERTION_slow) + 0.2}") MARK_TOLERANCE=$(MARK_TOLERANCE) \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/insertion.tcl > $(CHECKS)/insertion_bad/insertion.log 2>&1; \
+	then cat $(CHECKS)/insertion_bad/insertion.rpt; echo "FAIL: the check passed a time mark 0.2 ns off its target"; exit 1; fi
+	grep -q "^FAIL: time mark register at" $(CHECKS)/insertion_bad/insertion.rpt \
+	    || { tail -20 $(CHECKS)/insertion_bad/insertion.log; echo "FAIL: the check failed for another reason"; exit 1; }
+	@echo "insertion-mark-bad: $$(grep '^FAIL: time mark' $(CHECKS)/insertion_bad/insertion.rpt)"
 
 # static drop and current density at 1.25 times the workload's power
 grid-report:

@@ -183,9 +183,30 @@ if {[llength $rows] > 0} {
         say [format "  %.3f  %-4s  %s" {*}$row]
     }
     # the time mark's capture register, whose clock edge is the instant at which the chip latches a mark
+    set marks {}
     foreach row $rows {
         if {[string match "u_core.u_mark.mark_sample_q*" [lindex $row 2]]} {
             say [format "time mark register  %.3f ns at %s" [lindex $row 0] [lindex $row 2]]
+            lappend marks [lindex $row 0]
+        }
+    }
+    # A level that must latch the mark at another level's instant names that insertion and the tolerance.
+    if {[info exists ::env(MARK_TARGET)] && $::env(MARK_TARGET) ne ""} {
+        set mark_target $::env(MARK_TARGET)
+        set mark_tolerance $::env(MARK_TOLERANCE)
+        if {[llength $marks] == 0} {
+            say "FAIL: no time mark register among the clock pins"
+            set status 1
+        }
+        foreach mark $marks {
+            set off [expr {$mark - $mark_target}]
+            if {abs($off) > $mark_tolerance + 1e-9} {
+                say [format "FAIL: time mark register at %.3f ns, %+.3f ns from %.3f ns, outside %.3f ns" \
+                    $mark $off $mark_target $mark_tolerance]
+                set status 1
+            } else {
+                say [format "time mark register within %.3f ns of %.3f ns: %+.3f ns" $mark_tolerance $mark_target $off]
+            }
         }
     }
     if {$worst > $target_ns} {

@@ -40,16 +40,28 @@ proc place_at {inst x y orientation} {
 set halo 20.0
 set soft_blockages {}
 
+# The level's settings say where the accumulator column stands: centred on the core height (release 1.x), or
+# with its top halo against the state macro's (the compact core, which is too narrow for the two side by side).
+set acc_column [expr {[info exists ::env(ACC_COLUMN)] ? $::env(ACC_COLUMN) : "centred"}]
+if {$acc_column ni {centred below_state}} {
+    utl::error FLW 712 "ACC_COLUMN is $acc_column, not centred or below_state"
+}
+
 # Accumulator column. Each facing pair (MX below with pins up, R0 above with pins down) shares a 170 um
-# channel for both strips' logic, and pairs stand back to back one halo apart. The column is centred on the
-# core height.
+# channel for both strips' logic, and pairs stand back to back one halo apart.
 set channel 170.0
 set pair_gap $halo
 lassign [macro_size [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist [strip_unit 0]]] acc_width acc_height
+lassign [macro_size [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist u_state]] state_width state_height
 set pair_height [expr {2 * $acc_height + $channel}]
 set column_height [expr {3 * $pair_height + 2 * $pair_gap}]
 set acc_x [expr {$core_right - $acc_width}]
-set acc_y [expr {$core_bottom + round(($core_top - $core_bottom - $column_height) / 2.0)}]
+if {$acc_column eq "centred"} {
+    set acc_y [expr {$core_bottom + round(($core_top - $core_bottom - $column_height) / 2.0)}]
+} else {
+    # on a whole micron, so that the column stays on the manufacturing grid
+    set acc_y [expr {floor($core_top - $state_height - 2 * $halo - $column_height)}]
+}
 for {set pair 0} {$pair < 3} {incr pair} {
     set lower [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist [strip_unit [expr {2 * $pair}]]]
     set upper [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist [strip_unit [expr {2 * $pair + 1}]]]
@@ -62,7 +74,6 @@ for {set pair 0} {$pair < 3} {incr pair} {
 
 # State memory along the north edge of the west half, pins down over the NCO and code logic.
 set state [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist u_state]
-lassign [macro_size $state] state_width state_height
 place_at $state $core_left [expr {$core_top - $state_height}] R0
 
 # Sample buffer pair on the west edge beside the ADC pads, facing a channel that holds the capture logic

@@ -21,10 +21,12 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacing
 # Metal1 rails
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
-# Top mesh at 75 um for each net, the two nets evenly interleaved.
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 10.0 -pitch 75.0 -spacing 27.5 -offset 20.0 \
+# Top mesh at the level's pitch for each net (75 um at release 1.x), the two nets evenly interleaved.
+set grid_pitch [expr {[info exists ::env(GRID_PITCH)] ? $::env(GRID_PITCH) : 75.0}]
+set grid_spacing [expr {$grid_pitch / 2.0 - 10.0}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 10.0 -pitch $grid_pitch -spacing $grid_spacing -offset 20.0 \
     -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10.0 -pitch 75.0 -spacing 27.5 -offset 20.0 \
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10.0 -pitch $grid_pitch -spacing $grid_spacing -offset 20.0 \
     -extend_to_core_ring
 # Each Metal1 rail meets a TopMetal1 stripe through a stack of Via1 to TopVia1. The IR and current maps of
 # the first routed layout (10 um stacks of 24 cuts a layer) found these vias under 3% of their current limit and

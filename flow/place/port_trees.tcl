@@ -194,8 +194,9 @@ proc build_port_tree {port prefix} {
         $::tree_buffers buffers, in place of [llength $::tree_old_buffers]"
 }
 
-set ::tree_fanout 8
-set ::tree_span 400.0
+# loads a buffer and the longest wire, from the level's settings (8 and 400 um at release 1.x)
+set ::tree_fanout [expr {[info exists ::env(PORT_TREE_FANOUT)] ? $::env(PORT_TREE_FANOUT) : 8}]
+set ::tree_span [expr {[info exists ::env(PORT_TREE_SPAN)] ? $::env(PORT_TREE_SPAN) : 400.0}]
 build_port_tree rst_n reset_tree
 build_port_tree scan_en scan_enable_tree
 global_connect

@@ -1,0 +1,40 @@
+# Layout settings of release 2.0, corr_chip_compact: the function of release 1.1 laid out anew from its patched
+# RTL on a core at 65% utilization. The design notes' section "Release 2.0" derives each value.
+
+# where the layout is built, and from which RTL and netlist: the patched sources and their synthesis, which the
+# ECO level's sign-off also reads
+LEVEL_BUILD = build/compact
+LEVEL_RTL = $(addprefix build/eco/src/,$(RTL_FILES))
+LEVEL_SYNTH = build/eco/synth
+
+# floorplan: the cells and macros of the first compact placement at 65% utilization, and the accumulator
+# column under the state macro's halo
+CORE_SIDE = 1606
+export ACC_COLUMN = below_state
+
+# power grid
+export GRID_PITCH = 75.0
+
+# placement density target, from the row area left between the macros' halos
+export PLACE_DENSITY = 0.68
+
+# reset and scan-enable trees
+export PORT_TREE_FANOUT = 8
+export PORT_TREE_SPAN = 400.0
+
+# rounds of hold repair on the routed wires
+export ROUTED_HOLD_ROUNDS = 3
+
+# floorplan check
+CHECK_CHANNEL = 170.0
+CHECK_UTILIZATION_MIN = 64.0
+CHECK_UTILIZATION_MAX = 66.0
+# the routed figure is recorded beside the placed one, not judged
+CHECK_UTILIZATION_ROUTED_MAX = none
+
+# clock: the time-mark register's insertion at release 1.1 (slow, typical, fast, in ns), which the compact
+# die's must equal within MARK_TOLERANCE, so that 1.1 and 2.0 chips on one time mark latch it at one instant
+MARK_INSERTION_slow = 2.008
+MARK_INSERTION_typ = 1.250
+MARK_INSERTION_fast = 0.809
+MARK_TOLERANCE = 0.1
