@@ -48,7 +48,7 @@ timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - sta
 
 .PHONY: all synth floorplan place cts grt route route-report gds place-report channels picture check-floorplan \
         check-floorplan-case check-floorplan-routed equivalence signoff-early ci ci-flow signoff-function model-tests signoff handoff pad-order routed-picture clean-flow versions \
-        signoff-level signoff-function-eco ci-flow-eco mark-multicycle mark-multicycle-bad
+        signoff-level signoff-function-eco ci-flow-eco mark-multicycle mark-multicycle-bad ci-flow-compact pad-order-bad
 
 all: place-report picture
 
@@ -224,10 +224,13 @@ signoff-early: $(PLACED)/$(TOP).def
 	    --out $(call level_folder,build/signoff-early,$(LEVEL)))
 
 # CI: the sign-off command's function checks, the model's tests, the unit benches and the flow through placement,
-# then the function checks of the ECO level, the hand-made mutants of the floor logic and the ECO through placement
+# then the function checks of the ECO level, the hand-made mutants of the floor logic and the ECO through placement,
+# then the compact level through placement. The compact level's function is the ECO level's, on the same patched
+# sources and bench, so its function checks are not run twice.
 ECO_LEVEL = $(TOP)_eco1
+COMPACT_LEVEL = $(TOP)_compact
 
-ci: signoff-function model-tests unit-tests ci-flow signoff-function-eco eco-floor-mutants ci-flow-eco
+ci: signoff-function model-tests unit-tests ci-flow signoff-function-eco eco-floor-mutants ci-flow-eco ci-flow-compact
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
@@ -240,9 +243,14 @@ ci-flow:
 	rm -rf $(BUILD) && mkdir -p $(BUILD)
 	$(MAKE) place-report picture
 	$(MAKE) check-floorplan check-floorplan-case
+	$(MAKE) mark-multicycle mark-multicycle-bad
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
 	cat $(RUNTIME)
+
+ci-flow-compact:
+	$(MAKE) eco-synth
+	$(MAKE) ci-flow LEVEL=$(COMPACT_LEVEL)
 
 signoff-function-eco:
 	$(MAKE) eco-src
@@ -317,10 +325,22 @@ SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
 # The pad order from the routed DEF, as a table and as the hand-off notes' reStructuredText, which sign-off
 # compares with the committed copy in doc/. An ECO level writes it among its checks.
 PAD_ORDER = $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(CHECKS)/pad_order,$(BUILD)/pad_order)
+# Every level keeps the pads, edges and order of release 1.0's committed table; the compact die's positions differ.
 pad-order: $(ROUTED_DEF) scripts/pad_order.py
 	mkdir -p $(PAD_ORDER)
 	python3 scripts/pad_order.py --def $(ROUTED_DEF) --out $(PAD_ORDER)/pad_order.csv \
-	    --rst $(PAD_ORDER)/pad_order.rst
+	    --rst $(PAD_ORDER)/pad_order.rst --same-order-as doc/pad_order.rst
+
+# the comparison on a copy of the routed DEF in which two west pads trade places, which must fail
+pad-order-bad: $(ROUTED_DEF) scripts/pad_order.py tests/cases/pad_order_swap.py
+	mkdir -p $(PAD_ORDER)/bad
+	python3 tests/cases/pad_order_swap.py $(ROUTED_DEF) $(PAD_ORDER)/bad/swapped.def 'u_pads.pad_adc_i_0' 'u_pads.pad_adc_i_1'
+	@if python3 scripts/pad_order.py --def $(PAD_ORDER)/bad/swapped.def --out $(PAD_ORDER)/bad/pad_order.csv \
+	    --same-order-as doc/pad_order.rst > $(PAD_ORDER)/bad/compare.log; then \
+	    cat $(PAD_ORDER)/bad/compare.log; echo "FAIL: the comparison passed two swapped pads"; exit 1; fi
+	@grep -q "^FAIL: 2 of 52 pads differ" $(PAD_ORDER)/bad/compare.log \
+	    || { cat $(PAD_ORDER)/bad/compare.log; echo "FAIL: the comparison failed for another reason"; exit 1; }
+	@echo "pad-order-bad: $$(tail -1 $(PAD_ORDER)/bad/compare.log)"
 
 # The layout writes its netlist and database beside the routed DEF: 6_final.v of the flow, corr_chip.v of the ECO.
 handoff: $(LEVEL_GDS) $(ROUTED_DEF) flow/scripts/handoff_views.tcl pad-order

@@ -69,7 +69,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan/stitch.tcl
 # placement, at the level's density target; the trees of the reset and scan enable pads are built once slew and
 # load are repaired
 export POST_RESIZE_TCL = $(FLOW_DIR)/place/port_trees.tcl
-export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 

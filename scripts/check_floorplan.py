@@ -261,6 +261,9 @@ def check_cells(design, settings, boxes, core_box, lef_sizes, report):
     macro_total = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
     core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
     utilization = 100.0 * (cell_total + macro_total) / core_area
+    # the rows that the macros' halos leave, against which the placement density target is set
+    row_area = sum((row[2] - row[0]) * 3.78 for row in design.rows)
+    print(f"NOTE row area {row_area:.0f} um2, mean cell density on the rows {100.0 * cell_total / row_area:.1f}%")
     figures = f"{utilization:.1f}% (cells {cell_total:.0f} um2, macros {macro_total:.0f} um2, core {core_area:.0f} um2)"
     if settings["stage"] == "placed":
         low, high = float(settings["CHECK_UTILIZATION_MIN"]), float(settings["CHECK_UTILIZATION_MAX"])

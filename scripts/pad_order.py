@@ -71,6 +71,9 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--rst", help="the same as a reStructuredText table, for the hand-off notes")
+    parser.add_argument("--same-order-as", dest="reference",
+                        help="a committed table of this script whose pads, edges and order the layout must keep; "
+                             "the positions may differ")
     args = parser.parse_args()
 
     units, die, pads, pad_nets = read_def(args.layout)
@@ -118,6 +121,43 @@ def main():
                              f"     - ``{row[4]}``\n     - ``{row[5]}``\n")
     counts = {side: sum(1 for row in rows if row[0] == side) for side in order}
     print(f"{len(rows)} pads: " + ", ".join(f"{side} {count}" for side, count in counts.items()))
+    if args.reference:
+        return compare_order(rows, args.reference)
+    return 0
+
+
+def read_table(path):
+    """The (number, edge, pad cell, signal) rows of a reStructuredText table that this script wrote."""
+    rows, fields = [], []
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"^   (\*| ) - (.*)$", line.rstrip("\n"))
+            if not match:
+                continue
+            if match.group(1) == "*":
+                fields = []
+                rows.append(fields)
+            fields.append(match.group(2).strip("`"))
+    header, body = rows[0] if rows else [], rows[1:]
+    if header != ["number", "edge", "position (um)", "pad cell", "signal or supply"] or \
+            any(len(row) != 5 for row in body):
+        raise SystemExit(f"FAIL: {path} is not a pad order table of scripts/pad_order.py")
+    return [(int(row[0]), row[1], row[3], row[4]) for row in body]
+
+
+def compare_order(rows, reference):
+    expected = read_table(reference)
+    found = [(number, row[0], row[4], row[5]) for number, row in enumerate(rows, start=1)]
+    differences = [(want, got) for want, got in zip(expected, found) if want != got]
+    if len(expected) != len(found):
+        print(f"FAIL: {len(found)} pads, and {reference} has {len(expected)}")
+        return 1
+    for want, got in differences[:5]:
+        print(f"FAIL: pad {want[0]} is {' '.join(map(str, got[1:]))}, and {reference} has {' '.join(map(str, want[1:]))}")
+    if differences:
+        print(f"FAIL: {len(differences)} of {len(expected)} pads differ from {reference} in edge, cell or order")
+        return 1
+    print(f"PASS: the {len(found)} pads keep the edges, cells and order of {reference}")
     return 0
 
 

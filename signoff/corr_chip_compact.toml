@@ -214,7 +214,8 @@ command = "make --no-print-directory -o build/compact/results/ihp-sg13g2/corr_ch
 needs = ["build/compact/results/ihp-sg13g2/corr_chip/base/6_final.v"]
 says = "failing macros: ACC3"
 
-# the pad order in the hand-off notes, unchanged on the compact die, as its routed layout gives it
+# the compact die's pad places in the hand-off notes, as its routed layout gives them; make pad-order also holds
+# the pads, edges and order to release 1.0's table
 [[rebuilt]]
-committed = "doc/pad_order.rst"
+committed = "doc/pad_order_compact.rst"
 built = "build/compact/pad_order/pad_order.rst"

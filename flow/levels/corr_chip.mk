@@ -15,8 +15,9 @@ export ACC_COLUMN = centred
 # power grid: TopMetal1 and TopMetal2 straps of 10 um at this pitch for each net
 export GRID_PITCH = 75.0
 
-# placement density target
+# placement density target, and global placement without timing
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
 
 # reset and scan-enable trees: loads a buffer, and the longest wire between repeaters (um)
 export PORT_TREE_FANOUT = 8

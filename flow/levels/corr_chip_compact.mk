@@ -17,13 +17,26 @@ export GRID_PITCH = 75.0
 
 # placement density target, from the row area left between the macros' halos
 export PLACE_DENSITY = 0.68
+# Global placement is timing-driven: without it the adder trees' sum registers were pulled some 550 um toward
+# their loads, and the last gate before each drove the whole wire (1.7 ns at the slow corner).
+export GPL_TIMING_DRIVEN = 1
 
-# reset and scan-enable trees
+# reset and scan-enable trees; the loads of rst_n that reach the ADC, ring and TAP reset synchronizers take a
+# branch of their own from the pad, off the trunk that hold repair pads for the core registers' removal checks, as
+# does the result clock divider, which is clocked near the root of the tree
 export PORT_TREE_FANOUT = 8
 export PORT_TREE_SPAN = 400.0
+export PORT_TREE_DIRECT = rst_n {u_core.u_capture_reset_sync.stage* u_core.u_ring_reset_sync.stage* u_core.u_tap_reset_sync.stage* u_core.u_framer.divider_q*}
 
-# rounds of hold repair on the routed wires
-export ROUTED_HOLD_ROUNDS = 3
+# clock tree: the divider's output net, which the tree builder leaves untyped here, gives its data loads a buffer
+# as a clock net does, and the time mark register's clock passes these cells (see MARK_INSERTION below)
+export CLOCK_DATA_NETS = traced
+export MARK_CLOCK_CELLS = sg13g2_buf_2
+
+# rounds of hold repair on the routed wires: three were asked for, and on this layout too the router stopped in
+# the second round (LPN-0009, an index past the last row of buffer sites) after undoing the first, so one round,
+# as at release 1.x (run record "Release 2.0 closure")
+export ROUTED_HOLD_ROUNDS = 1
 
 # floorplan check
 CHECK_CHANNEL = 170.0

@@ -155,6 +155,33 @@ proc build_tree {net x y loads} {
     }
 }
 
+# A load reaches a register of the patterns when its own cell is one, or drives one through at most depth - 1
+# cells of logic.
+proc reaches_register {iterm patterns depth} {
+    set inst [$iterm getInst]
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    # the search ends at a register, and at a macro or pad
+    if {$depth <= 1 || [string match *dfrbp* [[$inst getMaster] getName]] || [[$inst getMaster] getType] ne "CORE"} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach next [[$output getNet] getITerms] {
+            if {![$next isOutputSignal] && [reaches_register $next $patterns [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Old buffers out, every load back on the pad's net, and the tree built anew. A strong buffer beside the
 # pad drives the first level, so the pad sees one short wire. Loads that synthesis fed through an odd number
 # of inverters get a tree of their own behind an inverter there.
@@ -183,7 +210,34 @@ proc build_port_tree {port prefix} {
     set inside [ord::microns_to_dbu 10.0]
     set root_x [expr {min(max($pad_x, [$core xMin] + $inside), [$core xMax] - $inside)}]
     set root_y [expr {min(max($pad_y, [$core yMin] + $inside), [$core yMax] - $inside)}]
+
+    # Loads that reach the registers that the level's settings name for this port (PORT_TREE_DIRECT: the port,
+    # then patterns of register names) leave the tree for a branch of their own from the pad: a root buffer
+    # beside the pad's, then a chain of repeaters to each load. Delay that hold repair adds to the tree's root
+    # and trunk for the other registers' removal checks then stays off their path.
+    set direct {}
+    if {[dict exists $::tree_direct $port]} {
+        set patterns [dict get $::tree_direct $port]
+        set kept {}
+        foreach load $upright {
+            if {[reaches_register [lindex $load 0] $patterns 6]} {
+                lappend direct $load
+            } else {
+                lappend kept $load
+            }
+        }
+        set upright $kept
+    }
     build_tree [add_buffer sg13g2_buf_16 $root $root_x $root_y] $root_x $root_y $upright
+    if {[llength $direct] > 0} {
+        set direct_root [add_buffer sg13g2_buf_16 $root $root_x $root_y]
+        foreach load $direct {
+            lassign $load iterm load_x load_y
+            set net [repeat_to $direct_root $root_x $root_y $load_x $load_y]
+            $iterm connect [add_buffer sg13g2_buf_4 $net $load_x $load_y]
+        }
+        utl::info FLW 753 "$port: [llength $direct] loads on a branch of their own"
+    }
     if {[llength $flipped] > 0} {
         build_tree [add_buffer sg13g2_inv_4 $root $root_x $root_y] $root_x $root_y $flipped
     }
@@ -197,6 +251,8 @@ proc build_port_tree {port prefix} {
 # loads a buffer and the longest wire, from the level's settings (8 and 400 um at release 1.x)
 set ::tree_fanout [expr {[info exists ::env(PORT_TREE_FANOUT)] ? $::env(PORT_TREE_FANOUT) : 8}]
 set ::tree_span [expr {[info exists ::env(PORT_TREE_SPAN)] ? $::env(PORT_TREE_SPAN) : 400.0}]
+# ports whose named registers get a branch of their own (none at release 1.x)
+set ::tree_direct [expr {[info exists ::env(PORT_TREE_DIRECT)] ? $::env(PORT_TREE_DIRECT) : {}}]
 build_port_tree rst_n reset_tree
 build_port_tree scan_en scan_enable_tree
 global_connect
