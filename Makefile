@@ -265,28 +265,32 @@ ci-flow-eco:
 	cat $(RUNTIME)
 
 # The whole sign-off from a clean checkout: release 1.0 from RTL to the sealed GDS, then the ECO of release 1.1
-# on its routed database. Each level has its layout, the sign-off command, then our own checks of the targets that
-# it does not measure, and its hand-off views. Each step runs even when an earlier one fails, and the target fails
-# if any did. The layout stages keep THREADS, so that a rebuild repeats the layout; the sign-off command may take
-# more cores (SIGNOFF_THREADS). SIGNOFF_ARGS goes to both levels' runs, unless ECO_SIGNOFF_ARGS is given for the
-# ECO. With --record, each run replaces the rows of its own configuration's name in runs/signoff.csv; a level
-# without rows fails the record check, so the ECO's first run is the one that records it. The strict antenna deck
-# runs on one core for about 20 minutes, so it starts beside the sign-off command as soon as the GDS is written,
-# and its log is printed once both have ended.
+# on its routed database, then the compact die of release 2.0 from the patched RTL that the ECO stage writes. Each
+# level has its layout, the sign-off command, then our own checks of the targets that it does not measure, and its
+# hand-off views. Each step runs even when an earlier one fails, and the target fails if any did. The layout stages
+# keep THREADS, so that a rebuild repeats the layout; the sign-off command may take more cores (SIGNOFF_THREADS).
+# SIGNOFF_ARGS goes to every level's run, unless ECO_SIGNOFF_ARGS or COMPACT_SIGNOFF_ARGS is given for that level.
+# With --record, each run replaces the rows of its own configuration's name in runs/signoff.csv; a level without
+# rows fails the record check, so a level's first run is the one that records it. The strict antenna deck runs on
+# one core for about 20 minutes, so it starts beside the sign-off command as soon as the GDS is written, and its log
+# is printed once both have ended.
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+COMPACT_BUILD = build/compact
 
 signoff:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD) $(ECO) $(COMPACT_BUILD)
 	status=0; \
 	$(MAKE) signoff-level LEVEL=$(TOP) || status=1; \
 	$(MAKE) eco LEVEL=$(TOP) || status=1; \
 	$(MAKE) signoff-level LEVEL=$(ECO_LEVEL) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) signoff-level LEVEL=$(COMPACT_LEVEL) SIGNOFF_ARGS="$(COMPACT_SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
-# One level: its layout (the flow's stages for release 1.0, checks of the ECO's layout that make eco wrote), the
-# sign-off command with the antenna deck beside it, the checks and the hand-off. The checks run with -k, so that
+# One level: its layout (the flow's stages for releases 1.0 and 2.0, checks of the ECO's layout that make eco
+# wrote), the sign-off command with the antenna deck beside it, the checks and the hand-off. The checks run with -k, so that
 # one failure leaves the others' results. `make signoff-level LEVEL=corr_chip_eco1` signs off the ECO again.
 # Never try these two targets with make -n: their lines call make, so a dry run still starts the sign-off command,
 # which empties its folder.

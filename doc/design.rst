@@ -436,3 +436,124 @@ check starts from the 1.0 routed DEF and keeps ports, pins, pin order, outline, 
 clock tree changes: the gate, its three leaves and the 25 new flops, each named under ``except``. The new logic
 cells appear in no kept item and are bounded by the goals on cells added, cells moved and nets rerouted.
 
+
+Release 2.0: the compact die
+----------------------------
+
+Release 1.1's die is 2,536 um square because the starting utilization of 50% fixed the core at RTL freeze, and its
+routed layout leaves wide empty regions in the south-west and south-east. Release 2.0 is the cost-down derivative:
+the same function, pads, constraints and targets, laid out anew from RTL on a core at 65% utilization, as the level
+``corr_chip_compact`` beside ``corr_chip`` and ``corr_chip_eco1``. Its sources are release 1.1's: the 1.0 RTL with
+the prompt-floor patch (``make eco-src``), whose synthesis (``make eco-synth``) is also the ECO level's sign-off
+reference, so equivalence, the bench and the model are those of 1.1. The patch netlist, the ECO's tree leaves and
+its chain splices do not carry over: the floor logic is synthesized and placed with the rest.
+
+Settings by level
+~~~~~~~~~~~~~~~~~
+
+What differs by level is set in a file for each level in ``flow/levels``, which the top make file includes by
+``LEVEL`` and the flow's configuration by ``LEVEL_SETTINGS``: the build folder and the sources and netlist that the
+layout starts from, the core side and the accumulator column's place, the grid pitch, the placement density and
+whether global placement follows timing, the port trees' settings and their direct branches, how the clock-tree
+stage finds clock nets with data loads, the cells on the time-mark register's clock, the rounds of routed hold
+repair, and the floorplan check's channel width and utilization range. ``corr_chip_eco1.mk`` takes
+``corr_chip.mk``, since the ECO starts from the 1.0 layout. Every shared script reads a setting with a default equal
+to 1.x's value, and ``make route`` and ``make eco`` rebuilt the 1.0 routed DEF and the 1.1 ECO's unchanged once the
+settings moved there.
+
+Core and outline
+~~~~~~~~~~~~~~~~
+
+The first placement on the planned 1,606 um core measured 873,019 um2 of cells and 802,106 um2 of macros. At 65%
+those need a side of 1,605.3 um, so the core is 1,606 um (the whole sites and rows that cover it: 1,606.08 by
+1,606.50 um), and with the same 360 um from the core to the die edge the die is 2,326 um square, 5,410,276 um2,
+15.9% less than 1.x's 6,431,296 um2. Utilization is read on the placed DEF before the clock tree, and the floorplan
+check holds it within 64% to 66% (64.8% on the final placement); the routed figure is recorded beside it.
+
+Floorplan
+~~~~~~~~~
+
+.. code-block:: text
+
+    north: ring in | time mark, reset | ring out
+   +--------------------------------------------------+
+   | STATE (R0, pins down)               |  ring,     |
+   |-------------------------------------+  config    |
+   | NCO, C/A generator, tap select |  ACC5 R0        |
+   |                                |  ch2            |
+   | wipe-off lanes, adder trees,   |  ACC4 MX        |
+   | pre-sums --> pre-sum bus ----> |  ACC3 R0        |
+   |                                |  ch1            |
+   | SBUF1 (R0, pins down)          |  ACC2 MX        |
+   | ch: capture, read registers    |  ACC1 R0        |
+   | SBUF0 (MX, pins up)            |  ch0            |
+   | TAP, BIST controller           |  ACC0 MX        |
+   |          clock entry           |  dump, metrics, |
+   |                                |  framer         |
+   +--------------------------------------------------+
+    south: JTAG | core_clk | test          east: results
+
+With the column flush east and its halo, the west half is about 800 um wide, and the state macro (784.48 um) cannot
+stand beside the column with room for cells between them. So the state macro stays flush with the north-west
+corner, pins down, and the column stands flush with the east edge with its top 40 um under the state macro's bottom
+edge, one halo for each (``ACC_COLUMN = below_state``); the ring and configuration logic sit east of the state
+macro over the column's top. The column keeps its three facing pairs and 170 um channels, 1,262.68 um in all, which
+leaves 219 um of rows below it for the dump, metric and framer logic. Narrower channels would pass 70% full. The
+sample-buffer pair stays on the west edge 150 um above the core's bottom edge. Every macro is R0 or MX, so the
+Metal4 stripes stay vertical and the Metal5 straps cross them.
+
+The pads are the same 52, on the same edges and in the same order along each edge, at the same 90 um pitch; the
+runs of each edge keep their anchors at the edges' middles and the north edge's east quarter, so the supply pairs
+keep their places relative to them. ``make pad-order`` holds the compact layout's table to release 1.0's committed
+one (pads, edges, cells and order) and writes the compact die's positions, committed as ``doc/pad_order_compact.rst``.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Rows stop 20 um from every macro, so the rows left for cells measure 1,499,634 um2 on the compact core, and the
+cells fill 58% of them on average, against about 36% at 1.x. At 1.x's density target of 0.60 the placer would spread
+the cells nearly evenly, pull strip registers out of their channels and fill the channels with datapath cells. The
+compact level's target is 0.68, which lets clusters stand about 17% above the mean: the channels came out 57% to
+61% full at placement, and the worst path from each accumulator macro ends on its own strip's register with 1.34 to
+1.38 ns to spare. Global placement follows timing on this level (``GPL_TIMING_DRIVEN = 1``): without it the adder
+trees' sum registers were pulled about 550 um toward their loads, and the last gate before each drove the whole wire
+(1.7 ns at the slow corner, 11 ps of slack left routed). With it placement meets setup by 0.44 ns.
+
+The hot spot of 1.x, where the adder trees meet the pre-sum bus at the datapath's east edge, is the compact layout's
+too: global route of the placed design put 377 of 1,314 gcell edges over their adjusted capacity there, and 30, 8
+and 0 in the three channels. Global routing after the clock tree leaves no edge over its real capacity, and detailed
+routing converges in about two minutes.
+
+Reset release
+~~~~~~~~~~~~~
+
+The release of ``rst_n`` into the ADC, ring and TAP reset synchronizers is bounded by one core period from the pad
+with no clock latency credited. On 1.x it was the thinnest margin (+0.035 ns at 1.0, +0.008 ns at 1.1), and the
+trace shows why: the synchronizers' bypass gates hang on tree leaves among far registers, and the slew and fanout
+repair strung ten buffers (1.09 ns) on such a leaf net. On the compact layout hold repair also padded the tree's root
+and trunk for the core registers' removal checks, about 2 ns at the slow corner, which also lay on the
+synchronizers' paths. The compact level gives the loads of ``rst_n`` that reach the three synchronizers, and the
+result-clock divider, whose clock comes from near the root, a branch of their own from the pad, with a repeater at
+most every 400 um (``PORT_TREE_DIRECT``); the padded trunk feeds the rest. The synchronizers' paths then keep more
+than 2.2 ns of their bound, and the worst recovery of the tree is about +0.9 ns at the end of the padded trunk.
+
+Clock and the time mark
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built anew, as at 1.x. Four chips of a station latch the time mark at the insertion of their time-mark
+register, and a station may mix 1.1 and 2.0 chips, so the compact register's insertion must equal 1.1's within 0.1
+ns (3 cm of range) at each corner: 2.008 ns at slow, 1.250 ns at typical and 0.809 ns at fast. The compact tree
+clocked it 0.16 ns early at slow. The clock-tree stage puts one ``buf_2`` between the register's leaf and its clock
+pin (``MARK_CLOCK_CELLS``) before timing repair; a buffer's delay scales between the corners as the tree's does, so
+one cell serves all three. The insertion check reports the register at the three corners against the level's
+figures (``MARK_INSERTION_slow``, ``_typ``, ``_fast``) and fails outside the tolerance.
+
+The divider of the result clock is clocked near the root of the tree, and on 1.x the tree builder typed its output
+net a clock net, so the clock-tree stage moved that net's data loads behind a buffer where hold repair could pad
+them. On the compact layout the builder left the net untyped, and a scan input on it missed hold by 0.07 ns at the
+fast corner. This level also takes the nets into a generated clock's source cell (``CLOCK_DATA_NETS = traced``), and
+a scan input there gets a delay cell of its own.
+
+Routed hold repair runs one round, as at 1.x. Three rounds were tried on this layout: the first was undone, since
+what it won weighed less than what it lost, and the second stopped the router with the fault of 1.x (LPN-0009, an
+index past the last row of buffer sites). Hold meets without a second round.

@@ -165,6 +165,70 @@ and the 1.0 design as built, before work on the change.
      - ``+test=max_rate`` writes the floor in the middle of a burst of 16 dumps, and each record is checked against
        the model's outcome with the old or the new floor.
 
+Release 2.0
+-----------
+
+The plan of release 2.0, release 1.1's function laid out anew on a core at 65% utilization as the level
+``corr_chip_compact``, was read against the requirements and the 1.x design as built, before work on the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The core was sized from the cell area of the core-size run (852,000 um2). The placed 1.0 design holds 870,304
+       um2 with the reset and scan-enable trees, so with the floor logic about 874,000, and the planned core would
+       read about 66% placed and near 69% routed, with the die over its goal.
+     - serious
+     - Core and die-area goal from 874,000 and 802,106 um2 at 65%: a 1,606 um core and a die of at most 2,326 um
+       square. Utilization is read on the placed DEF before the clock tree and must lie within 64% to 66%; a first
+       placement over about 877,000 um2 of cells sends the core back to be recomputed.
+     - The floorplan check's utilization range on the compact level's placed DEF (``make check-floorplan
+       LEVEL=corr_chip_compact``, in CI and in ``make signoff``); sign-off's die-area goal. First placement: 873,019
+       um2, 64.9% (run record "Release 2.0: the compact die").
+   * - C2
+     - Accumulator channels narrowed to 130 um would hold a 1.x channel's 52,400 um2 of cells in 90 um of rows, 77%
+       full before the clock tree and the macros' hold buffers.
+     - serious
+     - The channels keep 170 um, and the floorplan check takes the channel width from the level's settings.
+     - Channel densities at placement on the compact level: 59.0%, 57.2% and 60.1%, each under 70% (the placement
+       report, ``channels.rpt``); the floorplan check's channel widths.
+   * - C3
+     - Rows stop 20 um from every macro, so about 1.5 mm2 of rows remain and the mean cell density is about 57%. 1.x's
+       density target of 0.60 would spread the cells nearly evenly, push strip registers out of their channels and
+       spill datapath cells into them.
+     - serious
+     - The compact level has its own placement density (0.68, from the measured 1,499,634 um2 of rows). Channel
+       densities, the adder-tree hot spot and the worst macro-to-register paths are judged on the placement and
+       global-route maps before detailed routing.
+     - The placement run's channel densities, global route of the placed design (``make channels``), and the worst
+       path from each accumulator macro at placement (1.34 to 1.38 ns to spare, ending in its own strip), recorded
+       before detailed routing in the run record.
+   * - C4
+     - The reset-tree rebuild, routed hold repair of more than one round, the placement density and the floorplan
+       check's channel width live in scripts that every level uses. Changing them would change the 1.0 routed DEF,
+       which the 1.1 ECO starts from and its frozen check compares with.
+     - serious
+     - A settings file for each level (``flow/levels``). A shared script takes a new setting only with a default
+       that keeps 1.x's behaviour.
+     - ``make route`` and ``make eco`` rebuilt the 1.0 routed DEF (0ab3ba4e) and the 1.1 ECO's (aa96b195) unchanged
+       after the change; the release run compares both with their release runs, and both levels sign off again.
+   * - C5
+     - A station may hold 1.1 and 2.0 chips on one time mark. Each latches it at its own insertion, and a shorter
+       compact tree (1.848 ns at slow on the first compact layout, against 2.008 ns) would put a range bias into one
+       antenna's measurements.
+     - serious
+     - The time-mark register's insertion equals 1.1's within 0.1 ns at each corner (2.008, 1.250 and 0.809 ns),
+       with the difference added as cells in its own clock branch (one ``buf_2``).
+     - The insertion check at the three corners on the compact level's final netlist and sign-off's extraction,
+       which fails outside 0.1 ns (``make insertion insertion-corners LEVEL=corr_chip_compact``), and its case with
+       the target moved by 0.2 ns, which must fail (``make insertion-mark-bad``).
+
 Surviving mutants
 -----------------
 

@@ -31,3 +31,8 @@ signoff_whole_066fd43,sign-off (whole),0.035,0.000,0.120,0,0 (Pad.fR not counted
 release_2b817c2,sign-off (whole; release bars),0.035,0.000,0.120,0,0 (Pad.fR not counted),943219,release 1.0 from a clean clone: SIGNOFF PASS (32 checks; 2 not applicable); 3 planted faults caught; pad order rebuilt equal; die 6431296 um2; same routed DEF
 eco1_record_b2b1eb0,ECO sign-off (whole),0.008,0.000,0.098,0,0 (Pad.fR not counted),948000,make signoff-level LEVEL=corr_chip_eco1 --record: 31 passed; faults failed before planting (copies past 3 GB lacked the netlist); passed after needs (--only faults); 296 cells added; 0 moved; 482 nets rerouted
 release11_76d6a0b,sign-off of both levels (release bars),0.008,0.000,0.098,0,0 (Pad.fR not counted),948000,release 1.1 from a clean clone: corr_chip SIGNOFF PASS (32) and corr_chip_eco1 SIGNOFF PASS (33); both routed DEFs rebuilt unchanged; every project check passes; 79 min
+compact_place1,routed (flow's extraction),0.011,0.000,-0.074,1644,,873019,compact core 1606 um; density 0.68; 1.x port trees and placement; utilization 64.9% placed; channels 59.7/57.0/62.5%; recovery +0.03 ns (capture synchronizer); time-mark register 1.848 ns slow
+compact_route3,routed (flow's extraction),0.004,0.000,0.117,,,,rst_n branch to the reset synchronizers; clock-data buffer and delay cell on the divider's net; recovery +0.02 ns (divider)
+compact_route4,routed (flow's extraction),0.728,0.000,0.117,,,,timing-driven global placement (+0.443 ns placed); divider on the rst_n branch; recovery +0.73 ns; time-mark register 2.107/1.346/0.893 ns with two buf_1
+compact_route5,detailed route,,,,,,,one buf_2 on the time-mark clock; three routed hold rounds: round 1 undone; round 2 stopped the router (LPN-0009)
+compact_final,routed (flow's extraction),0.562,0.000,0.058,1505,,870604,one routed hold round; utilization 64.8% placed; channels 59.0/57.2/60.1%; recovery +0.91 ns; time-mark register 2.006/1.280/0.850 ns
