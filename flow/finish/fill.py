@@ -1,6 +1,9 @@
 # Seal ring and density fill, added to the top cell of the streamed layout
 #
-# klayout -b -r flow/finish/fill.py -rd input=GDS -rd seal=GDS -rd output=GDS
+# klayout -b -r flow/finish/fill.py -rd input=GDS -rd seal=GDS -rd output=GDS [-rd feol=poly]
+#
+# feol=poly takes a unit of Activ and GatPoly fill with more GatPoly, for a core whose cells leave too little
+# free area for the kit's minimum global GatPoly density; the default unit is release 1.x's.
 
 import time
 
@@ -108,12 +111,22 @@ def fill(region, cell, width, height, space, origin=db.Point(0, 0)):
 
 
 # Activ and GatPoly, only where no cell stands, in units of 10 by 5 um: a 4 um Activ square beside a
-# GatPoly one, 1.6 um apart within a unit and 1 um across units, so that the two never cross.
+# GatPoly one, 1.6 um apart within a unit and 1 um across units, so that the two never cross. The kit's
+# extraction takes filler Activ and GatPoly as drawn ones, so where they crossed it would find a transistor.
+# The poly unit (feol=poly) is a 2.9 um Activ bar and a 4.9 um GatPoly bar (the filler maximum is 5 um),
+# 1.1 um apart, the GatPoly filler's space to Activ, within a unit and across units.
+feol_unit = globals().get("feol", "standard")
+if feol_unit not in ("standard", "poly"):
+    raise SystemExit(f"feol is {feol_unit}, not standard or poly")
 feol = (inside - every_cell.sized(um(1.1))) - shapes("TRANS").sized(um(1.1))
 unit = layout.create_cell("FILL_FEOL")
 fill_cells.append(unit.name)
-unit.shapes(layer("Activ", FILLER)).insert(db.Box(um(0.5), um(0.5), um(4.5), um(4.5)))
-unit.shapes(layer("GatPoly", FILLER)).insert(db.Box(um(6.1), um(0.5), um(9.5), um(4.5)))
+if feol_unit == "standard":
+    unit.shapes(layer("Activ", FILLER)).insert(db.Box(um(0.5), um(0.5), um(4.5), um(4.5)))
+    unit.shapes(layer("GatPoly", FILLER)).insert(db.Box(um(6.1), um(0.5), um(9.5), um(4.5)))
+else:
+    unit.shapes(layer("Activ", FILLER)).insert(db.Box(um(0.5), um(0.5), um(3.4), um(4.5)))
+    unit.shapes(layer("GatPoly", FILLER)).insert(db.Box(um(4.5), um(0.5), um(9.4), um(4.5)))
 fill(feol, unit, 9.5, 4.5, 0.5)
 say(f"Activ and GatPoly fill in {feol.area() * layout.dbu ** 2 / 1e6:.3f} mm2 free of cells")
 

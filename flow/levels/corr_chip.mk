@@ -26,6 +26,9 @@ export PORT_TREE_SPAN = 400.0
 # rounds of hold repair on the routed wires
 export ROUTED_HOLD_ROUNDS = 1
 
+# fill: the unit of Activ and GatPoly fill (flow/finish/fill.py)
+FEOL_FILL = standard
+
 # floorplan check: the accumulator channel, the utilization range at placement and the routed ceiling (percent)
 CHECK_CHANNEL = 170.0
 CHECK_UTILIZATION_MIN = 0.0

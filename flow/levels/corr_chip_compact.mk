@@ -38,6 +38,11 @@ export MARK_CLOCK_CELLS = sg13g2_buf_2
 # as at release 1.x (run record "Release 2.0 closure")
 export ROUTED_HOLD_ROUNDS = 1
 
+# fill: the compact core's cells leave 1.08 mm2 free of cells, in which release 1.x's unit of Activ and GatPoly
+# fill gave 14.0% global GatPoly density against the kit's minimum of 15% (GFil.g); the poly unit gives more GatPoly
+# and less Activ (flow/finish/fill.py)
+FEOL_FILL = poly
+
 # floorplan check
 CHECK_CHANNEL = 170.0
 CHECK_UTILIZATION_MIN = 64.0
