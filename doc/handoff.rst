@@ -217,6 +217,60 @@ flow's stages. Its figures come from the ECO's recorded run (run record "Release
 The time-mark latch spread between chips at opposite corners is 2.008 - 0.809 = 1.199 ns (0.359 m), as in 1.0. The
 tester timing of scan is unchanged, and the chain lengths are those above, as the ECO's chain report gives them.
 
+Release 2.0, the compact die
+----------------------------
+
+Release 2.0 (``corr_chip_compact``) is release 1.1's function, register map and pads on a smaller die: a sealed and
+filled GDS of 2,326 um square (5,410,276 um2, 15.9% less than 1.x), laid out anew by the flow on a 1,606 um core at
+65% utilization. Its ports, pad cells, edges and the order of the pads along each edge are those of 1.x, at the same
+90 um pitch; the positions along each edge differ, since the edges are 210 um shorter. A package or board made for
+the 1.x die needs a new bond diagram for it; a station may mix 1.1 and 2.0 chips on one time mark.
+
+``make signoff`` builds it after 1.1 and collects its views in ``build/handoff-compact``, with the same files and
+names as above. Its layout comes from the flow's stages in ``build/compact`` (``make route gds
+LEVEL=corr_chip_compact``), from the patched RTL and its synthesis, which the ECO level's sign-off also reads.
+
+Pad places
+~~~~~~~~~~
+
+.. include:: pad_order_compact.rst
+
+Figures
+~~~~~~~
+
+From the compact level's recorded run on the layout of commit 9959644 (run record "Release 2.0: the
+compact die", rows ``corr_chip_compact`` of ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+   * - die, core
+     - 2,326 um square; 1,606 um square core
+   * - utilization, placed (before the clock tree) and routed
+     - 64.8% and 67.4%
+   * - setup and hold, every mode and corner
+     - +0.345 ns and +0.077 ns
+   * - insertion, worst flop, slow / typ / fast
+     - 2.194 / 1.367 / 0.898 ns
+   * - insertion, time-mark register, slow / typ / fast
+     - 2.063 / 1.295 / 0.851 ns, within 0.055 ns of 1.1's 2.008 / 1.250 / 0.809 ns
+   * - workload power, typical and fast (estimates)
+     - 62.45 and 77.73 mW
+   * - static drop at 1.25 times, typical and fast
+     - 3.68 / 3.57 mV of 24 mV and 4.17 / 4.04 mV of 26.4 mV
+   * - worst current density, typical and fast
+     - 49.9% and 56.4% of the limit (a Metal1 cell supply pin); pad connections 34.9% and 39.5%
+   * - scan chains
+     - 4,041 and 4,040 flops, 4,041 and 4,039 shift cycles, 0 mismatches
+   * - BIST on the final netlist
+     - pass; with the stuck bit, ACC3 named
+
+The time-mark latch spread between chips at opposite corners is 2.063 - 0.851 = 1.212 ns on the compact die, and
+a compact chip latches the mark within 0.055 ns (1.7 cm of range) of a 1.1 chip at the same corner. The scan
+tester timing is unchanged; the chain lengths are those above.
+
 Known weaknesses and open items
 -------------------------------
 
@@ -225,12 +279,13 @@ The README lists them, and at this release they are:
 * Five mutants survive the sign-off draw, each argued in the design review (section Surviving mutants): the BIST
   command echo on SBUF1, bit 26 of the mark's cycle count, the ``scan_en`` pad and a clock gate's test enable stuck
   at 0, and an inverted record start at 12 taps.
-* The setup margin is thin: +0.035 ns on ``rst_n`` into the TAP's reset synchronizer, a long buffered net within a
-  7.405 ns bound, and +0.008 ns in release 1.1.
+* The setup margin of 1.x is thin: +0.035 ns on ``rst_n`` into the TAP's reset synchronizer, a long buffered net
+  within a 7.405 ns bound, and +0.008 ns in release 1.1. The compact die gives the synchronizers a branch of their
+  own and keeps more than 2 ns there.
 * In release 1.1 the floor register's clock arrives 0.495 ns after the mean of the port registers, 5 ps inside the
   0.5 ns rule.
 * The routed hold repair runs one round, since a second round stopped the layout tool with an internal error on an
-  earlier layout.
+  earlier 1.x layout and again on the compact layout.
 * The multicycle path of the time mark rests on the RTL and bench assertions named beside it in the constraints, not
   on a formal proof.
 * The power, drop and current density are estimates from activity without cell delays.

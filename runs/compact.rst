@@ -171,6 +171,127 @@ clocked it at 1.848 ns at slow (``compact_place1``), 0.16 ns early. The clock-tr
 read 1.0's register 0.05 ns later at slow than the flow's and within 6 ps at typical and fast, which puts one
 ``buf_2`` inside the 0.1 ns at all three corners; the insertion check on sign-off's extraction decides (below).
 
+The recorded sign-off
+---------------------
+
+``make signoff-level LEVEL=corr_chip_compact THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record`` on the layout of
+commit 9959644 (routed DEF checksum 56a93f37) ran the sign-off command whole, with the kit's extra DRC rules, the
+strict antenna deck beside it, the project's checks and the hand-off, about 75 minutes, of which the DRC took 47.
+Its figures are the ``corr_chip_compact`` rows of ``runs/signoff.csv``. Lines from the run::
+
+    PASS  rebuilt      1 of 1 items passed      the compact die's pad table
+    PASS  equiv        6 of 6 items passed      against synthesis of the patched RTL
+    PASS  rtl          7 of 7 items passed      against the patched RTL
+    PASS  gatesim      24 of 24 items passed    the patched bench on both netlists
+    PASS  crossings    13 of 13 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  clocks       39 of 39 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          27 of 27 items passed, 1388 s
+    FAIL  drc          3 of 4 items passed, 2820 s
+            fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1163.00, 1163.00)
+    PASS  goals        2 of 2 items passed      die 5,410,276 um2 (at most 5,410,300); throughput 720.2
+    PASS  faults       3 of 3 items passed, 267 s
+    figures: bench_channel_msps=720.2 synth_cells=40104 die_area_um2=5.4103e+06 core_area_um2=2.5802e+06
+             cell_area_um2=9.3756e+05 ... power_mw=62.452 ... setup_slack_ns=0.34524 hold_slack_ns=0.076588 ...
+    SIGNOFF FAIL corr_chip_compact (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, record
+
+Every check but the DRC passed. The DRC found the die's GatPoly at 14.00% against the kit's global minimum of 15%
+(9.65% drawn in the cells and macros, 4.34% fill). The fill puts Activ and GatPoly only where no cell stands, and the
+compact core leaves 1.08 mm2 of that, against far more on 1.x's half-empty core. The compact level now takes a fill
+unit with more GatPoly (``FEOL_FILL = poly``: a 2.9 um Activ bar and a 4.9 um GatPoly bar in each 10 by 5 um unit,
+1.1 um apart, in place of a 4 um Activ square and a 3.4 um GatPoly one). On the same routed layout it gives 15.91%
+GatPoly (6.26% fill) and 36.16% Activ (3.71% fill; the minimum is 35%), and the kit's density deck
+(``run_drc.py --density_only``) passed with no violation. The layout itself is unchanged, so every other figure of
+the run stands; the DRC of the new GDS with the extra rules is the run below.
+
+Project checks of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and utilization, routed DEF
+     - 0 failed; utilization 64.8% placed (judged, 64% to 66%), 67.4% routed (recorded)
+   * - insertion, slow / typ / fast
+     - worst 2.194 / 1.367 / 0.898 ns; time-mark register 2.063 / 1.295 / 0.851 ns, +0.055 / +0.045 / +0.042 ns
+       from 1.1's; the case with the target moved by 0.2 ns failed as it must
+   * - drop at 1.25 times, typical (62.45 mW) and fast (77.73 mW)
+     - VDD 3.68 / VSS 3.57 mV of 24 mV; VDD 4.17 / VSS 4.04 mV of 26.4 mV
+   * - current density at 1.25 times, typical and fast
+     - 0 of about 300,000 segments, vias, pad connections and cell pins over the limit; worst 49.9% and 56.4% of it
+       (a Metal1 cell supply pin, VSS), pad connections 34.9% and 39.5%, vias 6.5% at most
+   * - scan shift, final netlist
+     - 4,041 and 4,039 shift cycles, 0 mismatches; the broken chain failed as it must
+   * - four-state reset simulation
+     - 0 unknown output samples
+   * - BIST, final netlist
+     - pass; with the stuck bit, ACC3 named
+   * - strict antenna deck
+     - 0 markers in 31 rules; its two faulty cases failed and its clean case passed
+   * - pad order
+     - the 52 pads keep the edges, cells and order of release 1.0's table; two swapped pads failed as they must
+
+Grid
+----
+
+The grid is release 1.x's structure at the same 75 um mesh pitch: the core ring, TopMetal1 and TopMetal2 stripes of
+10 um, six-cut stacks to the Metal1 rails, Metal5 straps over the macros, and the same six supply pairs with their
+20 um straps. The before-and-after record at 1.25 times the workload's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 on the 2,536 um die (release run)
+     - 2.0 on the 2,326 um die (recorded run)
+   * - workload power, typical / fast (estimates)
+     - 59.57 / 74.54 mW
+     - 62.45 / 77.73 mW
+   * - static drop, typical, VDD / VSS
+     - 3.09 / 4.09 mV of 24 mV
+     - 3.68 / 3.57 mV
+   * - static drop, fast, VDD / VSS
+     - 3.52 / 4.65 mV of 26.4 mV
+     - 4.17 / 4.04 mV
+   * - worst current density, typical / fast
+     - 33.5% / 38.1% of the limit
+     - 49.9% / 56.4% (a Metal1 cell supply pin)
+   * - worst pad connection, typical / fast
+     - 26.4% (west pad, 8.9 mA; 1.0's final layout, whose grid 1.1 keeps) / not recorded
+     - 34.9% / 39.5% (a south pad, 11.7 mA at typical)
+   * - worst via, typical
+     - 5.9% (1.0's final layout)
+     - 5.8% (a six-cut rail stack)
+
+The maps read three things. The drop stays near 15% of its budget: the compact core is shorter from pad to centre,
+which offsets its denser current. The worst current densities are in the cells' own Metal1 supply pins and rails,
+where the compact rows draw more current per micron; the mesh pitch does not change them. The most loaded pad is now
+on the south edge (11.7 mA at typical, 39.5% of the pad connection's limit at the fast corner), where 1.x's were the
+west pads. So the mesh keeps its 75 um pitch: the maps leave room for a coarser one, but a new pitch means a new
+layout and sign-off for no target that the current one misses, and the TopMetal2 stripes give that layer most of
+its 33.7% global density (minimum 25%).
+
+The time-mark multicycle in every stage
+---------------------------------------
+
+The floorplan stage's log warns that the multicycle of ``time_mark`` is dropped once the flops become scan flops::
+
+    [WARNING STA-3294] set_multicycle_path -setup -from {time_mark} -to {u_core.u_mark.mark_sample_q$_DFFE_PN0P_/D}
+        is dropped: pin u_core.u_mark.mark_sample_q$_DFFE_PN0P_/D is gone, and -to names nothing else.
+
+The dropped copy is the one read before the swap, which named the old instance's pin. The swap script reads the
+synthesis constraints again at once (``flow/scan/replace.tcl``), and every stage's SDC carries the multicycle.
+``make mark-multicycle`` reads each saved stage's database with the SDC written beside it and times the path from
+``time_mark`` into the capture register; it fails where the setup check is not four cycles or the hold check is not
+back at the launch edge, and ``make mark-multicycle-bad`` shows it failing on the placed stage with the multicycle
+stripped from its SDC (1 cycle, required 6.826 ns). On the compact layout and on the rebuilt 1.0 layout, every stage
+from 2_floorplan to 6_final gives four cycles: setup required 29.041 ns before the clock tree and 30.284 ns (1.0:
+30.141 ns) after it, hold required -0.197 ns and 1.207 ns (1.0: 1.046 ns). So no stage timed that input as a
+single-cycle path on these builds; the check runs in CI through placement and at every level's sign-off.
+
 Layout
 ------
 

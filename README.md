@@ -7,15 +7,21 @@ banks, pair metrics at every 1 ms epoch, a daisy-chained register ring and a nib
 flat level, `corr_chip`, with nine SRAM macros inside a 52-pad ring, so no hierarchy needs flat timing of its own.
 Release 1.0 (commit 2b817c2) is signed off. Release 1.1 adds a programmed prompt floor below which a record's
 metric flags stay clear (`METRIC_FLOOR`, `ID` version 0x02), made as an ECO on the routed 1.0 layout, so ports,
-pads, outline and every 1.0 cell's place are unchanged. **A customer takes release 1.1**: with the floor at its reset
-value of 0 it behaves exactly as 1.0. The Release 1.1 section below gives its commit, run and verdicts. The
-hand-off notes (`doc/handoff.rst`) describe both.
+pads, outline and every 1.0 cell's place are unchanged. Release 2.0, the level `corr_chip_compact`, is release 1.1's
+function laid out anew on a core at 65% utilization: the same ports, pads and pad order on a 2,326 um die, 15.9%
+less area than 1.x's 2,536 um. **A customer takes release 1.1 where a package or board is made for the 1.x die, and
+release 2.0 for new builds**: the two behave alike, and a station may mix them on one time mark, since the compact
+die latches the mark within 0.1 ns of 1.1 at each corner. The Release sections below give each release's commit,
+run and verdicts; release 2.0 is open until its release run (see Status). The hand-off notes (`doc/handoff.rst`)
+describe all three.
 
-<img src="runs/corr_chip_routed.png" width="360" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="360" alt="release 1.1 ECO, new cells in red">
+<img src="runs/corr_chip_routed.png" width="300" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="300" alt="release 1.1 ECO, new cells in red"> <img src="runs/corr_chip_compact_routed.png" width="300" alt="routed corr_chip_compact">
 
 The left picture is the routed 1.0 design (pad ring, accumulator column on the east, sample buffer south-west, state
-memory north-west) of the layout of 221daba. The right one is the release 1.1 layout with the 296 cells of the ECO
-in red (run record "Release 1.1 ECO: the prompt floor on the routed 1.0 layout", `runs/eco1.rst`).
+memory north-west) of the layout of 221daba. The middle one is the release 1.1 layout with the 296 cells of the ECO
+in red (run record "Release 1.1 ECO: the prompt floor on the routed 1.0 layout", `runs/eco1.rst`). The right one is
+the routed compact die of release 2.0 at the same picture size, the column under the state macro (run record
+"Release 2.0: the compact die", `runs/compact.rst`, layout of 9959644).
 
 ## Targets and measured results, release 1.0
 
@@ -76,6 +82,34 @@ same as 1.0's (`signoff/corr_chip_eco1.limits.toml`); rows that did not change a
 The power, and the IR drop and current density that follow from it, are estimates: sign-off computes them at the
 typical corner (typ_1p20V_25C) from the workload run's activity without cell delays, so glitch power is left out.
 
+### Release 2.0, the compact level `corr_chip_compact`
+
+Figures come from the compact level's recorded run on the layout of commit 9959644 (`runs/signoff.csv`, rows
+`corr_chip_compact`), excerpted with the runs that decided the floorplan, density, grid, clock and closure in
+`runs/compact.rst`. The limits are 1.0's with the compact die's area goal (`signoff/corr_chip_compact.limits.toml`).
+The DRC rows say which run each figure comes from.
+
+| target | limit | 1.1 | 2.0 | run |
+| --- | --- | --- | --- | --- |
+| die area | at most 5,410,300 um2 | 6,431,296 um2 (2,536 um) | 5,410,276 um2 (2,326 um), core 1,606 um | sign-off goals |
+| utilization, placed (before the clock tree) | 64% to 66% | 50.0% | 64.8% (870,604 um2 of cells); routed 67.4%, recorded | `make check-floorplan LEVEL=corr_chip_compact` |
+| accumulator channels at placement | under 70% | 46% to 52% | 59.0%, 57.2%, 60.1% | placement report |
+| equivalence with the patched RTL and its synthesis | proved | proved | proved | sign-off equiv and rtl |
+| bench, gate simulation, coverage, mutants | as 1.0 | pass | 12 of 12 on RTL and both netlists; 26 of 30 and 19 of 20 mutants | sign-off bench, gatesim, coverage, mutants |
+| setup with 5% OCV, every mode and corner | 0 | +0.008 ns | +0.345 ns | sign-off slack |
+| hold, every mode and corner | 0 | +0.098 ns | +0.077 ns | sign-off slack |
+| reset release into the reset synchronizers | within 7.405 ns | +0.008 ns (TAP) | more than +2.2 ns (flow's extraction) | `runs/compact.rst` |
+| insertion, worst flop, slow / typ / fast | 3.5 ns at slow (target 3.0) | 2.546 / 1.606 / 1.060 ns | 2.194 / 1.367 / 0.898 ns | `make insertion insertion-corners` |
+| time-mark register, slow / typ / fast | 1.1's within 0.1 ns | 2.008 / 1.250 / 0.809 ns | 2.063 / 1.295 / 0.851 ns (+0.055 / +0.045 / +0.042) | the same; `make insertion-mark-bad` fails as it must |
+| power, typical / fast (estimates) | | 59.57 / 74.54 mW | 62.45 / 77.73 mW | sign-off power, `make power-fast` |
+| drop at 1.25 times, typical / fast | 24 mV / 26.4 mV | 3.09 / 4.09 mV; 3.52 / 4.65 mV | 3.68 / 3.57 mV; 4.17 / 4.04 mV | `make grid-report grid-report-fast` |
+| current density at 1.25 times, typical / fast | 70% of the DC limits | 33.5% / 38.1% of it | 49.9% / 56.4% of it (a Metal1 cell pin); pads 34.9% / 39.5% | the same |
+| scan chains | balanced, 0 mismatches | 4,040 and 4,041 flops | 4,041 and 4,040 flops, 0 mismatches | `make scan-shift` |
+| global route before detailed routing | no edge over its real capacity | none | none (1,103 edges over the adjusted capacity) | the flow's global route |
+| DRC with density and the extra rules, sealed and filled GDS | clean | 0 (recorded run at b2b1eb0) | recorded run: GFil.g, GatPoly 14.00% of 15%; with the GatPoly-rich fill, density deck clean (15.91%); whole DRC with the extra rules: open, see Status | sign-off drc |
+| LVS, strict antenna deck | clean, 0 | clean, 0 | clean, 0 markers | sign-off lvs, `make antenna-strict` |
+| BIST, four-state reset | pass, 0 unknown | pass, 0 | pass (ACC3 named when stuck), 0 | `make bist-netlist bist-stuck xcheck` |
+
 ## Status
 
 Closed, release 1.0: the interface specification and the design plan, the review table, the reference model, the
@@ -100,7 +134,25 @@ faults; every project check on the ECO layout (`LEVEL=corr_chip_eco1`); `make si
 ECO's function checks, the hand-made floor mutants and the ECO through placement with the early check; the unit
 benches in `tests/unit`, run by `make unit-tests` and CI; the ECO's record and pictures (`runs/eco1.rst`).
 
-Nothing is open in `signoff/pending`. Known weaknesses:
+Closed, release 2.0 (`corr_chip_compact`): the settings by level in `flow/levels`, with every shared script
+defaulting to 1.x's values and the 1.0 routed DEF (0ab3ba4e) and the 1.1 ECO's (aa96b195) rebuilt unchanged; the
+compact outline from the first placement (873,019 um2 of cells, a 1,606 um core, a 2,326 um die), the floorplan with
+the column under the state macro's halo, the level's placement density from the row area, timing-driven global
+placement, the `rst_n` branches to the reset synchronizers and the divider, the traced clock-data nets, the
+time-mark register's clock cell, the design notes' Release 2.0 section and the review rows C1 to C5 with their tests;
+the layout through routing, fill, seal ring and GDS by `make`; the compact level's sign-off configuration and its
+recorded run, in which every check but the DRC passed; the project's checks at that level (floorplan and
+utilization, insertion at three corners with the time-mark match and its failing case, the grid at typical and fast,
+scan shift, BIST with its stuck bit, the four-state reset simulation, the strict antenna deck, the pad order against
+1.0's table with its failing case, the time-mark multicycle in every stage with its failing case); `make signoff`
+for all three levels; CI with the compact level through placement.
+
+Open, release 2.0: the recorded run's DRC failed GFil.g (global GatPoly density 14.00% against 15%). The compact
+level's fill now takes a GatPoly-rich unit (`FEOL_FILL = poly`), with which the kit's density deck passes (GatPoly
+15.91%, Activ 36.16%), but the whole DRC with the extra rules has not yet run on that GDS, and the release run of
+all three levels has not run. Release 2.0 is not signed off. `signoff/pending` lists nothing.
+
+Known weaknesses:
 
 - Five mutants survive the sign-off draw at both releases: the BIST command echo on SBUF1, bit 26 of the mark's
   cycle count, the `scan_en` pad and a clock gate's test enable stuck at 0 (both show only while `scan_en` is 1,
@@ -108,16 +160,20 @@ Nothing is open in `signoff/pending`. Known weaknesses:
   (section Surviving mutants) gives the argument for each. The sign-off bench holds at most 12 runs and may not
   force a signal inside the design, so the BIST run with a fault on a memory's output that would catch the command
   echo cannot be one of its runs. Five of the hand-made floor mutants are caught by one bench run only.
-- The setup margin is thin: +0.035 ns at 1.0 and +0.008 ns at 1.1 on `rst_n` into the TAP's reset synchronizer, a
-  long buffered net within a 7.405 ns bound. The ECO keeps the path's cells, and the loss was not traced further
-  than the load and wires that the ECO added to the `rst_n` tree.
+- The setup margin is thin at 1.x: +0.035 ns at 1.0 and +0.008 ns at 1.1 on `rst_n` into the TAP's reset
+  synchronizer, a release bounded by one period from the pad. The trace on the 1.0 layout (`runs/compact.rst`) found
+  ten buffers (1.09 ns) that the slew and fanout repair strung on the tree's leaf net to the synchronizer's bypass
+  gate. The 1.x layouts keep it; the compact die gives the synchronizers a branch of their own.
+- The compact die's worst current density, 56.4% of the limit at the fast corner in a Metal1 cell supply pin, is
+  higher than 1.x's 38.1%, since its rows draw more current per micron; the mesh keeps 1.x's 75 um pitch.
+- The compact die's GatPoly density relies on the fill unit with more GatPoly: 15.91% against the minimum of 15%.
 - At 1.1 the floor register's clock arrives 0.495 ns after the mean of the port registers, 5 ps inside the 0.5 ns
   rule, because its gate and leaf add a buffer level to the tree.
 - The check that a floor write meeting a dump gives one record one value for all its flags (`+test=max_rate`) was
   timed by trying write times. If the dump timing moves, the run still passes with either outcome, but no longer
   shows that property.
-- The routed hold repair of 1.0 runs one round, since a second round stopped the layout tool with an internal error
-  on an earlier layout (`tools/README.rst` gives the message).
+- The routed hold repair runs one round at every level, since a second round stopped the layout tool with an
+  internal error on an earlier 1.0 layout and again on the compact layout (`tools/README.rst` gives the messages).
 - The multicycle path of the time mark rests on the RTL and bench assertions named beside it in the constraints, not
   on a formal proof.
 
@@ -161,15 +217,25 @@ scan checks, the equivalence check of the placed netlist against the RTL and the
 the placed layout. For release 1.1 it then applies the patches (`make eco-src`), runs the same function checks on
 the patched sources, builds the patched bench on each of 15 hand-made mutants of the floor logic (`make
 eco-floor-mutants`), routes the 1.0 layout and runs the ECO through placement (`make eco-place`) with the sign-off
-command's early checks. A clean clone of 509665d took 16 minutes.
+command's early checks. For release 2.0 it synthesizes the patched sources (`make eco-synth`) and runs the compact
+level through placement with its floorplan, utilization and scan checks, the time-mark multicycle check and its
+failing case, the equivalence check and the early checks (`make ci-flow LEVEL=corr_chip_compact`). The compact
+level's function is the ECO level's, on the same patched sources and bench, so its function checks are not run
+twice. A clean clone of 9959644 took 19 minutes.
 
-`make gds` builds the routed, filled and sealed 1.0 layout and `make eco` the release 1.1 layout on it. `make
-signoff` rebuilds both from a clean checkout and signs off each level in turn, 1.0 (`corr_chip`) and then the ECO
-(`corr_chip_eco1`): the sign-off command with the strict antenna deck beside it, then the project's own checks (the
-floorplan check on the routed design, insertion delay at three corners, IR drop and current density at 1.25 times
-peak at the typical and fast corners, scan shift through both chains, the four-state reset simulation and BIST on
-the final netlist) and the hand-off views, in `build/handoff` and `build/handoff-eco1`. Each check takes
-`LEVEL=corr_chip_eco1` to run on the ECO, and `make signoff-level LEVEL=corr_chip_eco1` signs off the ECO again.
+Each level has a settings file in `flow/levels` (build folder, sources, core side, macro places, grid pitch,
+placement density, port trees, clock cells, routed hold rounds, fill unit, floorplan-check bounds), and the shared
+scripts default to release 1.x's values. `make gds` builds the routed, filled and sealed 1.0 layout, `make eco` the
+release 1.1 layout on it, and `make gds LEVEL=corr_chip_compact` the release 2.0 layout in `build/compact`. `make
+signoff` rebuilds all three from a clean checkout and signs off each level in turn, 1.0 (`corr_chip`), the ECO
+(`corr_chip_eco1`) and the compact die (`corr_chip_compact`): the sign-off command with the strict antenna deck
+beside it, then the project's own checks (the floorplan check on the routed design, insertion delay at three
+corners with the time-mark match where the level names one, IR drop and current density at 1.25 times peak at the
+typical and fast corners, scan shift through both chains, the four-state reset simulation, BIST on the final
+netlist, the pad order against release 1.0's table and the time-mark multicycle in every stage, each with a case
+that must fail) and the hand-off views, in `build/handoff`, `build/handoff-eco1` and `build/handoff-compact`. Each
+check takes `LEVEL=corr_chip_eco1` or `LEVEL=corr_chip_compact`, and `make signoff-level LEVEL=...` signs off one
+level again.
 `make eco-prove` proves the 1.0 synthesized netlist with the patch spliced in equal to the patched RTL, `make
 eco-paths` reports the worst paths through the new cells, and `make eco-picture` draws the ECO with its new cells
 marked.
@@ -182,7 +248,8 @@ compared, and the release runs `SIGNOFF_ARGS=--release`, with `THREADS=8 SIGNOFF
 keep 8 threads, so that a rebuild repeats the layout. No timing model is handed off, since a packaged chip needs
 none. Each sign-off configuration plants three faults in copies of the project (a swapped pad, a broken scan chain,
 a stuck memory bit), which the floorplan check, the scan shift and BIST on the netlist must catch, and checks that
-the committed pad order (`doc/pad_order.rst`) equals the one built from its layout.
+the committed pad order (`doc/pad_order.rst`; `doc/pad_order_compact.rst` for the compact die) equals the one built
+from its layout.
 
 The tools that the project needs are the sign-off command `signoff`, the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), the OpenROAD flow scripts, OpenROAD, KLayout,
@@ -197,9 +264,9 @@ Verilator, Python 3 with numpy and pytest, and the ihp-sg13g2 kit.
 | `model/` | the Python reference model |
 | `tb/` | the top testbench and the generator of its cases |
 | `tests/` | unit benches, model tests, cases and the project's own check benches |
-| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/eco/` the release 1.1 ECO stage |
+| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/levels/` the settings of each level; `flow/eco/` the release 1.1 ECO stage |
 | `eco/` | release 1.1: the RTL, model, bench and case changes as patches, the patch netlist's RTL and the make rules of the ECO |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of both levels, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the three levels, the locked limits and the pending list |
 | `runs/` | the run table, run records and the layout pictures |
