@@ -524,6 +524,29 @@ too: global route of the placed design put 377 of 1,314 gcell edges over their a
 and 0 in the three channels. Global routing after the clock tree leaves no edge over its real capacity, and detailed
 routing converges in about two minutes.
 
+Grid
+~~~~
+
+The grid keeps 1.x's structure and its six supply pairs: the core ring, TopMetal1 and TopMetal2 stripes of 10 um at
+a 75 um pitch for each net, six-cut stacks down to the Metal1 rails, and Metal5 straps over the macros. Each pad
+carries 5 to 12 mA at 1.25 times the workload, and the smaller core has fewer stripes to share it. The IR and
+current maps of the compact layout at 1.25 times the workload's power (62.45 mW at typical, 77.73 mW at fast) read a
+drop of 3.68 and 3.57 mV of 24 mV at typical and 4.17 and 4.04 mV of 26.4 mV at fast, about as at 1.x, since the
+pads are nearer the core's centre. The worst current densities, 49.9% and 56.4% of the limit, are in cells' Metal1
+supply pins in the densest rows, which the mesh pitch does not change; the stacks' vias reach 6.5% and the pad
+connections 39.5%. So the pitch stays at 75 um: the maps would allow a coarser mesh, but no target needs one, and
+the TopMetal2 stripes give that layer most of its 33.7% global density against the kit's minimum of 25%. The
+before-and-after record is in the run record "Release 2.0: the compact die".
+
+Fill
+~~~~
+
+The fill puts Activ and GatPoly only where no cell stands, and the compact core leaves 1.08 mm2 of that. With 1.x's
+unit the die's GatPoly came to 14.00% against the kit's global minimum of 15%. The compact level takes a unit with
+more GatPoly (``FEOL_FILL = poly``: a 2.9 um Activ bar and a 4.9 um GatPoly bar in each 10 by 5 um unit, 1.1 um
+apart), which gives 15.91% GatPoly and 36.16% Activ (minimum 35%). Filler Activ and GatPoly never cross, since the
+kit's extraction reads them as drawn layers and would find a transistor where they did.
+
 Reset release
 ~~~~~~~~~~~~~
 
@@ -535,7 +558,8 @@ and trunk for the core registers' removal checks, about 2 ns at the slow corner,
 synchronizers' paths. The compact level gives the loads of ``rst_n`` that reach the three synchronizers, and the
 result-clock divider, whose clock comes from near the root, a branch of their own from the pad, with a repeater at
 most every 400 um (``PORT_TREE_DIRECT``); the padded trunk feeds the rest. The synchronizers' paths then keep more
-than 2.2 ns of their bound, and the worst recovery of the tree is about +0.9 ns at the end of the padded trunk.
+than 2.2 ns of their bound, and the worst recovery of the tree is +0.882 ns at sign-off, at the end of the padded
+trunk (1.0: +0.035 ns; 1.1: +0.008 ns).
 
 Clock and the time mark
 ~~~~~~~~~~~~~~~~~~~~~~~

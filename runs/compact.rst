@@ -144,7 +144,8 @@ its removal check met without pads. On the final layout (``compact_final``, the 
 branch brings ``rst_n`` to the TAP synchronizer at 4.911 ns, 2.26 ns inside its bound (1.x: +0.126 ns on the same
 reading), to the capture synchronizer with 2.27 ns, the ring synchronizer with 2.50 ns and the divider with 2.61
 ns. The worst recovery of the whole ``rst_n`` tree is then +0.91 ns, on ``u_config.tap_offset_q[4][2]`` at the end
-of the padded trunk; sign-off's figure follows below.
+of the padded trunk, and sign-off read the same path at +0.882 ns (func, slow), against +0.035 ns at 1.0 and +0.008
+ns at 1.1; its worst removal is +0.372 ns, on the divider.
 
 Routed hold rounds. The level asked for three rounds of hold repair on the routed wires. In ``compact_route5`` the
 first round was undone, since what it won weighed less than what it lost, and the second stopped the router with

@@ -98,7 +98,7 @@ The DRC rows say which run each figure comes from.
 | bench, gate simulation, coverage, mutants | as 1.0 | pass | 12 of 12 on RTL and both netlists; 26 of 30 and 19 of 20 mutants | sign-off bench, gatesim, coverage, mutants |
 | setup with 5% OCV, every mode and corner | 0 | +0.008 ns | +0.345 ns | sign-off slack |
 | hold, every mode and corner | 0 | +0.098 ns | +0.077 ns | sign-off slack |
-| reset release into the reset synchronizers | within 7.405 ns | +0.008 ns (TAP) | more than +2.2 ns (flow's extraction) | `runs/compact.rst` |
+| reset release (recovery of `rst_n`) | 0 | +0.008 ns (TAP synchronizer) | +0.882 ns (`u_config.tap_offset_q`); more than +2.2 ns into the synchronizers (flow's extraction) | sign-off slack; `runs/compact.rst` |
 | insertion, worst flop, slow / typ / fast | 3.5 ns at slow (target 3.0) | 2.546 / 1.606 / 1.060 ns | 2.194 / 1.367 / 0.898 ns | `make insertion insertion-corners` |
 | time-mark register, slow / typ / fast | 1.1's within 0.1 ns | 2.008 / 1.250 / 0.809 ns | 2.063 / 1.295 / 0.851 ns (+0.055 / +0.045 / +0.042) | the same; `make insertion-mark-bad` fails as it must |
 | power, typical / fast (estimates) | | 59.57 / 74.54 mW | 62.45 / 77.73 mW | sign-off power, `make power-fast` |
