@@ -235,6 +235,34 @@ Project checks of the run:
    * - pad order
      - the 52 pads keep the edges, cells and order of release 1.0's table; two swapped pads failed as they must
 
+Worst paths
+-----------
+
+From the recorded run's timing reports (``scripts/worst_paths.py build/signoff/corr_chip_compact/timing``). The
+mbist mode has the func mode's paths.
+
+.. code-block:: text
+
+    func setup, binding corner slow_1p08V_125C
+      u_core.g_strip_collar[1].u_collar.unit_expected_q -> u_core.g_strip_collar[1].u_collar.fail_q  slack 0.345 ns
+        data path 6.117 ns through 10 cells; largest step 2.232 ns at _63864_/Y (sg13g2_o21ai_1)
+        clock pins at 2.014 (launch) and 9.020 (capture)
+      u_core.u_dump.read_strip_q[0] -> u_core.u_dump.read_wait_q  slack 0.419 ns
+        data path 6.303 ns through 14 cells; largest step 1.788 ns at _32861_/Y (sg13g2_nand2b_1)
+    func hold, binding corner fast_1p32V_m40C
+      u_core.u_state.header_start_epoch_q[6] -> u_core.g_strip[0].u_strip.u_ram.u_macro  slack 0.077 ns
+        data path 0.547 ns through 5 cells; clock pins at 0.716 (launch) and 0.773 (capture)
+      u_core.u_sbuf.u_capture.write_address_q[7] -> u_core.u_sbuf.u_ram_high.u_macro  slack 0.084 ns
+    shift setup, binding corner slow_1p08V_125C
+      u_core.u_tap.tdo_q -> tdo  slack 2.182 ns (the output pad takes 2.521 ns)
+    shift hold, binding corner fast_1p32V_m40C
+      u_core.u_state.header_start_epoch_q[6] -> u_core.g_strip[0].u_strip.u_ram.u_macro  slack 0.077 ns
+      u_core.u_sbuf.read_count_gray_q[3] -> u_core.u_sbuf.u_read_count_sync.stage1_q[3]  slack 0.081 ns
+
+The worst setup path is a BIST collar's compare into its fail flag, whose last gate drives a long net (2.23 ns);
+the adder trees, the binding paths of the first compact layout, now meet with more than 0.4 ns. The worst hold
+paths are SRAM data and address inputs, which the macros' hold times bind, as at 1.x.
+
 Grid
 ----
 
