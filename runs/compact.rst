@@ -205,7 +205,11 @@ unit with more GatPoly (``FEOL_FILL = poly``: a 2.9 um Activ bar and a 4.9 um Ga
 1.1 um apart, in place of a 4 um Activ square and a 3.4 um GatPoly one). On the same routed layout it gives 15.91%
 GatPoly (6.26% fill) and 36.16% Activ (3.71% fill; the minimum is 35%), and the kit's density deck
 (``run_drc.py --density_only``) passed with no violation. The layout itself is unchanged, so every other figure of
-the run stands; the DRC of the new GDS with the extra rules is the run below.
+the run stands. ``signoff run signoff/corr_chip_compact.toml --only drc`` on the new GDS at commit f9f9160, with the
+kit's extra rules, then passed::
+
+    PASS  drc          3 of 3 items passed, 2484 s
+            note: not counted: 665 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
 
 Project checks of the run:
 

@@ -106,7 +106,7 @@ The DRC rows say which run each figure comes from.
 | current density at 1.25 times, typical / fast | 70% of the DC limits | 33.5% / 38.1% of it | 49.9% / 56.4% of it (a Metal1 cell pin); pads 34.9% / 39.5% | the same |
 | scan chains | balanced, 0 mismatches | 4,040 and 4,041 flops | 4,041 and 4,040 flops, 0 mismatches | `make scan-shift` |
 | global route before detailed routing | no edge over its real capacity | none | none (1,103 edges over the adjusted capacity) | the flow's global route |
-| DRC with density and the extra rules, sealed and filled GDS | clean | 0 (recorded run at b2b1eb0) | recorded run: GFil.g, GatPoly 14.00% of 15%; with the GatPoly-rich fill, density deck clean (15.91%); whole DRC with the extra rules: open, see Status | sign-off drc |
+| DRC with density and the extra rules, sealed and filled GDS | clean | 0 (recorded run at b2b1eb0) | 0, on the GDS with the GatPoly-rich fill (`signoff run signoff/corr_chip_compact.toml --only drc` at f9f9160, with the extra rules, 2,484 s); the recorded run, on 1.x's fill unit, failed GFil.g (GatPoly 14.00% of 15%) | sign-off drc |
 | LVS, strict antenna deck | clean, 0 | clean, 0 | clean, 0 markers | sign-off lvs, `make antenna-strict` |
 | BIST, four-state reset | pass, 0 unknown | pass, 0 | pass (ACC3 named when stuck), 0 | `make bist-netlist bist-stuck xcheck` |
 
@@ -147,10 +147,10 @@ scan shift, BIST with its stuck bit, the four-state reset simulation, the strict
 1.0's table with its failing case, the time-mark multicycle in every stage with its failing case); `make signoff`
 for all three levels; CI with the compact level through placement.
 
-Open, release 2.0: the recorded run's DRC failed GFil.g (global GatPoly density 14.00% against 15%). The compact
-level's fill now takes a GatPoly-rich unit (`FEOL_FILL = poly`), with which the kit's density deck passes (GatPoly
-15.91%, Activ 36.16%), but the whole DRC with the extra rules has not yet run on that GDS, and the release run of
-all three levels has not run. Release 2.0 is not signed off. `signoff/pending` lists nothing.
+Open, release 2.0: the release run of all three levels is under way. The recorded run's DRC failed GFil.g (global
+GatPoly density 14.00% against 15%); the compact level's fill now takes a GatPoly-rich unit (`FEOL_FILL = poly`,
+GatPoly 15.91%, Activ 36.16%), and the sign-off command's DRC with the extra rules passed on that GDS (`--only drc`
+at f9f9160). Release 2.0 is not signed off until the release run ends. `signoff/pending` lists nothing.
 
 Known weaknesses:
 
