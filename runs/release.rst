@@ -105,3 +105,66 @@ The project's checks at the ECO level in the same run, all passing:
 
 The 1.0 level's checks gave the figures of the 1.0 release run above. ``make handoff`` wrote each level's views to
 ``build/handoff`` and ``build/handoff-eco1``. Nothing was open in ``signoff/pending``.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit f9f9160. From a clean clone of it and an empty build folder,
+``make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release`` signed off the three levels in turn in 132
+minutes: release 1.0 from RTL to the sealed GDS, the ECO of release 1.1 on the 1.0 routed database that the run had
+just written, then the compact die of release 2.0 from the patched RTL and its synthesis. The routed DEFs have the
+checksums of their earlier runs: 1.0 0ab3ba4e (its release run), the ECO aa96b195 (its recorded run) and the
+compact die 56a93f37 (its recorded run on the layout of 9959644), so the settings by level left 1.0 and 1.1 as they
+were, and the compact layout was rebuilt unchanged. The compact GDS carries the GatPoly-rich fill.
+
+Verdict lines::
+
+    SIGNOFF PASS corr_chip: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS corr_chip_eco1: 33 passed; not applicable: levels
+    PASS  rebuilt      1 of 1 items passed, 0 s      (corr_chip_compact: the compact die's pad table)
+    PASS  slack        63 of 63 items passed, 176 s
+    PASS  gatesim      24 of 24 items passed, 512 s
+    PASS  drc          3 of 3 items passed, 1190 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          27 of 27 items passed, 1487 s
+    PASS  goals        2 of 2 items passed, 0 s       die 5,410,276 um2 of at most 5,410,300
+    PASS  faults       3 of 3 items passed, 411 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_channel_msps=720.2 synth_cells=40104 die_area_um2=5.4103e+06 core_area_um2=2.5802e+06
+             cell_area_um2=9.3756e+05 wire_length_um=3.396e+06 power_mw=62.452 ... setup_slack_ns=0.34524
+             hold_slack_ns=0.076588 ...
+    SIGNOFF PASS corr_chip_compact: 32 passed; not applicable: frozen, levels
+
+The release leaves out the kit's extra DRC rules at this size; the compact GDS passed them in the run
+``signoff run signoff/corr_chip_compact.toml --only drc`` at f9f9160 (run record "Release 2.0: the compact die").
+The project's checks at the compact level in the same run, all passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan check on the routed DEF
+     - 0 failed; utilization 67.4% routed (recorded); chains 4,041 and 4,040 flops
+   * - strict antenna deck on the sealed, filled GDS
+     - 0 markers in 31 rules (1,242 s); its bad cases fail
+   * - insertion at slow, typical and fast
+     - 2.194, 1.367 and 0.898 ns worst; the time-mark register at 2.063, 1.295 and 0.851 ns, within 0.055 ns of
+       1.1's; with the target moved by 0.2 ns the check fails
+   * - grid at 1.25 times the typical corner's 62.45 mW
+     - drop 3.68 and 3.57 mV of 24 mV, no element over its current limit
+   * - grid at 1.25 times the fast corner's 77.73 mW, 1.32 V
+     - drop 4.17 and 4.04 mV of 26.4 mV, no element over its current limit
+   * - scan shift on sign-off's final netlist
+     - 4,041 and 4,039 shift cycles, 0 mismatches; 7,919 on the broken copy
+   * - BIST through JTAG on sign-off's final netlist
+     - pass; with a stuck bit, fails and names ACC3
+   * - four-state reset simulation of the patched RTL
+     - 0 unknown output samples
+   * - pad order against release 1.0's table
+     - the 52 pads keep their edges, cells and order; the copy with two swapped pads fails
+   * - time-mark multicycle in every stage
+     - four cycles from 2_floorplan to 6_final; the stage without it fails
+
+The 1.0 and 1.1 levels' checks gave the figures of their earlier runs. ``make handoff`` wrote each level's views to
+``build/handoff``, ``build/handoff-eco1`` and ``build/handoff-compact``. Nothing was open in ``signoff/pending``.

@@ -36,3 +36,4 @@ compact_route3,routed (flow's extraction),0.004,0.000,0.117,,,,rst_n branch to t
 compact_route4,routed (flow's extraction),0.728,0.000,0.117,,,,timing-driven global placement (+0.443 ns placed); divider on the rst_n branch; recovery +0.73 ns; time-mark register 2.107/1.346/0.893 ns with two buf_1
 compact_route5,detailed route,,,,,,,one buf_2 on the time-mark clock; three routed hold rounds: round 1 undone; round 2 stopped the router (LPN-0009)
 compact_final,routed (flow's extraction),0.562,0.000,0.058,1505,,870604,one routed hold round; utilization 64.8% placed; channels 59.0/57.2/60.1%; recovery +0.91 ns; time-mark register 2.006/1.280/0.850 ns
+release20_f9f9160,sign-off of three levels (release bars),0.345,0.000,0.077,0,0 (Pad.fR not counted),937560,release 2.0 from a clean clone: corr_chip SIGNOFF PASS (32); corr_chip_eco1 SIGNOFF PASS (33); corr_chip_compact SIGNOFF PASS (32); routed DEFs 0ab3ba4e / aa96b195 / 56a93f37 rebuilt unchanged; every project check passes; 132 min

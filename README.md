@@ -11,9 +11,8 @@ pads, outline and every 1.0 cell's place are unchanged. Release 2.0, the level `
 function laid out anew on a core at 65% utilization: the same ports, pads and pad order on a 2,326 um die, 15.9%
 less area than 1.x's 2,536 um. **A customer takes release 1.1 where a package or board is made for the 1.x die, and
 release 2.0 for new builds**: the two behave alike, and a station may mix them on one time mark, since the compact
-die latches the mark within 0.1 ns of 1.1 at each corner. The Release sections below give each release's commit,
-run and verdicts; release 2.0 is open until its release run (see Status). The hand-off notes (`doc/handoff.rst`)
-describe all three.
+die latches the mark within 0.1 ns of 1.1 at each corner. All three are signed off; the Release sections below give
+each release's commit, run and verdicts. The hand-off notes (`doc/handoff.rst`) describe all three.
 
 <img src="runs/corr_chip_routed.png" width="300" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="300" alt="release 1.1 ECO, new cells in red"> <img src="runs/corr_chip_compact_routed.png" width="300" alt="routed corr_chip_compact">
 
@@ -87,7 +86,8 @@ typical corner (typ_1p20V_25C) from the workload run's activity without cell del
 Figures come from the compact level's recorded run on the layout of commit 9959644 (`runs/signoff.csv`, rows
 `corr_chip_compact`), excerpted with the runs that decided the floorplan, density, grid, clock and closure in
 `runs/compact.rst`. The limits are 1.0's with the compact die's area goal (`signoff/corr_chip_compact.limits.toml`).
-The DRC rows say which run each figure comes from.
+The release run at f9f9160 rebuilt the same routed DEF and matched every recorded figure. The DRC rows say which run
+each figure comes from.
 
 | target | limit | 1.1 | 2.0 | run |
 | --- | --- | --- | --- | --- |
@@ -147,10 +147,12 @@ scan shift, BIST with its stuck bit, the four-state reset simulation, the strict
 1.0's table with its failing case, the time-mark multicycle in every stage with its failing case); `make signoff`
 for all three levels; CI with the compact level through placement.
 
-Open, release 2.0: the release run of all three levels is under way. The recorded run's DRC failed GFil.g (global
-GatPoly density 14.00% against 15%); the compact level's fill now takes a GatPoly-rich unit (`FEOL_FILL = poly`,
-GatPoly 15.91%, Activ 36.16%), and the sign-off command's DRC with the extra rules passed on that GDS (`--only drc`
-at f9f9160). Release 2.0 is not signed off until the release run ends. `signoff/pending` lists nothing.
+Also closed, release 2.0: the recorded run's DRC failed GFil.g (global GatPoly density 14.00% against 15%); the
+compact level's fill now takes a GatPoly-rich unit (`FEOL_FILL = poly`, GatPoly 15.91%, Activ 36.16%), and the
+sign-off command's DRC with the extra rules passed on that GDS (`--only drc` at f9f9160); the release run of all
+three levels (section Release 2.0 below).
+
+Nothing is open in `signoff/pending`.
 
 Known weaknesses:
 
@@ -204,6 +206,29 @@ run's), signed that off, and ran every project check and the hand-off of both le
 The project's checks passed at both levels (run record "Release 1.0 run", section Release 1.1, `runs/release.rst`).
 Closed at this release: everything listed under Status. Open: nothing in `signoff/pending`; the known weaknesses
 listed above. The level to take is release 1.1.
+
+## Release 2.0
+
+Release 2.0 is commit f9f9160. From a clean clone of it and an empty build folder, `make signoff THREADS=8
+SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` rebuilt and signed off the three levels in turn in 132 minutes, and ran
+every project check and the hand-off of each (run record "Release 1.0 run", section Release 2.0, `runs/release.rst`):
+
+- `corr_chip` (release 1.0): SIGNOFF PASS, 32 checks passed (frozen and levels not applicable); routed DEF equal to
+  its release run's (0ab3ba4e).
+- `corr_chip_eco1` (release 1.1): SIGNOFF PASS, 33 checks passed (levels not applicable); the ECO's routed DEF equal
+  to its recorded run's (aa96b195).
+- `corr_chip_compact` (release 2.0): SIGNOFF PASS, 32 checks passed (frozen and levels not applicable), among them
+  the die-area goal (5,410,276 of at most 5,410,300 um2), equivalence with the patched RTL and its synthesis, the
+  patched bench on both netlists, the three planted faults on the compact layout, the compact die's pad table and
+  every recorded figure; routed DEF equal to its recorded run's (56a93f37). The release leaves out the kit's extra
+  DRC rules at this size; they passed on the same GDS in the `--only drc` run at f9f9160.
+
+The project's checks passed at all three levels: at the compact level utilization 64.8% placed, the time-mark
+register within 0.055 ns of 1.1's at each corner, drop 3.68 / 3.57 mV at typical and 4.17 / 4.04 mV at fast, scan
+shift and BIST on the final netlist, the four-state reset, the strict antenna deck, the pad order and the time-mark
+multicycle, each with its failing case where it has one. Closed at this release: everything listed under Status.
+Open: nothing in `signoff/pending`; the known weaknesses listed above. A customer takes release 1.1 where a package
+or board is made for the 1.x die, and release 2.0, the smaller die, for new builds.
 
 ## Building and testing
 
