@@ -239,7 +239,9 @@ Figures
 ~~~~~~~
 
 From the compact level's recorded run on the layout of commit 9959644 (run record "Release 2.0: the
-compact die", rows ``corr_chip_compact`` of ``runs/signoff.csv``):
+compact die", rows ``corr_chip_compact`` of ``runs/signoff.csv``); the release run of release 2.0 (commit f9f9160,
+run record "Release 1.0 run", section Release 2.0) rebuilt the same routed DEF, matched every recorded figure and
+ended in SIGNOFF PASS:
 
 .. list-table::
    :header-rows: 1

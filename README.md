@@ -156,7 +156,7 @@ Nothing is open in `signoff/pending`.
 
 Known weaknesses:
 
-- Five mutants survive the sign-off draw at both releases: the BIST command echo on SBUF1, bit 26 of the mark's
+- Five mutants survive the sign-off draw at every release (the same draw and verdicts at 1.1 and 2.0): the BIST command echo on SBUF1, bit 26 of the mark's
   cycle count, the `scan_en` pad and a clock gate's test enable stuck at 0 (both show only while `scan_en` is 1,
   which the RTL and the netlist answer differently), and an inverted record start at 12 taps. The design review
   (section Surviving mutants) gives the argument for each. The sign-off bench holds at most 12 runs and may not
