@@ -156,12 +156,13 @@ Nothing is open in `signoff/pending`.
 
 Known weaknesses:
 
-- Five mutants survive the sign-off draw at every release (the same draw and verdicts at 1.1 and 2.0): the BIST command echo on SBUF1, bit 26 of the mark's
-  cycle count, the `scan_en` pad and a clock gate's test enable stuck at 0 (both show only while `scan_en` is 1,
-  which the RTL and the netlist answer differently), and an inverted record start at 12 taps. The design review
-  (section Surviving mutants) gives the argument for each. The sign-off bench holds at most 12 runs and may not
-  force a signal inside the design, so the BIST run with a fault on a memory's output that would catch the command
-  echo cannot be one of its runs. Five of the hand-made floor mutants are caught by one bench run only.
+- Five mutants survive the sign-off draw at every release (the same draw and verdicts at 1.1 and 2.0): the BIST
+  command echo on SBUF1, bit 26 of the mark's cycle count, the `scan_en` pad and a clock gate's test enable stuck at
+  0 (both show only while `scan_en` is 1, which the RTL and the netlist answer differently), and an inverted record
+  start at 12 taps. The design review (section Surviving mutants) gives the argument for each. The sign-off bench
+  holds at most 12 runs and may not force a signal inside the design, so the BIST run with a fault on a memory's
+  output that would catch the command echo cannot be one of its runs. Five of the hand-made floor mutants are caught
+  by one bench run only.
 - The setup margin is thin at 1.x: +0.035 ns at 1.0 and +0.008 ns at 1.1 on `rst_n` into the TAP's reset
   synchronizer, a release bounded by one period from the pad. The trace on the 1.0 layout (`runs/compact.rst`) found
   ten buffers (1.09 ns) that the slew and fanout repair strung on the tree's leaf net to the synchronizer's bypass
