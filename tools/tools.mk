@@ -19,6 +19,9 @@ endef
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(shell command -v $(LAYPNR))
 
+# The router's command line for a script of its commands, for recipes that read its output themselves.
+layout_run = $(LAYPNR) -threads $(THREADS) -exit -no_splash
+
 # A script of the router's commands on a saved layout.
 # $(1) script, $(2) log
 define layout_script
