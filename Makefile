@@ -199,7 +199,7 @@ mark-multicycle: $(RESULTS)/3_place.odb flow/scripts/mark_multicycle.tcl
 	mkdir -p $(BUILD)/mark
 	@for stage in $(MARK_STAGES); do \
 	    $(MARK_CHECK) STAGE=$$stage DB=$(RESULTS)/$$stage.odb SDC=$(RESULTS)/$$stage.sdc \
-	        $(LAYPNR) -threads $(THREADS) -exit -no_splash flow/scripts/mark_multicycle.tcl \
+	        $(layout_run) flow/scripts/mark_multicycle.tcl \
 	        > $(BUILD)/mark/$$stage.log 2>&1; status=$$?; \
 	    grep "^PASS\|^FAIL" $(BUILD)/mark/$$stage.log || tail -5 $(BUILD)/mark/$$stage.log; \
 	    test $$status -eq 0 || exit 1; \
@@ -210,7 +210,7 @@ mark-multicycle-bad: $(RESULTS)/3_place.odb flow/scripts/mark_multicycle.tcl tes
 	mkdir -p $(BUILD)/mark
 	sed -f tests/cases/mark_multicycle/drop.sed $(RESULTS)/3_place.sdc > $(BUILD)/mark/dropped.sdc
 	@if $(MARK_CHECK) STAGE=3_place DB=$(RESULTS)/3_place.odb SDC=$(BUILD)/mark/dropped.sdc \
-	    $(LAYPNR) -threads $(THREADS) -exit -no_splash flow/scripts/mark_multicycle.tcl > $(BUILD)/mark/dropped.log 2>&1; \
+	    $(layout_run) flow/scripts/mark_multicycle.tcl > $(BUILD)/mark/dropped.log 2>&1; \
 	then cat $(BUILD)/mark/dropped.log; echo "FAIL: the check passed a stage without the multicycle"; exit 1; fi
 	@grep -q "^FAIL 3_place: .* (1 cycles)" $(BUILD)/mark/dropped.log \
 	    || { tail -5 $(BUILD)/mark/dropped.log; echo "FAIL: the check failed for another reason"; exit 1; }
