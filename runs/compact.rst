@@ -15,8 +15,9 @@ from, and what differs in the layout (core side, accumulator column, grid pitch,
 port trees, clock-data buffers, the time-mark register's clock cells, routed hold rounds, and the floorplan check's
 channel width and utilization range). ``corr_chip_eco1.mk`` takes ``corr_chip.mk``. Each shared script reads a
 setting with a default equal to release 1.x's value. After the change, ``make route`` rebuilt the 1.0 routed DEF
-with checksum 0ab3ba4e and ``make eco`` the 1.1 ECO's with aa96b195, those of their release runs, and they did again
-after every later change to a shared script in this record.
+with checksum 0ab3ba4e and ``make eco`` the 1.1 ECO's with aa96b195, those of their release runs. ``make route``
+rebuilt the 1.0 DEF equal again after the later changes to the port-tree and clock-tree scripts, and the release
+run of release 2.0 rebuilt both equal.
 
 Core from the first placement
 -----------------------------
