@@ -247,7 +247,7 @@ command's early checks. For release 2.0 it synthesizes the patched sources (`mak
 level through placement with its floorplan, utilization and scan checks, the time-mark multicycle check and its
 failing case, the equivalence check and the early checks (`make ci-flow LEVEL=corr_chip_compact`). The compact
 level's function is the ECO level's, on the same patched sources and bench, so its function checks are not run
-twice. A clean clone of 9959644 took 19 minutes.
+twice. A clean clone of 08805f8 took 17 minutes.
 
 Each level has a settings file in `flow/levels` (build folder, sources, core side, macro places, grid pitch,
 placement density, port trees, clock cells, routed hold rounds, fill unit, floorplan-check bounds), and the shared
