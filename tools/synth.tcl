@@ -18,11 +18,16 @@ set_design_rules -same_polarity
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
 link_design $::env(SYNTH_TOP)
 
-# Instantiated clock gates, clock muxes and pads stay, also where an enable is constant or, as for the
+# Instantiated clock gates, clock muxes, pads and tie cells stay, also where an enable is constant or, as for the
 # scan pads before stitching, nothing reads them yet.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
+# the version field's tie cells, partners included, where the RTL has them
+set version_ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+if {[llength $version_ties]} {
+    set_dont_touch $version_ties
+}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
