@@ -48,7 +48,8 @@ timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - sta
 
 .PHONY: all synth floorplan place cts grt route route-report gds place-report channels picture check-floorplan \
         check-floorplan-case check-floorplan-routed equivalence signoff-early ci ci-flow signoff-function model-tests signoff handoff pad-order routed-picture clean-flow versions \
-        signoff-level signoff-function-eco ci-flow-eco mark-multicycle mark-multicycle-bad ci-flow-compact pad-order-bad
+        signoff-level signoff-function-eco ci-flow-eco mark-multicycle mark-multicycle-bad ci-flow-compact pad-order-bad \
+        signoff-function-compact
 
 all: place-report picture
 
@@ -167,7 +168,10 @@ $(PLACED)/$(TOP).png: $(PLACED)/$(TOP).def flow/scripts/picture.tcl
 
 # floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --config $(LEVEL_SETTINGS) \
-    --limits $(LEVEL_LIMITS) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+    --limits $(LEVEL_LIMITS) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(if $(SPARE_PITCH),--spares $(SPARE_LIST))
+
+# the spare cells that placement inserted, at a level that has them
+SPARE_LIST = $(RESULTS)/spare_cells.txt
 
 check-floorplan: $(PLACED)/$(TOP).def
 	$(CHECK_FLOORPLAN) --def $<
@@ -176,10 +180,13 @@ check-floorplan: $(PLACED)/$(TOP).def
 check-floorplan-routed: $(ROUTED_DEF)
 	$(CHECK_FLOORPLAN) --routed --def $<
 
-# Each case edits the placed DEF into a fault that the check must find; its first line names the failure.
+# Each case edits the placed DEF into a fault that the check must find; its first line names the failure. A level
+# with spare cells adds its own cases.
+CHECK_CASES ?= $(wildcard tests/cases/floorplan_*.sed)
+
 check-floorplan-case: $(PLACED)/$(TOP).def
 	mkdir -p $(BUILD)/cases
-	for case in tests/cases/floorplan_*.sed; do \
+	for case in $(CHECK_CASES); do \
 	    name=$$(basename $$case .sed); \
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
 	    sed -f $$case $< > $(BUILD)/cases/$$name.def; \
@@ -230,7 +237,8 @@ signoff-early: $(PLACED)/$(TOP).def
 ECO_LEVEL = $(TOP)_eco1
 COMPACT_LEVEL = $(TOP)_compact
 
-ci: signoff-function model-tests unit-tests ci-flow signoff-function-eco eco-floor-mutants ci-flow-eco ci-flow-compact
+ci: signoff-function model-tests unit-tests ci-flow signoff-function-eco eco-floor-mutants ci-flow-eco \
+    signoff-function-compact ci-flow-compact
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
@@ -249,8 +257,15 @@ ci-flow:
 	cat $(RUNTIME)
 
 ci-flow-compact:
-	$(MAKE) eco-synth
+	$(MAKE) mask-src
 	$(MAKE) ci-flow LEVEL=$(COMPACT_LEVEL)
+
+# Release 2.1's sources differ from 1.1's by the version field, so its design file and bench run on their own; the
+# coverage and mutants of the one changed module run in its sign-off.
+signoff-function-compact:
+	$(MAKE) mask-src
+	signoff run signoff/$(COMPACT_LEVEL).toml --only design,bench -j $(THREADS) \
+	    --out $(call level_folder,build/signoff-function,$(COMPACT_LEVEL))
 
 signoff-function-eco:
 	$(MAKE) eco-src
@@ -281,7 +296,7 @@ COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 COMPACT_BUILD = build/compact
 
 signoff:
-	rm -rf $(BUILD) $(ECO) $(COMPACT_BUILD)
+	rm -rf $(BUILD) $(ECO) $(MASK) $(COMPACT_BUILD)
 	status=0; \
 	$(MAKE) signoff-level LEVEL=$(TOP) || status=1; \
 	$(MAKE) eco LEVEL=$(TOP) || status=1; \
@@ -377,8 +392,10 @@ versions:
 	@$(TOOL_VERSIONS)
 
 include eco/eco.mk
+include mask/mask.mk
 include tests/eco/floor_mutants.mk
 include tests/unit/unit.mk
+include tests/version/version.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -411,6 +411,125 @@ def check_chains(design, report):
                  f"{len(sinks)} buffers at the pad" if not others else f"not a buffer at the pad: {others[0]}")
 
 
+# one spare cluster: two flops, four tie cells and one of each gate
+SPARE_CLUSTER = {"sg13g2_inv_1": 1, "sg13g2_inv_4": 1, "sg13g2_buf_1": 1, "sg13g2_buf_4": 1, "sg13g2_nand2_1": 1,
+                 "sg13g2_nor2_1": 1, "sg13g2_and2_1": 1, "sg13g2_or2_1": 1, "sg13g2_xor2_1": 1, "sg13g2_mux2_1": 1,
+                 "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1, "sg13g2_dfrbp_1": 2, "sg13g2_tielo": 2, "sg13g2_tiehi": 2}
+SPARE_OUTPUTS = ("Y", "X", "Q", "Q_N")
+
+
+def check_spares(design, settings, spares_path, lef_sizes, report):
+    """The spare cells that the flow inserted, as its list gives them, by type, place, ties and reach."""
+    listed = {}
+    with open(spares_path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 4:
+                raise SystemExit(f"FAIL spare list: unreadable line {line.strip()!r} in {spares_path}")
+            listed[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+    clusters = {}
+    for name, (master, _, _) in listed.items():
+        cluster = name.split("_")[1]
+        clusters.setdefault(cluster, {}).setdefault(master, 0)
+        clusters[cluster][master] += 1
+    whole = [c for c, content in clusters.items() if content == SPARE_CLUSTER]
+    report.check(clusters and len(whole) == len(clusters), "every listed spare cluster whole",
+                 f"{len(whole)} of {len(clusters)} clusters of {sum(SPARE_CLUSTER.values())} cells")
+
+    # by type, on this DEF against the list
+    wanted, found = {}, {}
+    moved, loose, driven = [], [], []
+    for name, (master, x, y) in listed.items():
+        wanted[master] = wanted.get(master, 0) + 1
+        component = design.components.get(name)
+        if component is None or component[0] != master:
+            continue
+        found[master] = found.get(master, 0) + 1
+        location = component[1]
+        if location is None or not close(location[0], x) or not close(location[1], y):
+            moved.append(name)
+        for net, pins in design.pin_nets.get(name, {}).items():
+            if any(pin in SPARE_OUTPUTS for pin in pins):
+                driven.append(f"{name}/{pins[0]}")
+        if not master.startswith("sg13g2_tie"):
+            prefix = name.rsplit("_", 1)[0] if master != "sg13g2_dfrbp_1" else "_".join(name.split("_")[:2])
+            inputs = [pin for net, pins in design.pin_nets.get(name, {}).items() for pin in pins
+                      if pin not in SPARE_OUTPUTS and pin != "CLK"]
+            tied = [pin for net, pins in design.pin_nets.get(name, {}).items() for pin in pins
+                    if net.startswith("_".join(name.split("_")[:2]) + "_")]
+            if not inputs or len(tied) != len(inputs):
+                loose.append(name)
+    table = ", ".join(f"{m.replace('sg13g2_', '')} {found.get(m, 0)}/{n}" for m, n in sorted(wanted.items()))
+    report.check(found == wanted, "spare cells by type as inserted", table)
+    report.check(not moved, "spare cells where they were inserted", f"{len(moved)} moved, e.g. {moved[:3]}")
+    report.check(not loose, "spare inputs tied in their own cluster", f"{len(loose)} not, e.g. {loose[:3]}")
+    report.check(not driven, "spare outputs open", f"{len(driven)} connected, e.g. {driven[:3]}")
+
+    # the spare flops' clock: the core clock, above the tree's buffers
+    driver_of = {}
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            if pin in ("Q", "X", "Y", "p2c"):
+                driver_of[net] = (inst, pin)
+    roots = set()
+    for name, (master, _, _) in listed.items():
+        if master == "sg13g2_dfrbp_1" and name in design.components:
+            roots.add(clock_root(design, driver_of, net_of(design, name, "CLK")))
+    core_clock = [net for net, pins in design.nets.items() if any(inst.endswith("pad_core_clk") and pin == "p2c"
+                                                                 for inst, pin in pins)]
+    report.check(len(roots) == 1 and roots == set(core_clock), "spare flops on the core clock",
+                 f"roots {sorted(r or 'none' for r in roots)[:3]}")
+    print(f"NOTE {wanted.get('sg13g2_dfrbp_1', 0)} spare flops, outside the scan chains")
+
+    # reach: every placed cell within SPARE_REACH of a cluster centre, with a margin for the flow's sampling of the
+    # rows (every 20 um along every second row)
+    centres = []
+    for cluster in clusters:
+        members = [(x, y) for name, (master, x, y) in listed.items() if name.split("_")[1] == cluster]
+        xs = [x for x, _ in members]
+        ys = [y for _, y in members]
+        centres.append(((min(xs) + max(xs)) / 2.0 + 1.0, min(ys) + 3.78))
+    worst, worst_cell = 0.0, None
+    for name, (master, location) in design.components.items():
+        if location is None or name in listed or master in MACRO_SIZE:
+            continue
+        if master.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad", "sg13g2_fill")):
+            continue
+        width, height = lef_sizes.get(master, (0.0, 0.0))
+        x, y = location[0] + width / 2.0, location[1] + height / 2.0
+        nearest = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres) if centres else 1e9
+        if nearest > worst:
+            worst, worst_cell = nearest, name
+    reach = float(settings["SPARE_REACH"])
+    report.check(worst <= reach + 10.0, f"every cell within {reach + 10.0:g} um of a spare cluster",
+                 f"{len(clusters)} clusters, farthest cell {worst:.1f} um ({worst_cell})")
+
+
+def check_version_pairs(design, report):
+    """Each version bit's tie cell and its partner of the other value, side by side in one row."""
+    distances = []
+    faults = []
+    for bit in range(8):
+        tie = f"u_core.u_config.u_version.u_bit{bit}"
+        partner = f"{tie}_partner"
+        if tie not in design.components or partner not in design.components:
+            faults.append(f"bit {bit} missing")
+            continue
+        (tie_master, tie_place), (partner_master, partner_place) = design.components[tie], design.components[partner]
+        if {tie_master, partner_master} != {"sg13g2_tielo", "sg13g2_tiehi"}:
+            faults.append(f"bit {bit} {tie_master} and {partner_master}")
+            continue
+        if tie_place is None or partner_place is None:
+            faults.append(f"bit {bit} unplaced")
+            continue
+        distance = ((tie_place[0] - partner_place[0]) ** 2 + (tie_place[1] - partner_place[1]) ** 2) ** 0.5
+        distances.append(distance)
+        if tie_place[1] != partner_place[1] or distance > 4.0:
+            faults.append(f"bit {bit} {distance:.2f} um apart")
+    report.check(not faults, "version bits beside their partners",
+                 "; ".join(faults) if faults else "distances " + " ".join(f"{d:.2f}" for d in distances) + " um")
+
+
 def clock_root(design, driver_of, net):
     """The clock net above the buffers and inverters of a tree: the same for every leaf of one clock."""
     seen = set()
@@ -461,6 +580,7 @@ def main():
     parser.add_argument("--limits", default="signoff/corr_chip.limits.toml")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--routed", action="store_true", help="the DEF is the routed layout, not the placed one")
+    parser.add_argument("--spares", help="the spare cells that the flow inserted, one a line: name, cell, x, y")
     args = parser.parse_args()
 
     report = Report()
@@ -474,6 +594,9 @@ def main():
     check_pads(design, core_box, report)
     check_supply_straps(design, report)
     check_chains(design, report)
+    if args.spares:
+        check_spares(design, settings, args.spares, lef_sizes, report)
+        check_version_pairs(design, report)
     check_layers(settings, report)
     print(f"{report.failures} failed")
     return 1 if report.failures else 0

@@ -1,12 +1,12 @@
-# Release 2.0: the function of release 1.1 laid out anew from its patched RTL on a core at 65% utilization. The
-# patched sources are a copy in the build folder (make eco-src), whose synthesis the ECO level's sign-off also reads,
-# and the layout is the flow's in build/compact (make route gds LEVEL=corr_chip_compact). The layout is new, so no
-# part of it is frozen.
+# Release 2.1: the function of release 1.1, with the ID version field in tie cells, laid out anew on the compact core
+# with spare-cell clusters. The sources are release 1.1's patched copy with the version patch of mask/ applied
+# (make mask-src), synthesized in build/compact, and the layout is the flow's in build/compact (make route gds
+# LEVEL=corr_chip_compact). The layout is new, so no part of it is frozen.
 include = "signoff/corr_chip_compact.limits.toml"
-design = "build/eco/design.json"
+design = "build/mask/design.json"
 
 [files]
-synth = "build/eco/synth/corr_chip.v"
+synth = "build/compact/synth/corr_chip.v"
 def = "build/compact/results/ihp-sg13g2/corr_chip/base/6_final.def"
 gds = "build/compact/final/corr_chip.gds"
 

@@ -1,11 +1,11 @@
 # Layout settings of release 2.0, corr_chip_compact: the function of release 1.1 laid out anew from its patched
 # RTL on a core at 65% utilization. The design notes' section "Release 2.0" derives each value.
 
-# where the layout is built, and from which RTL and netlist: the patched sources and their synthesis, which the
-# ECO level's sign-off also reads
+# where the layout is built, and from which RTL and netlist: release 2.1's copy of the sources (mask/mask.mk), with
+# the version field in tie cells, and its own synthesis
 LEVEL_BUILD = build/compact
-LEVEL_RTL = $(addprefix build/eco/src/,$(RTL_FILES))
-LEVEL_SYNTH = build/eco/synth
+LEVEL_RTL = $(addprefix build/mask/src/,$(RTL_FILES) rtl/version_field.sv)
+LEVEL_SYNTH = build/compact/synth
 
 # floorplan: the cells and macros of the first compact placement at 65% utilization, and the accumulator
 # column under the state macro's halo
@@ -56,3 +56,13 @@ MARK_INSERTION_slow = 2.008
 MARK_INSERTION_typ = 1.250
 MARK_INSERTION_fast = 0.809
 MARK_TOLERANCE = 0.1
+
+# spare cells: clusters on a triangular lattice of SPARE_PITCH over the rows, each moved up to SPARE_SEARCH to fit
+# two whole rows, and more added until every row lies within SPARE_REACH of a cluster; then the version field's
+# pairs side by side after detailed placement
+export SPARE_PITCH = 240.0
+export SPARE_SEARCH = 30.0
+export SPARE_REACH = 150.0
+export PRE_GLOBAL_PLACE_TCL = $(CURDIR)/flow/place/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(CURDIR)/flow/place/version_pairs.tcl
+CHECK_CASES = $(wildcard tests/cases/floorplan_*.sed tests/cases/spares/*.sed)
