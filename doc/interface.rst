@@ -173,7 +173,9 @@ Reset values apply after ``rst_n``.
 This page describes release 1.1, whose ``ID`` reads version 0x02. Release 1.1 adds ``METRIC_FLOOR`` (0x00E) and
 changes nothing else at the pins: ports, pad order, record format and throughput are those of release 1.0. Release
 1.0 reads version 0x01 and has no register at 0x00E (it reads 0 and ignores writes there), so its flags are those
-of a floor of 0.
+of a floor of 0. Releases 2.0 and 2.1 have the function of release 1.1 and read version 0x02. From release 2.1 the
+version is set in metal: each of its bits comes from a tie cell, so a later mask revision that changes only metal
+layers can give the chip a new version.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +189,7 @@ of a floor of 0.
      - ``ID``
      - RO
      - see fields
-     - [31:16] 0x4D43, [15:8] version 0x02 (0x01 in release 1.0), [7:0] ``NUM_TAPS``
+     - [31:16] 0x4D43, [15:8] version 0x02 (0x01 in release 1.0; set in metal from release 2.1), [7:0] ``NUM_TAPS``
    * - 0x001
      - ``CONTROL``
      - RW

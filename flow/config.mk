@@ -74,7 +74,7 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree: the kit's fanout limit of 8 binds the tree's leaves too, and the tree is timed and repaired
 # with the constraints read again once it stands
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3 -repair_clock_nets
+export CTS_ARGS ?= -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export SHIFT_SDC = $(FLOW_DIR)/constraints/shift.sdc

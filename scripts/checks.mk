@@ -92,7 +92,7 @@ need_rtl = test -n "$(1)" && ls $(1) > /dev/null || { echo "FAIL: no RTL of $(LE
 ANTENNA_CHECKS = antenna-strict antenna-strict-bad antenna-strict-clean
 OTHER_CHECKS = insertion insertion-corners $(if $(MARK_INSERTION_slow),insertion-mark-bad) grid-report grid-report-bad \
                grid-report-fast scan-shift scan-shift-broken xcheck bist-netlist bist-stuck pad-order-bad \
-               mark-multicycle mark-multicycle-bad
+               mark-multicycle mark-multicycle-bad $(if $(SPARE_PITCH),id-read id-read-bad)
 checks: $(ANTENNA_CHECKS) $(OTHER_CHECKS)
 
 # The time-mark register's insertion at each corner, where the level's settings name one (MARK_INSERTION_slow, _typ

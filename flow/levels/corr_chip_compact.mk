@@ -18,8 +18,17 @@ export GRID_PITCH = 75.0
 # placement density target, from the row area left between the macros' halos
 export PLACE_DENSITY = 0.68
 # Global placement is timing-driven: without it the adder trees' sum registers were pulled some 550 um toward
-# their loads, and the last gate before each drove the whole wire (1.7 ns at the slow corner).
+# their loads, and the last gate before each drove the whole wire (1.7 ns at the slow corner). A net's timing
+# weight is capped at 2, which left 0.3 ns more setup slack before the tree at release 2.0's placement.
 export GPL_TIMING_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 2
+
+# Slew is repaired to 80% of the cells' limits. At release 2.0 an o21ai_1 under an accumulator macro drove a net
+# that the router took 924 um round the macro pair, at 2.46 ns of a 2.51 ns limit, a 2.23 ns step on the worst
+# path that the estimates before routing put at 1.5 ns.
+export SLEW_MARGIN = 20
+# Capacitance likewise to 90%: with the full limit, one rebuffer drove 302.5 fF of routed load against 300 fF.
+export CAP_MARGIN = 10
 
 # reset and scan-enable trees; the loads of rst_n that reach the ADC, ring and TAP reset synchronizers take a
 # branch of their own from the pad, off the trunk that hold repair pads for the core registers' removal checks, as
@@ -28,8 +37,15 @@ export PORT_TREE_FANOUT = 8
 export PORT_TREE_SPAN = 400.0
 export PORT_TREE_DIRECT = rst_n {u_core.u_capture_reset_sync.stage* u_core.u_ring_reset_sync.stage* u_core.u_tap_reset_sync.stage* u_core.u_framer.divider_q*}
 
-# clock tree: the divider's output net, which the tree builder leaves untyped here, gives its data loads a buffer
-# as a clock net does, and the time mark register's clock passes these cells (see MARK_INSERTION below)
+# clock tree: the kit's fanout limit of 8 binds the leaves, as at release 1.x. The leaves' slew is held to release
+# 1.0's 0.114 ns, and the tree has buffers only: with a free target the builder drove release 2.0's leaves with 760
+# buf_4 (1.0 had 219) for 95 ps, 1 mW more clock power at the same leaf wire.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3 -repair_clock_nets \
+    -max_slew 0.114 -no_inverters
+
+# The divider's output net, which the tree builder leaves untyped here, gives its data loads a buffer as a clock
+# net does, and the time mark register's clock passes these cells (see MARK_INSERTION below). Without the buf_2
+# this tree clocked the register 0.17 ns early at the slow corner, as release 2.0's did.
 export CLOCK_DATA_NETS = traced
 export MARK_CLOCK_CELLS = sg13g2_buf_2
 
