@@ -369,6 +369,9 @@ handoff: $(LEVEL_GDS) $(ROUTED_DEF) flow/scripts/handoff_views.tcl pad-order
 	cp $(LEVEL_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(ROUTED_DEF) $(HANDOFF)/$(TOP).def
 	cp $(ROUTED_DEF:.def=.v) $(HANDOFF)/$(TOP).v
+	$(if $(SPARE_PITCH),cp $(SPARE_LIST) $(HANDOFF)/spare_cells.txt)
+	$(if $(SPARE_PITCH),awk '$$2 ~ /^u_core[.]u_config[.]u_version[.]/ && $$3 ~ /^sg13g2_tie/ {print $$2 " " $$3 " " $$7 / 1000 " " $$8 / 1000 " " $$10}' \
+	    $(ROUTED_DEF) > $(HANDOFF)/version_cells.txt)
 	$(foreach c,$(HANDOFF_CORNERS),cp $(SIGNOFF_PARASITICS)/$(c).spef $(HANDOFF)/$(TOP)_$(c).spef;)
 	ROUTED_DB=$(ROUTED_DEF:.def=.odb) HANDOFF_DIR=$(HANDOFF) CORNER_LIBS="$(SYNTH_LIBS)" \
 	    MODE_SDCS="func flow/constraints/func.sdc shift flow/constraints/shift.sdc mbist flow/constraints/mbist.sdc" \

@@ -72,3 +72,14 @@ version-trial:
 	$(MAKE) id-read LEVEL=$(COMPACT_LEVEL) NETLIST=$(COMPACT_RESULTS)/6_final.v VERSION=02 CHECKS=$(TRIAL)/checks/base
 	$(MAKE) id-read-bad LEVEL=$(COMPACT_LEVEL) NETLIST=$(COMPACT_RESULTS)/6_final.v VERSION_BAD=$(TRIAL_VERSION) \
 	    CHECKS=$(TRIAL)/checks/base
+
+# pictures of the 2.1 layout for the run records: the spare cells red and the version field's pairs blue, over the
+# die and around the pairs
+.PHONY: spare-picture
+
+spare-picture: $(COMPACT_RESULTS)/6_final.def scripts/eco_picture.py
+	mkdir -p $(COMPACT_BUILD)/report
+	grep -o 'u_core\.u_config\.u_version\.u_bit[0-9a-z_]*' $< | sort -u > $(COMPACT_BUILD)/report/version_cells.txt
+	python3 scripts/eco_picture.py --def $< $(foreach lef,$(TECH_LEF) $(LAYOUT_LEFS),--lef $(lef)) \
+	    --marked $(COMPACT_RESULTS)/spare_cells.txt --also $(COMPACT_BUILD)/report/version_cells.txt \
+	    --png runs/corr_chip_compact_spares.png --zoom-png runs/corr_chip_compact_version_pairs.png

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of a placed or routed DEF with a list of cells marked: macros dark, cells grey, the marked cells red."""
+"""Picture of a placed or routed DEF with a list of cells marked: macros dark, cells grey, the marked cells red and a
+second list, where one is given, blue."""
 
 import argparse
 import re
@@ -51,7 +52,7 @@ def write_png(path, image):
                            + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def draw(die, placed, sizes, marked, area, width, path):
+def draw(die, placed, sizes, marked, area, width, path, also=frozenset()):
     x0, y0, x1, y1 = area
     scale = width / (x1 - x0)
     height = int((y1 - y0) * scale)
@@ -66,11 +67,11 @@ def draw(die, placed, sizes, marked, area, width, path):
         colour = (40, 40, 40) if master.startswith("RM_") or "IOPad" in master or "bondpad" in master else (185, 185, 185)
         if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
             continue
-        boxes.append((name in marked, colour, x, y, w, h))
+        boxes.append((2 if name in also else 1 if name in marked else 0, colour, x, y, w, h))
     boxes.sort(key=lambda box: box[0])
     for is_marked, colour, x, y, w, h in boxes:
         if is_marked:
-            colour = (220, 20, 20)
+            colour = (220, 20, 20) if is_marked == 1 else (20, 60, 230)
             grow = 1.5 / scale
             x, y, w, h = x - grow, y - grow, w + 2 * grow, h + 2 * grow
         left = int((x - x0) * scale)
@@ -90,19 +91,25 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--marked", required=True, help="file with one cell name a line")
     parser.add_argument("--png", required=True)
-    parser.add_argument("--zoom-png", help="a second picture around the marked cells")
+    parser.add_argument("--also", help="file of more cells to mark, in blue")
+    parser.add_argument("--zoom-png", help="a second picture around the marked cells, or the blue ones where given")
     parser.add_argument("--width", type=int, default=900)
     arguments = parser.parse_args()
     sizes = macro_sizes(arguments.lef)
     die, placed = components(arguments.def_path)
-    marked = {line.strip().replace("\\", "") for line in Path(arguments.marked).read_text().splitlines() if line.strip()}
-    found = [item for item in placed if item[0] in marked]
-    if len(found) != len(marked):
-        missing = sorted(marked - {item[0] for item in found})
-        print(f"eco_picture: {len(missing)} marked cells are not in the DEF, such as {missing[:3]}", file=sys.stderr)
-        return 1
-    draw(die, placed, sizes, marked, die, arguments.width, arguments.png)
-    print(f"{arguments.png}: {len(found)} cells marked")
+    def read_marked(path):
+        return {line.split()[0].replace("\\", "") for line in Path(path).read_text().splitlines() if line.strip()}
+
+    marked = read_marked(arguments.marked)
+    also = read_marked(arguments.also) if arguments.also else set()
+    for names in (marked, also):
+        missing = sorted(names - {item[0] for item in placed})
+        if missing:
+            print(f"eco_picture: {len(missing)} marked cells are not in the DEF, such as {missing[:3]}", file=sys.stderr)
+            return 1
+    draw(die, placed, sizes, marked, die, arguments.width, arguments.png, also)
+    print(f"{arguments.png}: {len(marked)} cells marked red, {len(also)} blue")
+    found = [item for item in placed if item[0] in (also or marked)]
     if arguments.zoom_png:
         xs = sorted(item[2] for item in found)
         ys = sorted(item[3] for item in found)
@@ -110,7 +117,7 @@ def main():
         low, high = len(xs) // 10, len(xs) - 1 - len(xs) // 10
         margin = 40.0
         area = (xs[low] - margin, ys[low] - margin, xs[high] + margin, ys[high] + margin)
-        draw(die, placed, sizes, marked, area, arguments.width, arguments.zoom_png)
+        draw(die, placed, sizes, marked, area, arguments.width, arguments.zoom_png, also)
         print(f"{arguments.zoom_png}: {area[2] - area[0]:.0f} x {area[3] - area[1]:.0f} um")
     return 0
 
