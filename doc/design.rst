@@ -581,3 +581,163 @@ a scan input there gets a delay cell of its own.
 Routed hold repair runs one round, as at 1.x. Three rounds were tried on this layout: the first was undone, since
 what it won weighed less than what it lost, and the second stopped the router with the fault of 1.x (LPN-0009, an
 index past the last row of buffer sites). Hold meets without a second round.
+
+
+Release 2.1: the compact die ready for metal-only changes
+---------------------------------------------------------
+
+Release 2.0 is the die for new builds, but it has no spare cells, and its ``ID`` version is a constant that
+synthesis folds into the register read logic. A fix found in silicon would need new base layers, and a chip fixed in
+metal could not tell software what it is. Release 2.1 is the compact die's mask revision: release 2.0 with spare-cell
+clusters over the whole cell area and a version field set in metal, laid out anew on the same outline. It replaces
+2.0 at the level ``corr_chip_compact``; release 2.0 stays reproducible from its own commit.
+
+Sources
+~~~~~~~
+
+The function is release 1.1's, and ``ID`` still reads version 0x02. One patch (``mask/version.patch``), which make
+applies to a copy of 1.1's patched RTL in ``build/mask`` (``make mask-src``), takes the version byte from a new
+module, ``version_field``, that instantiates one tie cell a bit and beside each a partner of the other value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - value
+     - cell
+     - partner
+   * - 0, 2 to 7
+     - 0
+     - ``u_bitN``, ``sg13g2_tielo``
+     - ``u_bitN_partner``, ``sg13g2_tiehi``
+   * - 1
+     - 1
+     - ``u_bit1``, ``sg13g2_tiehi``
+     - ``u_bit1_partner``, ``sg13g2_tielo``
+
+Synthesis keeps every instantiated tie cell (don't-touch), so the read multiplexer takes each version bit as a
+signal and nothing is folded into it. The copy has its own design file, which lists ``version_field.sv``, and its
+own synthesis in ``build/compact/synth``; sign-off's equivalence and RTL checks compare the 2.1 layout with them, and
+CI runs the design and bench checks on them (``make signoff-function-compact``). Bench, model and cases are 1.1's.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster is two rows of 18 abutted cells, 34.1 um by 7.56 um and 256 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - ``inv_1``, ``inv_4``, ``buf_1``, ``buf_4``
+     - one each
+   * - ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1``
+     - one each
+   * - ``dfrbp_1`` (reset flop)
+     - 2
+   * - ``tielo``, ``tiehi``
+     - 2 each
+
+Every input is tied to one of the cluster's four tie cells, none of which drives more than eight inputs (the kit's
+fanout limit), and every output is open. A fix cuts an input from its tie and joins the needed nets in metal. The
+flops' clock pins join the core clock net ahead of the tree, so the tree builder gives them a leaf of the ungated
+core tree, and their resets are tied inactive. They are not scan flops and are in no chain.
+
+The placement stage inserts the clusters before global placement (``flow/place/spares.tcl``). Each cell is fixed,
+and every cell but the flops is don't-touch, so no buffer removal or repair of placement, clock tree or routing can
+take it out. The flops cannot be don't-touch, since the tree builder must connect their clock pins, and no step
+removes a flop.
+
+The grid follows from the row area. The rows between the macros' halos measure 1,499,634 um2. On a triangular
+lattice of pitch 240 um (``SPARE_PITCH``) each cluster serves 49,900 um2, and a point of the rows is at most
+240 / sqrt(3) = 139 um from a cluster. The lattice is laid over the whole core, and each point takes the nearest two
+whole rows within 30 um (``SPARE_SEARCH``). The macros split the rows into the west region, three channels, the
+strips' east ends and the rows below the column, so 15 of the 52 points find no rows, and the narrow regions'
+ends lie farther than the lattice's reach. While a sample of the rows (every 20 um along every second row) lies more
+than 150 um (``SPARE_REACH``) from every cluster, a cluster is added near the farthest sample, where it brings the
+most uncovered samples within reach. That gives 37 clusters on the lattice and 17 added, 54 in all: 972 cells and
+13,815 um2, 1.6% of the placed cell area. The farthest placed cell is 151.9 um from a cluster's centre.
+
+The floorplan check reads the list that the insertion writes, and on the placed and the routed DEF counts every
+spare cell by type against it, checks each at its inserted place with its inputs on its own cluster's ties and its
+outputs open, finds the flops' clock root at the core clock pad, and reports the farthest cell from a cluster. A
+copy of the placed DEF with cluster 7 taken out fails it (``tests/cases/spares``).
+
+Version pairs
+~~~~~~~~~~~~~
+
+Each version tie must keep its partner beside it, so that a bit changes in Metal1 and Metal2 and the vias between
+them. A partner drives nothing, and the floorplan's dead-logic removal would drop it and the tie repair would remake
+the version ties at their loads, so the floorplan's first step makes all sixteen cells don't-touch, as it does the
+pads. Global placement puts each bit's tie by the read multiplexer and its partner wherever there is room; after
+detailed placement a hook (``flow/place/version_pairs.tcl``) moves each partner into the same row beside its tie,
+fixes both, and legalizes the neighbours. On the routed DEF every pair abuts, 1.92 um from origin to origin, and the
+floorplan check fails a pair that is not in one row within 4 um.
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1,606 um core and the 2,326 um die stay. Release 2.0's rule to compute the core again above 877,000 um2 of
+cells does not apply to the spares: 2.1 is bounded by the 66% cap alone, at most about 900,800 um2 of placed cells.
+The placed DEF before the clock tree holds 881,397 um2 of cells with the spares, 65.2% utilization; routed it is
+67.9%. The macros, the column under the state macro and the sample-buffer pair stand as at 2.0, and the placement
+density stays 0.68. Global route of the placed design puts the channels at 58.5%, 54.6% and 60.7% and 1,159 gcell
+edges over their adjusted capacity, most of them where the adder trees meet the pre-sum bus (2.0: 1,314). Global
+routing after the clock tree ends with no edge short of tracks, and detailed routing converges in under two minutes.
+
+Wire, power and the worst path of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a die 16% smaller, release 2.0 routed 3.396 m of wire against 1.1's 3.195 m, and its workload power was 62.45 mW
+against 59.57 mW. Reading its power report by instance and its routed wire by net class gave two causes:
+
+* The tree builder drove 2.0's leaves with 760 ``buf_4`` (1.0: 219) for a leaf slew of 95 ps (1.0: 114 ps) at the
+  same leaf wire and fanout. That is 1.0 mW of the 1.1 mW rise in clock power. The compact level now holds the
+  tree's slew to 1.0's 0.114 ns and builds it from buffers only (``CTS_ARGS``).
+* Timing-driven placement keeps each adder-tree sum register beside the logic that feeds it (median 18 um, against
+  156 um at 1.x), so the register itself drives the long hop to the pre-sum bus. Register output wire grew from 768
+  to 1,148 mm, 1.5 mW of sequential switching. Untimed placement ends with the same total wire and misses setup by
+  3.3 ns, so this is the cost of the smaller core, and we keep it. Capping a net's timing weight at 2 left 0.3 ns
+  more setup slack before the tree at equal wire.
+
+The rest of the wire growth is the smaller core's detours round the east edge of the datapath (routed over placed
+wire 1.204 against 1.173). Repair and hold buffers are not a cause: 2.0 has 3,736 repair buffers (1.1: 3,133) and 3,384 hold cells (1.1:
+3,811), with less wire on both classes of net than 1.1.
+
+2.0's worst setup path ended at a BIST collar's ``fail_q``: an ``o21ai_1`` under an accumulator macro drove a net
+that the router took 924 um over the macro pair, at 2.46 ns of its 2.51 ns slew limit, a 2.23 ns step. Before
+routing its slew read 1.1 to 1.5 ns and the path had 1.7 ns to spare, so neither slew repair nor timing repair had
+anything to do. The compact level now repairs slew to 80% and capacitance to 90% of the cells' limits
+(``SLEW_MARGIN``, ``CAP_MARGIN``), in placement and again on the global route's parasitics, where such detours show.
+The before-and-after figures are in the run record "Release 2.1".
+
+Clock and the time mark
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 108 spare flops are sinks of the core tree. With the slew held to 0.114 ns the tree has 1,888 leaf buffers,
+mostly ``buf_2`` and ``buf_1``, and no inverters. Without an added cell it clocked the time-mark register 0.17 ns
+early at the slow corner, as 2.0's tree did, so the clock-tree stage keeps 2.0's one ``buf_2`` ahead of the
+register's clock pin. The register's insertion is then within 0.03 ns of 1.1's at each corner.
+
+Trial metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make version-trial`` shows that the die takes a metal-only change. A scripted ECO stage on the routed 2.1
+database (``flow/eco/version_trial.tcl``) moves version bit 0's net from its tie-lo cell to the tie-hi partner
+beside it, so ``ID`` reads 0x03. The partner's own net, which nothing reads, stays on the tie-lo cell, so both cells
+keep a connection. Only that net's wires are destroyed, and the incremental global route and the detailed router
+route it again. The flow's final report and stream write the trial's DEF, netlist and GDS as a variant of their own,
+and the fill is drawn again. The sign-off command's frozen check (``signoff/corr_chip_compact_trial.toml``) compares
+it with the 2.1 routed DEF, keeping ports, pins, pin order, outline, placement, base layers and clock tree, and
+``make id-read`` reads ``ID`` on the trial netlist (0x03) and on the 2.1 netlist (0x02); the same read expecting
+0x03 fails on the 2.1 netlist. The trial is a record, not a release, and is no part of ``make signoff``.
+
+What changed against 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The version byte comes from tie cells with partners; the sources have their own copy and synthesis.
+* 54 spare clusters, fixed before global placement.
+* Leaf slew held to 0.114 ns with buffers only, a timing weight cap of 2 in global placement, and slew and
+  capacitance repaired to 80% and 90% of their limits.
+* Everything else (floorplan, pads, grid, fill, reset branches, the time-mark ``buf_2``, routed hold repair) is 2.0's.

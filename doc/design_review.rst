@@ -229,6 +229,67 @@ The plan of release 2.0, release 1.1's function laid out anew on a core at 65% u
        which fails outside 0.1 ns (``make insertion insertion-corners LEVEL=corr_chip_compact``), and its case with
        the target moved by 0.2 ns, which must fail (``make insertion-mark-bad``).
 
+Release 2.1
+-----------
+
+The plan of release 2.1, the compact die with spare-cell clusters and a version field set in metal, was read
+against the requirements, the 2.0 layout as built and the sign-off command's help before work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Global placement on the compact level follows timing, and first removes every buffer that is not fixed or
+       don't-touch. The spare buffers have open outputs and would go, and setup repair also takes buffers off nets
+       held constant. Nothing counted the spares, so a die could reach mask without them.
+     - serious
+     - The clusters are inserted before global placement as fixed instances, don't-touch but for the flops, and the
+       floorplan check counts each spare cell type on the placed and the routed DEF against the inserted list.
+     - The floorplan check's spare count on both DEFs of the 2.1 layout (``make check-floorplan
+       check-floorplan-routed LEVEL=corr_chip_compact``), 54 clusters of 18 cells on each; a copy of the placed DEF
+       without cluster 7 fails it (``tests/cases/spares``, in ``make check-floorplan-case``).
+   * - M2
+     - The trial sets bit 0 from 0 to 1 and needs a tie-high beside that bit's tie-low. A partner inside the kept
+       module drives nothing, so synthesis and the floorplan's dead-logic removal drop it, and tie repair remakes the
+       version ties at their loads. The nearest tie-high is then a cluster's, up to 150 um away: no Metal1 or Metal2
+       edit.
+     - serious
+     - The sixteen cells are don't-touch in synthesis and from the floorplan's first step, as the pads are, and each
+       partner is moved beside its tie after detailed placement and fixed there. The floorplan check reads each
+       pair's distance on the routed DEF.
+     - The pair distances on the routed 2.1 DEF (all 1.92 um, in one row); the trial's frozen run and its ``ID``
+       read (``make version-trial``).
+   * - M3
+     - 873,019 um2 of cells plus about 13,000 um2 of spares is over the 877,000 um2 at which release 2.0 computes
+       the core again. A core of 1,611.6 um gives a die of about 5,436,000 um2, over the 5,410,300 um2 goal.
+     - medium
+     - 2.1 keeps the 1,606 um core and is bounded by the 66% cap alone, at most about 900,800 um2 of placed cells.
+     - The floorplan check's utilization on the placed 2.1 DEF (65.2%, 881,397 um2 with 13,815 um2 of spares);
+       sign-off's die-area goal.
+   * - M4
+     - A patch that swaps two version bits (``ID`` reads 0x40) would land with CI green, since CI ran the function
+       checks only on the 1.0 and 1.1 sources, and a new file for the kept module could be missing from the design
+       file that synthesis reads.
+     - serious
+     - The 2.1 copy has its own design file and synthesis under its own build folders, and CI runs design and bench
+       on it.
+     - CI's ``make signoff-function-compact`` (design and bench on ``build/mask/design.json``); synthesis reads
+       the files that design file lists.
+   * - M5
+     - The plan asked for a copy of the trial with one cell moved, to fail the frozen check. That tests the sign-off
+       command's own check, which the project does not write.
+     - low
+     - The moved-cell copy is dropped. The trial's own frozen run stands with its figures, and the project's own
+       ``ID`` read is shown failing on the netlist without the change.
+     - The trial's frozen run (cells added, moved, removed and resized all 0, one net rerouted) and the ``ID`` read
+       on both netlists, with the read expecting 0x03 failing on the 2.1 netlist (``make version-trial``).
+
 Surviving mutants
 -----------------
 

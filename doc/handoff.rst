@@ -220,7 +220,8 @@ tester timing of scan is unchanged, and the chain lengths are those above, as th
 Release 2.0, the compact die
 ----------------------------
 
-Release 2.0 (``corr_chip_compact``) is release 1.1's function, register map and pads on a smaller die: a sealed and
+Release 2.0 (``corr_chip_compact`` at commit f9f9160, which rebuilds it; release 2.1 below replaces it at that
+level) is release 1.1's function, register map and pads on a smaller die: a sealed and
 filled GDS of 2,326 um square (5,410,276 um2, 15.9% less than 1.x), laid out anew by the flow on a 1,606 um core at
 65% utilization. Its ports, pad cells, edges and the order of the pads along each edge are those of 1.x, at the same
 90 um pitch; the positions along each edge differ, since the edges are 210 um shorter. A package or board made for
@@ -273,6 +274,106 @@ The time-mark latch spread between chips at opposite corners is 2.063 - 0.851 = 
 a compact chip latches the mark within 0.055 ns (1.7 cm of range) of a 1.1 chip at the same corner. The scan
 tester timing is unchanged; the chain lengths are those above.
 
+Release 2.1, the compact die ready for metal-only changes
+---------------------------------------------------------
+
+Release 2.1 replaces 2.0 at ``corr_chip_compact``: the same outline, pads, pad places, views and function, laid out
+anew with spare-cell clusters and with the ``ID`` version (still 0x02) set in metal. A package or board made for 2.0
+takes it unchanged. ``make signoff`` builds it after 1.1 and collects its views in ``build/handoff-compact``, with
+two more files: ``spare_cells.txt`` (each spare cell's name, cell, and lower-left corner in um) and
+``version_cells.txt`` (the version field's sixteen tie cells, with their places and orientations).
+
+Spare cells
+~~~~~~~~~~~
+
+54 clusters stand on a staggered grid over every row region, the accumulator channels and the rows below the column
+included; every placed cell lies within 152 um of a cluster's centre. Each cluster ``spare_NN`` holds, in two rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each cluster
+     - on the die
+   * - ``inv_1``, ``inv_4``, ``buf_1``, ``buf_4``
+     - 1 each
+     - 54 each
+   * - ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - 54 each
+   * - ``dfrbp_1``, clocked by the core tree, reset tied inactive, outside the scan chains
+     - 2
+     - 108
+   * - ``tielo`` (nets ``spare_NN_lo_a``, ``_lo_b``), ``tiehi`` (``spare_NN_hi_a``, ``_hi_b``)
+     - 2 each
+     - 108 each
+
+Every input is on one of its cluster's tie nets, and every output is open. A metal fix takes a spare cell by
+cutting its inputs from the tie net, joining them to the nets it needs and joining its output to the load, all in
+metal and vias. A spare flop already has its clock from a leaf of the ungated core tree; its ``RESET_B`` can be
+moved from ``spare_NN_hi_a`` to a reset net, and its ``D`` from ``spare_NN_lo_b``. The cells are fixed in the
+database, so a metal-only change must keep them, and every other cell, where they stand.
+
+Version field
+~~~~~~~~~~~~~
+
+``ID`` [15:8] comes from ``u_core.u_config.u_version.u_bit0`` to ``u_bit7``, each with a partner
+``u_bitN_partner`` of the other value that abuts it in the same row (``version_cells.txt``). The pairs stand near
+(750, 1,500) um to (880, 1,500) um, north-west of the core's centre, beside the register read multiplexer. To change
+a bit, its net moves from ``u_bitN``'s output to the partner's: a Metal1 or Metal2 edit and its vias.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+The steps, as the trial (``make version-trial``, design notes section "Trial metal-only change") runs them on the
+routed database:
+
+#. Start from the signed-off routed database, and change the connections only: cut the spare cells' ties and join
+   the nets, and move each version bit that the revision sets.
+#. Destroy the wires of every net whose connections changed, and route those nets again: incremental global route,
+   then detailed routing. Check the antenna rules on the new wires.
+#. Write the DEF, netlist and stream through the flow's final report and GDS steps, and draw the fill again.
+#. Run the sign-off command's frozen check against the signed-off DEF with ports, pins, pin order, outline,
+   placement, base layers and clock tree kept, and read ``ID`` on the new netlist. Then run the whole sign-off.
+
+The trial of bit 0 (0x02 to 0x03) passed its frozen check with no cell added, moved, removed or resized and one net
+rerouted, and its netlist reads 0x03.
+
+Figures
+~~~~~~~
+
+From the compact level's recorded run on the layout of commit 32de287 (run record "Release 2.1: spare cells and the
+version set in metal", rows ``corr_chip_compact`` of ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+   * - die, core
+     - 2,326 um square; 1,606 um square core
+   * - utilization, placed (before the clock tree) and routed
+     - 65.2% and 67.9%, the spares included
+   * - setup and hold, every mode and corner
+     - +0.395 ns and +0.132 ns
+   * - insertion, worst flop, slow / typ / fast
+     - 2.207 / 1.391 / 0.936 ns
+   * - insertion, time-mark register, slow / typ / fast
+     - 1.978 / 1.252 / 0.834 ns, within 0.030 ns of 1.1's 2.008 / 1.250 / 0.809 ns
+   * - workload power, typical and fast (estimates)
+     - 62.32 and 77.60 mW
+   * - static drop at 1.25 times, typical and fast
+     - 3.70 / 3.79 mV of 24 mV and 4.19 / 4.29 mV of 26.4 mV
+   * - worst current density, typical and fast
+     - 39.0% and 44.2% of the limit (a Metal1 cell supply pin); pad connections 34.8% and 39.4%
+   * - scan chains
+     - 4,041 and 4,040 flops, 4,041 and 4,039 shift cycles, 0 mismatches; the spare flops are in no chain
+   * - BIST on the final netlist; ``ID``
+     - pass; with the stuck bit, ACC3 named; reads 0x4D43020C
+
+The time-mark latch spread between chips at opposite corners is 1.978 - 0.834 = 1.144 ns on the 2.1 die, and a 2.1
+chip latches the mark within 0.030 ns (0.9 cm of range) of a 1.1 chip at the same corner.
+
 Known weaknesses and open items
 -------------------------------
 
@@ -290,6 +391,9 @@ The README lists them, and at this release they are:
   earlier 1.x layout and again on the compact layout.
 * The multicycle path of the time mark rests on the RTL and bench assertions named beside it in the constraints, not
   on a formal proof.
+* At release 2.1, 26 pins are over 80% of their slew limit on the routed wires (the worst at 2.30 ns of 2.51), since
+  the margins act on the global route's parasitics; none is over the limit.
+* The 2.1 trial metal-only change ran the frozen and routing checks and the ``ID`` read, not a whole sign-off.
 * The power, drop and current density are estimates from activity without cell delays.
 * The check of a floor write that meets a dump (``+test=max_rate``) was timed to land inside one channel's metric
   steps by trying write times. Should the dump timing move, the run still passes with either outcome, but it no

@@ -37,3 +37,8 @@ compact_route4,routed (flow's extraction),0.728,0.000,0.117,,,,timing-driven glo
 compact_route5,detailed route,,,,,,,one buf_2 on the time-mark clock; three routed hold rounds: round 1 undone; round 2 stopped the router (LPN-0009)
 compact_final,routed (flow's extraction),0.562,0.000,0.058,1505,,870604,one routed hold round; utilization 64.8% placed; channels 59.0/57.2/60.1%; recovery +0.91 ns; time-mark register 2.006/1.280/0.850 ns
 release20_f9f9160,sign-off of three levels (release bars),0.345,0.000,0.077,0,0 (Pad.fR not counted),937560,release 2.0 from a clean clone: corr_chip SIGNOFF PASS (32); corr_chip_eco1 SIGNOFF PASS (33); corr_chip_compact SIGNOFF PASS (32); routed DEFs 0ab3ba4e / aa96b195 / 56a93f37 rebuilt unchanged; every project check passes; 132 min
+mask_spares,routed (flow's extraction),0.283,0.000,0.293,1808,,,release 2.1 sources; 54 spare clusters before global placement; version pairs side by side; 2.0's other settings; 569 inverters among the tree leaves
+mask_tree,routed (sign-off timing only),0.507,0.000,0.122,1734,,,leaf slew 0.114 ns with buffers only; timing weight cap 2; slew repaired to 80%; one rebuffer at 302.5 fF of 300; time-mark register +0.126/+0.081/+0.064 ns
+mask_cap,routed (sign-off timing only),0.445,0.000,0.126,1645,,,capacitance repaired to 90%; without the time-mark buf_2 the register was 0.173 ns early at slow
+mask_final,routed (sign-off timing only),0.395,0.000,0.132,1605,,881397,the time-mark buf_2 kept: register -0.030/+0.002/+0.025 ns; utilization 65.2% placed 67.9% routed; channels 58.5/54.6/60.7%; routed DEF 9b227f4a
+mask_trial,trial metal-only change (frozen and routing checks),,,,,0,,version bit 0 moved to its partner: cells added/moved/removed/resized 0/0/0/0; 1 net rerouted; ID reads 0x03 (0x02 on 2.1's netlist)

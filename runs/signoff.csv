@@ -15,20 +15,20 @@ corr_chip,synth_cells,40117
 corr_chip,timed_endpoints,63258
 corr_chip,wire_length_um,3.11353e+06
 corr_chip_compact,bench_channel_msps,720.2
-corr_chip_compact,cell_area_um2,937560
+corr_chip_compact,cell_area_um2,949212
 corr_chip_compact,core_area_um2,2.58017e+06
 corr_chip_compact,die_area_um2,5.41028e+06
 corr_chip_compact,excepted_endpoints,906
 corr_chip_compact,exceptions,26
-corr_chip_compact,hold_slack_ns,0.076588
+corr_chip_compact,hold_slack_ns,0.132313
 corr_chip_compact,max_delays_ns,7.405
 corr_chip_compact,multicycles,7
 corr_chip_compact,period_ns,7.405
-corr_chip_compact,power_mw,62.4521
-corr_chip_compact,setup_slack_ns,0.345241
-corr_chip_compact,synth_cells,40104
+corr_chip_compact,power_mw,62.3198
+corr_chip_compact,setup_slack_ns,0.395448
+corr_chip_compact,synth_cells,39704
 corr_chip_compact,timed_endpoints,63485
-corr_chip_compact,wire_length_um,3.39605e+06
+corr_chip_compact,wire_length_um,3.43868e+06
 corr_chip_eco1,bench_channel_msps,720.2
 corr_chip_eco1,cell_area_um2,948000
 corr_chip_eco1,core_area_um2,3.3024e+06

@@ -7,20 +7,26 @@ banks, pair metrics at every 1 ms epoch, a daisy-chained register ring and a nib
 flat level, `corr_chip`, with nine SRAM macros inside a 52-pad ring, so no hierarchy needs flat timing of its own.
 Release 1.0 (commit 2b817c2) is signed off. Release 1.1 adds a programmed prompt floor below which a record's
 metric flags stay clear (`METRIC_FLOOR`, `ID` version 0x02), made as an ECO on the routed 1.0 layout, so ports,
-pads, outline and every 1.0 cell's place are unchanged. Release 2.0, the level `corr_chip_compact`, is release 1.1's
-function laid out anew on a core at 65% utilization: the same ports, pads and pad order on a 2,326 um die, 15.9%
-less area than 1.x's 2,536 um. **A customer takes release 1.1 where a package or board is made for the 1.x die, and
-release 2.0 for new builds**: the two behave alike, and a station may mix them on one time mark, since the compact
-die latches the mark within 0.1 ns of 1.1 at each corner. All three are signed off; the Release sections below give
-each release's commit, run and verdicts. The hand-off notes (`doc/handoff.rst`) describe all three.
+pads, outline and every 1.0 cell's place are unchanged. Release 2.0 (commit f9f9160) laid release 1.1's function out
+anew on a core at 65% utilization as the level `corr_chip_compact`: the same ports, pads and pad order on a 2,326 um
+die, 15.9% less area than 1.x's 2,536 um. Release 2.1 replaces 2.0 at that level as the compact die's mask
+revision: the same outline, pads and function, with 54 spare-cell clusters over the cell area and the `ID` version
+byte set in metal (it still reads 0x02), shown by a trial to take a metal-only change. **A customer takes release
+1.1 where a package or board is made for the 1.x die, and release 2.1 for new builds and for anything made for
+2.0**: all of them behave alike, and a station may mix 1.1 and 2.1 chips on one time mark, since the compact die
+latches the mark within 0.1 ns of 1.1 at each corner. Release 2.0 is rebuilt from its own commit. The Release
+sections below give each release's commit, run and verdicts, and the hand-off notes (`doc/handoff.rst`) describe
+them all.
 
-<img src="runs/corr_chip_routed.png" width="300" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="300" alt="release 1.1 ECO, new cells in red"> <img src="runs/corr_chip_compact_routed.png" width="300" alt="routed corr_chip_compact">
+<img src="runs/corr_chip_routed.png" width="300" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="300" alt="release 1.1 ECO, new cells in red"> <img src="runs/corr_chip_compact_spares.png" width="300" alt="release 2.1, spare cells in red, version pairs in blue">
 
 The left picture is the routed 1.0 design (pad ring, accumulator column on the east, sample buffer south-west, state
 memory north-west) of the layout of 221daba. The middle one is the release 1.1 layout with the 296 cells of the ECO
 in red (run record "Release 1.1 ECO: the prompt floor on the routed 1.0 layout", `runs/eco1.rst`). The right one is
-the routed compact die of release 2.0 at the same picture size, the column under the state macro (run record
-"Release 2.0: the compact die", `runs/compact.rst`, layout of 9959644).
+the compact die of release 2.1 at the same picture size, the column under the state macro, with its 54 spare
+clusters in red and the version field's eight pairs in blue north-west of the centre (run record "Release 2.1: spare
+cells and the version set in metal", `runs/mask.rst`, layout of commit 32de287 (routed DEF 9b227f4a)); `runs/corr_chip_compact_routed.png` shows
+its routing and `runs/corr_chip_compact_version_pairs.png` the pairs.
 
 ## Targets and measured results, release 1.0
 
@@ -110,6 +116,39 @@ each figure comes from.
 | LVS, strict antenna deck | clean, 0 | clean, 0 | clean, 0 markers | sign-off lvs, `make antenna-strict` |
 | BIST, four-state reset | pass, 0 unknown | pass, 0 | pass (ACC3 named when stuck), 0 | `make bist-netlist bist-stuck xcheck` |
 
+### Release 2.1, the compact level `corr_chip_compact` with spare cells and the version in metal
+
+Figures come from the compact level's recorded run on the layout of commit 32de287 (routed DEF 9b227f4a) (`runs/signoff.csv`, rows
+`corr_chip_compact`, which replaced 2.0's), with the runs that decided the settings and the trial in `runs/mask.rst`.
+The limits are 2.0's (`signoff/corr_chip_compact.limits.toml`). Release 2.0's figures are those of its release run
+at f9f9160, which rebuilt its recorded layout.
+
+| target | limit | 2.0 | 2.1 | run |
+| --- | --- | --- | --- | --- |
+| die area | at most 5,410,300 um2 | 5,410,276 um2 (2,326 um), core 1,606 um | the same | sign-off goals |
+| utilization, placed (before the clock tree) | 64% to 66% | 64.8% | 65.2% (881,397 um2 of cells, 13,815 of them spares); routed 67.9%, recorded | `make check-floorplan LEVEL=corr_chip_compact` |
+| spare cells, placed and routed DEF | every inserted cell, by type | none | 54 clusters of 18, 972 cells, all counted on both DEFs at their inserted places; farthest placed cell 151.9 um from a cluster; a DEF without one cluster fails | the same, `check-floorplan-routed`, `check-floorplan-case` |
+| version pairs | each tie beside its partner | none (a folded constant) | 8 pairs abutting in one row, 1.92 um apart, on the routed DEF | `make check-floorplan-routed LEVEL=corr_chip_compact` |
+| accumulator channels at placement | under 70% | 59.0%, 57.2%, 60.1% | 58.5%, 54.6%, 60.7% | `make channels LEVEL=corr_chip_compact` |
+| equivalence with the 2.1 sources and their synthesis | proved | proved (1.1's sources) | proved, against the 2.1 sources and their synthesis | sign-off equiv and rtl |
+| bench, gate simulation, coverage, mutants | as 1.0 | pass | 12 of 12 on RTL and both netlists; 99.4% and 97.0% coverage; 26 of 30 and 19 of 20 mutants, the same five survivors | sign-off bench, gatesim, coverage, mutants |
+| setup with 5% OCV, every mode and corner | 0 | +0.345 ns | +0.395 ns (an adder-tree path) | sign-off slack |
+| hold, every mode and corner | 0 | +0.077 ns | +0.132 ns | sign-off slack |
+| reset release (recovery of `rst_n`) | 0 | +0.882 ns | +0.533 ns (a BIST collar's address register) | sign-off slack |
+| insertion, worst flop, slow / typ / fast | 3.5 ns at slow (target 3.0) | 2.194 / 1.367 / 0.898 ns | 2.207 / 1.391 / 0.936 ns, the 108 spare flops counted | `make insertion insertion-corners` |
+| time-mark register, slow / typ / fast | 1.1's (2.008 / 1.250 / 0.809 ns) within 0.1 ns | 2.063 / 1.295 / 0.851 ns | 1.978 / 1.252 / 0.834 ns (-0.030 / +0.002 / +0.025) | the same; `make insertion-mark-bad` fails as it must |
+| power, typical / fast (estimates) | | 62.45 / 77.73 mW | 62.32 / 77.60 mW; clock network 9.50 mW (2.0: 10.25), and the spare flops' clock pins 0.77 mW | sign-off power, `make power-fast` |
+| drop at 1.25 times, typical / fast | 24 mV / 26.4 mV | 3.68 / 3.57 mV; 4.17 / 4.04 mV | 3.70 / 3.79 mV; 4.19 / 4.29 mV | `make grid-report grid-report-fast` |
+| current density at 1.25 times, typical / fast | 70% of the DC limits | 49.9% / 56.4% of it | 39.0% / 44.2% of it (a Metal1 cell pin); pads 34.8% / 39.4% | the same |
+| routed wire, wire capacitance at typical | | 3.396 m, 515.7 pF | 3.439 m, 510.6 pF | sign-off routing and parasitics |
+| scan chains | balanced, 0 mismatches | 4,041 and 4,040 flops | 4,041 and 4,040 flops, 4,041 and 4,039 shift cycles, 0 mismatches; the 108 spare flops are in no chain | `make scan-shift` |
+| global route before detailed routing | no edge over its real capacity | none (1,505 over the adjusted capacity) | none (1,605 over the adjusted capacity) | the flow's global route |
+| GatPoly and Activ density, sealed and filled GDS | at least 15% and 35% | 15.91% and 36.16% | 15.87% and 36.18% | the die's drawn and fill layers, read with KLayout |
+| DRC with density and the extra rules | clean | 0 (`--only drc` at f9f9160) | 0, with the extra rules, in the recorded run (1,936 s) | sign-off drc |
+| LVS, strict antenna deck | clean, 0 | clean, 0 markers | clean, 0 markers in 31 rules | sign-off lvs, `make antenna-strict` |
+| BIST, four-state reset, `ID` read | pass, 0 unknown, 0x02 | pass, 0 | pass (ACC3 named when stuck), 0 unknown, `ID` 0x02 (a read expecting 0x03 fails) | `make bist-netlist bist-stuck xcheck id-read id-read-bad` |
+| trial metal-only change: frozen against the 2.1 routed DEF | nothing added, moved or resized | | ports, pins, pin order, outline, placement, base layers and clock tree unchanged; cells added, moved, removed, resized 0, 0, 0, 0; 1 net rerouted, routing clean; `ID` reads 0x03 | `make version-trial` (a record, not a release) |
+
 ## Status
 
 Closed, release 1.0: the interface specification and the design plan, the review table, the reference model, the
@@ -152,6 +191,17 @@ compact level's fill now takes a GatPoly-rich unit (`FEOL_FILL = poly`, GatPoly 
 sign-off command's DRC with the extra rules passed on that GDS (`--only drc` at f9f9160); the release run of all
 three levels (section Release 2.0 below).
 
+Closed, release 2.1 (`corr_chip_compact`, replacing 2.0): the design notes' Release 2.1 section, the interface
+page's note that the version is set in metal, the hand-off notes' spare cells, version pairs and metal-only steps,
+and the review rows M1 to M5 with their tests; the version field as tie cells with partners, one patch on 1.1's
+patched sources in `mask/`, with its own design file and synthesis, and CI's design and bench checks on it; 54
+spare clusters inserted fixed before global placement on a lattice derived from the row area, the version pairs
+side by side after detailed placement, and the floorplan check's spare count, reach and pair distances on the
+placed and routed DEFs, with its failing case; the 2.0 review's findings on wire, power and the worst path, each
+with its cause, and the tree, timing-weight and margin settings that answer them; the time-mark register within
+0.03 ns of 1.1's; the trial metal-only change with its frozen run and `ID` reads; the recorded run and the project's
+checks at the level (SIGNOFF PASS, 31 checks passed, on the layout of 32de287).
+
 Nothing is open in `signoff/pending`.
 
 Known weaknesses:
@@ -179,6 +229,16 @@ Known weaknesses:
   internal error on an earlier 1.0 layout and again on the compact layout (`tools/README.rst` gives the messages).
 - The multicycle path of the time mark rests on the RTL and bench assertions named beside it in the constraints, not
   on a formal proof.
+- At 2.1 slew and capacitance are repaired to 80% and 90% of their limits on the global route's parasitics, which
+  took away 2.0's 2.47 ns net on the worst path, but the detailed router's detours leave 26 pins over 80% of the slew
+  limit on the routed wires (2.0: 18), the worst at 2.30 ns of 2.51; the routed repair round mends only broken
+  limits (`runs/mask.rst`).
+- The 108 spare flops hang on the core tree and draw 0.77 mW at their clock pins (an estimate), the price of spare
+  registers that need no change to the tree.
+- The trial metal-only change ran the sign-off command's frozen and routing checks and the `ID` read, not a whole
+  sign-off, since it is a record and its function differs from the 2.1 sources by one bit.
+- The spares' reach is sampled every 20 um along every second row; the farthest placed cell is 151.9 um from a
+  cluster's centre, against the plan's 150 um.
 
 ## Release 1.0
 
@@ -243,28 +303,31 @@ scan checks, the equivalence check of the placed netlist against the RTL and the
 the placed layout. For release 1.1 it then applies the patches (`make eco-src`), runs the same function checks on
 the patched sources, builds the patched bench on each of 15 hand-made mutants of the floor logic (`make
 eco-floor-mutants`), routes the 1.0 layout and runs the ECO through placement (`make eco-place`) with the sign-off
-command's early checks. For release 2.0 it synthesizes the patched sources (`make eco-synth`) and runs the compact
-level through placement with its floorplan, utilization and scan checks, the time-mark multicycle check and its
-failing case, the equivalence check and the early checks (`make ci-flow LEVEL=corr_chip_compact`). The compact
-level's function is the ECO level's, on the same patched sources and bench, so its function checks are not run
-twice. A clean clone of 08805f8 took 17 minutes.
+command's early checks. For release 2.1 it applies the version patch to a copy of the patched sources (`make
+mask-src`), runs the sign-off command's design and bench checks on them (`make signoff-function-compact`), and runs
+the compact level through placement with its floorplan, utilization, spare-cell and scan checks and their failing
+cases, the time-mark multicycle check and its failing case, the equivalence check and the early checks (`make
+ci-flow LEVEL=corr_chip_compact`). A clean clone of c5ddb4f took 13 minutes.
 
 Each level has a settings file in `flow/levels` (build folder, sources, core side, macro places, grid pitch,
 placement density, port trees, clock cells, routed hold rounds, fill unit, floorplan-check bounds), and the shared
 scripts default to release 1.x's values. `make gds` builds the routed, filled and sealed 1.0 layout, `make eco` the
-release 1.1 layout on it, and `make gds LEVEL=corr_chip_compact` the release 2.0 layout in `build/compact`. `make
+release 1.1 layout on it, and `make gds LEVEL=corr_chip_compact` the release 2.1 layout in `build/compact`. `make
 signoff` rebuilds all three from a clean checkout and signs off each level in turn, 1.0 (`corr_chip`), the ECO
 (`corr_chip_eco1`) and the compact die (`corr_chip_compact`): the sign-off command with the strict antenna deck
 beside it, then the project's own checks (the floorplan check on the routed design, insertion delay at three
 corners with the time-mark match where the level names one, IR drop and current density at 1.25 times peak at the
 typical and fast corners, scan shift through both chains, the four-state reset simulation, BIST on the final
-netlist, the pad order against release 1.0's table and the time-mark multicycle in every stage, each with a case
+netlist, the pad order against release 1.0's table, the time-mark multicycle in every stage and, at the compact
+level, the spare cells and version pairs on the routed DEF and the `ID` read on the final netlist, each with a case
 that must fail) and the hand-off views, in `build/handoff`, `build/handoff-eco1` and `build/handoff-compact`. Each
 check takes `LEVEL=corr_chip_eco1` or `LEVEL=corr_chip_compact`, and `make signoff-level LEVEL=...` signs off one
 level again.
 `make eco-prove` proves the 1.0 synthesized netlist with the patch spliced in equal to the patched RTL, `make
 eco-paths` reports the worst paths through the new cells, and `make eco-picture` draws the ECO with its new cells
-marked.
+marked. `make version-trial` runs release 2.1's trial metal-only change on the routed compact layout (version bit 0
+to its partner), its frozen and routing checks and the `ID` reads, and `make spare-picture` draws the compact layout
+with its spare cells and version pairs marked; neither is part of `make signoff`.
 
 `make antenna-strict` runs the kit's KLayout antenna deck, edited in the build folder so that a diode protects a
 gate only from the metal level that joins the two, and `make antenna-strict-bad` passes only when that step fails
@@ -290,8 +353,9 @@ Verilator, Python 3 with numpy and pytest, and the ihp-sg13g2 kit.
 | `model/` | the Python reference model |
 | `tb/` | the top testbench and the generator of its cases |
 | `tests/` | unit benches, model tests, cases and the project's own check benches |
-| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/levels/` the settings of each level; `flow/eco/` the release 1.1 ECO stage |
+| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/levels/` the settings of each level; `flow/eco/` the release 1.1 ECO stage and release 2.1's trial; `flow/place/` the port trees, spare clusters and version pairs |
 | `eco/` | release 1.1: the RTL, model, bench and case changes as patches, the patch netlist's RTL and the make rules of the ECO |
+| `mask/` | release 2.1: the version-field patch on 1.1's patched sources, and the make rules of its copy, the trial metal-only change and the spare picture |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configurations of the three levels, the locked limits and the pending list |
