@@ -617,13 +617,14 @@ module, ``version_field``, that instantiates one tie cell a bit and beside each 
 
 Synthesis keeps every instantiated tie cell (don't-touch), so the read multiplexer takes each version bit as a
 signal and nothing is folded into it. The copy has its own design file, which lists ``version_field.sv``, and its
-own synthesis in ``build/compact/synth``; sign-off's equivalence and RTL checks compare the 2.1 layout with them, and
-CI runs the design and bench checks on them (``make signoff-function-compact``). Bench, model and cases are 1.1's.
+own synthesis in ``build/compact/synth``. Sign-off's equivalence and RTL checks and the project's equivalence check
+of the placed netlist compare the 2.1 layout with them, and CI runs the design and bench checks on them (``make
+signoff-function-compact``). Bench, model and cases are 1.1's.
 
 Spare cells
 ~~~~~~~~~~~
 
-A cluster is two rows of 18 abutted cells, 34.1 um by 7.56 um and 256 um2:
+A cluster is 18 abutted cells in two rows, 34.1 um by 7.56 um and 256 um2:
 
 .. list-table::
    :header-rows: 1

@@ -168,3 +168,73 @@ The project's checks at the compact level in the same run, all passing:
 
 The 1.0 and 1.1 levels' checks gave the figures of their earlier runs. ``make handoff`` wrote each level's views to
 ``build/handoff``, ``build/handoff-eco1`` and ``build/handoff-compact``. Nothing was open in ``signoff/pending``.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit f2e87ad. From a clean clone of it and an empty build folder,
+``make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release`` signed off the three levels in turn in 80
+minutes: release 1.0 from RTL to the sealed GDS, the ECO of release 1.1 on the 1.0 routed database that the run had
+just written, then the compact die of release 2.1 from the version-field sources and their synthesis. The routed
+DEFs have the checksums of their earlier runs: 1.0 0ab3ba4e and the ECO aa96b195 (their release runs), and the
+compact die 9b227f4a (its recorded run on the layout of 32de287), so the settings of release 2.1 left 1.0 and 1.1 as
+they were, and the 2.1 layout was rebuilt unchanged.
+
+Verdict lines::
+
+    SIGNOFF PASS corr_chip: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS corr_chip_eco1: 33 passed; not applicable: levels
+    PASS  rebuilt      1 of 1 items passed, 0 s      (corr_chip_compact: the compact die's pad table)
+    PASS  equiv        6 of 6 items passed, 63 s     against the 2.1 synthesis
+    PASS  rtl          7 of 7 items passed, 495 s    against the 2.1 sources
+    PASS  slack        63 of 63 items passed, 90 s
+    PASS  gatesim      24 of 24 items passed, 235 s
+    PASS  drc          3 of 3 items passed, 727 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          27 of 27 items passed, 799 s
+    PASS  goals        2 of 2 items passed, 0 s       die 5,410,276 um2 of at most 5,410,300
+    PASS  faults       3 of 3 items passed, 151 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_channel_msps=720.2 synth_cells=39704 die_area_um2=5.4103e+06 core_area_um2=2.5802e+06
+             cell_area_um2=9.4921e+05 wire_length_um=3.4387e+06 power_mw=62.32 setup_slack_ns=0.39545
+             hold_slack_ns=0.13231 ...
+    SIGNOFF PASS corr_chip_compact: 32 passed; not applicable: frozen, levels
+
+The release leaves out the kit's extra DRC rules at this size; the same GDS passed them in the recorded run (run
+record "Release 2.1: spare cells and the version set in metal"). The project's checks at the compact level in the
+same run, all passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan check on the routed DEF
+     - 0 failed; 972 spare cells in 54 clusters counted at their places; 8 version pairs abutting; utilization
+       67.9% routed (recorded); chains 4,041 and 4,040 flops
+   * - strict antenna deck on the sealed, filled GDS
+     - 0 markers in 31 rules; its bad cases fail
+   * - insertion at slow, typical and fast
+     - 2.207, 1.391 and 0.936 ns worst; the time-mark register at 1.978, 1.252 and 0.834 ns, within 0.030 ns of
+       1.1's; with the target moved by 0.2 ns the check fails
+   * - grid at 1.25 times the typical corner's 62.32 mW
+     - drop 3.70 and 3.79 mV of 24 mV, no element over its current limit
+   * - grid at 1.25 times the fast corner's 77.60 mW, 1.32 V
+     - drop 4.19 and 4.29 mV of 26.4 mV, no element over its current limit
+   * - scan shift on sign-off's final netlist
+     - 4,041 and 4,039 shift cycles, 0 mismatches; the broken copy fails
+   * - BIST through JTAG on sign-off's final netlist
+     - pass; with a stuck bit, fails and names ACC3
+   * - four-state reset simulation of the 2.1 RTL
+     - 0 unknown output samples
+   * - pad order against release 1.0's table
+     - the 52 pads keep their edges, cells and order; the copy with two swapped pads fails
+   * - time-mark multicycle in every stage
+     - four cycles from 2_floorplan to 6_final; the stage without it fails
+   * - ``ID`` read on sign-off's final netlist
+     - 0x4D43020C; the read expecting version 0x03 fails
+
+The 1.0 and 1.1 levels' checks gave the figures of their earlier runs. ``make handoff`` wrote each level's views to
+``build/handoff``, ``build/handoff-eco1`` and ``build/handoff-compact``, the last with the spare cells' and version
+cells' lists. The trial metal-only change is no part of the release; its record is in the run record of release 2.1.
+Nothing was open in ``signoff/pending``.

@@ -42,3 +42,4 @@ mask_tree,routed (sign-off timing only),0.507,0.000,0.122,1734,,,leaf slew 0.114
 mask_cap,routed (sign-off timing only),0.445,0.000,0.126,1645,,,capacitance repaired to 90%; without the time-mark buf_2 the register was 0.173 ns early at slow
 mask_final,routed (sign-off timing only),0.395,0.000,0.132,1605,,881397,the time-mark buf_2 kept: register -0.030/+0.002/+0.025 ns; utilization 65.2% placed 67.9% routed; channels 58.5/54.6/60.7%; routed DEF 9b227f4a
 mask_trial,trial metal-only change (frozen and routing checks),,,,,0,,version bit 0 moved to its partner: cells added/moved/removed/resized 0/0/0/0; 1 net rerouted; ID reads 0x03 (0x02 on 2.1's netlist)
+release21_f2e87ad,sign-off of three levels (release bars),0.395,0.000,0.132,0,0 (Pad.fR not counted),949212,release 2.1 from a clean clone: corr_chip SIGNOFF PASS (32); corr_chip_eco1 SIGNOFF PASS (33); corr_chip_compact SIGNOFF PASS (32); routed DEFs 0ab3ba4e / aa96b195 / 9b227f4a rebuilt unchanged; every project check passes; 80 min

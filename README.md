@@ -14,9 +14,9 @@ revision: the same outline, pads and function, with 54 spare-cell clusters over 
 byte set in metal (it still reads 0x02), shown by a trial to take a metal-only change. **A customer takes release
 1.1 where a package or board is made for the 1.x die, and release 2.1 for new builds and for anything made for
 2.0**: all of them behave alike, and a station may mix 1.1 and 2.1 chips on one time mark, since the compact die
-latches the mark within 0.1 ns of 1.1 at each corner. Release 2.0 is rebuilt from its own commit. The Release
-sections below give each release's commit, run and verdicts, and the hand-off notes (`doc/handoff.rst`) describe
-them all.
+latches the mark within 0.1 ns of 1.1 at each corner. Releases 1.0, 1.1 and 2.1 (commit f2e87ad) are signed off
+by one run of `make signoff`, and release 2.0 is rebuilt from its own commit. The Release sections below give each
+release's commit, run and verdicts, and the hand-off notes (`doc/handoff.rst`) describe them all.
 
 <img src="runs/corr_chip_routed.png" width="300" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="300" alt="release 1.1 ECO, new cells in red"> <img src="runs/corr_chip_compact_spares.png" width="300" alt="release 2.1, spare cells in red, version pairs in blue">
 
@@ -25,8 +25,8 @@ memory north-west) of the layout of 221daba. The middle one is the release 1.1 l
 in red (run record "Release 1.1 ECO: the prompt floor on the routed 1.0 layout", `runs/eco1.rst`). The right one is
 the compact die of release 2.1 at the same picture size, the column under the state macro, with its 54 spare
 clusters in red and the version field's eight pairs in blue north-west of the centre (run record "Release 2.1: spare
-cells and the version set in metal", `runs/mask.rst`, layout of commit 32de287 (routed DEF 9b227f4a)); `runs/corr_chip_compact_routed.png` shows
-its routing and `runs/corr_chip_compact_version_pairs.png` the pairs.
+cells and the version set in metal", `runs/mask.rst`, layout of commit 32de287, routed DEF 9b227f4a); `runs/corr_chip_compact_routed.png`
+shows its routing and `runs/corr_chip_compact_version_pairs.png` the pairs.
 
 ## Targets and measured results, release 1.0
 
@@ -118,8 +118,8 @@ each figure comes from.
 
 ### Release 2.1, the compact level `corr_chip_compact` with spare cells and the version in metal
 
-Figures come from the compact level's recorded run on the layout of commit 32de287 (routed DEF 9b227f4a) (`runs/signoff.csv`, rows
-`corr_chip_compact`, which replaced 2.0's), with the runs that decided the settings and the trial in `runs/mask.rst`.
+Figures come from the compact level's recorded run on the layout of commit 32de287, routed DEF 9b227f4a
+(`runs/signoff.csv`, rows `corr_chip_compact`, which replaced 2.0's), with the runs that decided the settings and the trial in `runs/mask.rst`.
 The limits are 2.0's (`signoff/corr_chip_compact.limits.toml`). Release 2.0's figures are those of its release run
 at f9f9160, which rebuilt its recorded layout.
 
@@ -200,7 +200,8 @@ side by side after detailed placement, and the floorplan check's spare count, re
 placed and routed DEFs, with its failing case; the 2.0 review's findings on wire, power and the worst path, each
 with its cause, and the tree, timing-weight and margin settings that answer them; the time-mark register within
 0.03 ns of 1.1's; the trial metal-only change with its frozen run and `ID` reads; the recorded run and the project's
-checks at the level (SIGNOFF PASS, 31 checks passed, on the layout of 32de287).
+checks at the level (SIGNOFF PASS, 31 checks passed, on the layout of 32de287); the release run of all three levels
+(section Release 2.1 below).
 
 Nothing is open in `signoff/pending`.
 
@@ -288,8 +289,36 @@ The project's checks passed at all three levels: at the compact level utilizatio
 register within 0.055 ns of 1.1's at each corner, drop 3.68 / 3.57 mV at typical and 4.17 / 4.04 mV at fast, scan
 shift and BIST on the final netlist, the four-state reset, the strict antenna deck, the pad order and the time-mark
 multicycle, each with its failing case where it has one. Closed at this release: everything listed under Status.
-Open: nothing in `signoff/pending`; the known weaknesses listed above. A customer takes release 1.1 where a package
-or board is made for the 1.x die, and release 2.0, the smaller die, for new builds.
+Open: nothing in `signoff/pending`; the known weaknesses listed above. A customer took release 1.1 where a package
+or board was made for the 1.x die, and release 2.0, the smaller die, for new builds, until release 2.1 replaced it.
+Release 2.0 is rebuilt from this commit.
+
+## Release 2.1
+
+Release 2.1 is commit f2e87ad. From a clean clone of it and an empty build folder, `make signoff THREADS=8
+SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` rebuilt and signed off the three levels in turn in 80 minutes, and ran
+every project check and the hand-off of each (run record "Release 1.0 run", section Release 2.1, `runs/release.rst`):
+
+- `corr_chip` (release 1.0): SIGNOFF PASS, 32 checks passed (frozen and levels not applicable); routed DEF equal to
+  its release run's (0ab3ba4e).
+- `corr_chip_eco1` (release 1.1): SIGNOFF PASS, 33 checks passed (levels not applicable); the ECO's routed DEF equal
+  to its recorded run's (aa96b195).
+- `corr_chip_compact` (release 2.1): SIGNOFF PASS, 32 checks passed (frozen and levels not applicable), among them
+  the die-area goal (5,410,276 of at most 5,410,300 um2), equivalence with the 2.1 sources and their synthesis, the
+  bench on both netlists, the three planted faults on the 2.1 layout, the compact die's pad table and every
+  recorded figure; routed DEF equal to its recorded run's (9b227f4a). The release leaves out the kit's extra DRC
+  rules at this size; they passed on the same GDS in the recorded run.
+
+The project's checks passed at all three levels: at the compact level 972 spare cells counted at their places on
+the routed DEF, the eight version pairs abutting, the time-mark register within 0.030 ns of 1.1's at each corner,
+drop 3.70 / 3.79 mV at typical and 4.19 / 4.29 mV at fast, scan shift and BIST on the final netlist, the four-state
+reset, the strict antenna deck, the pad order, the time-mark multicycle and the `ID` read (0x02), each with its
+failing case where it has one. The trial metal-only change (`make version-trial`, a record and not part of the
+release) passed the sign-off command's frozen check against the 2.1 routed DEF with no cell added, moved, removed or
+resized and one net rerouted, and its netlist reads `ID` version 0x03 (`runs/mask.rst`). Closed at this release:
+everything listed under Status. Open: nothing in `signoff/pending`; the known weaknesses listed above. A customer
+takes release 1.1 where a package or board is made for the 1.x die, and release 2.1 for new builds and for anything
+made for 2.0.
 
 ## Building and testing
 
