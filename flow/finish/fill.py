@@ -1,9 +1,10 @@
 # Seal ring and density fill, added to the top cell of the streamed layout
 #
-# klayout -b -r flow/finish/fill.py -rd input=GDS -rd seal=GDS -rd output=GDS [-rd feol=poly]
+# klayout -b -r flow/finish/fill.py -rd input=GDS -rd seal=GDS -rd output=GDS [-rd feol=poly] [-rd feol_from=GDS]
 #
 # feol=poly takes a unit of Activ and GatPoly fill with more GatPoly, for a core whose cells leave too little
-# free area for the kit's minimum global GatPoly density; the default unit is release 1.x's.
+# free area for the kit's minimum global GatPoly density; the default unit is release 1.x's. feol_from copies the
+# Activ and GatPoly fill of a finished GDS instead, for a metal-only change that keeps its base layers.
 
 import time
 
@@ -118,17 +119,30 @@ def fill(region, cell, width, height, space, origin=db.Point(0, 0)):
 feol_unit = globals().get("feol", "standard")
 if feol_unit not in ("standard", "poly"):
     raise SystemExit(f"feol is {feol_unit}, not standard or poly")
-feol = (inside - every_cell.sized(um(1.1))) - shapes("TRANS").sized(um(1.1))
-unit = layout.create_cell("FILL_FEOL")
-fill_cells.append(unit.name)
-if feol_unit == "standard":
-    unit.shapes(layer("Activ", FILLER)).insert(db.Box(um(0.5), um(0.5), um(4.5), um(4.5)))
-    unit.shapes(layer("GatPoly", FILLER)).insert(db.Box(um(6.1), um(0.5), um(9.5), um(4.5)))
+feol_source = globals().get("feol_from")
+if feol_source:
+    source = db.Layout()
+    source.read(feol_source)
+    if source.top_cell().name != top.name:
+        raise SystemExit(f"feol_from holds {source.top_cell().name}, not {top.name}")
+    for name in ("Activ", "GatPoly"):
+        index = source.find_layer(LAYERS[name], FILLER)
+        if index is None or source.top_cell().shapes(index).is_empty():
+            raise SystemExit(f"feol_from has no {name} fill")
+        top.shapes(layer(name, FILLER)).insert(source.top_cell().shapes(index))
+        say(f"{name} fill copied: {source.top_cell().shapes(index).size()} shapes")
 else:
-    unit.shapes(layer("Activ", FILLER)).insert(db.Box(um(0.5), um(0.5), um(3.4), um(4.5)))
-    unit.shapes(layer("GatPoly", FILLER)).insert(db.Box(um(4.5), um(0.5), um(9.4), um(4.5)))
-fill(feol, unit, 9.5, 4.5, 0.5)
-say(f"Activ and GatPoly fill in {feol.area() * layout.dbu ** 2 / 1e6:.3f} mm2 free of cells")
+    feol = (inside - every_cell.sized(um(1.1))) - shapes("TRANS").sized(um(1.1))
+    unit = layout.create_cell("FILL_FEOL")
+    fill_cells.append(unit.name)
+    if feol_unit == "standard":
+        unit.shapes(layer("Activ", FILLER)).insert(db.Box(um(0.5), um(0.5), um(4.5), um(4.5)))
+        unit.shapes(layer("GatPoly", FILLER)).insert(db.Box(um(6.1), um(0.5), um(9.5), um(4.5)))
+    else:
+        unit.shapes(layer("Activ", FILLER)).insert(db.Box(um(0.5), um(0.5), um(3.4), um(4.5)))
+        unit.shapes(layer("GatPoly", FILLER)).insert(db.Box(um(4.5), um(0.5), um(9.4), um(4.5)))
+    fill(feol, unit, 9.5, 4.5, 0.5)
+    say(f"Activ and GatPoly fill in {feol.area() * layout.dbu ** 2 / 1e6:.3f} mm2 free of cells")
 
 
 def free_of(name, margin):
