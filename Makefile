@@ -47,7 +47,7 @@ RUNTIME = $(abspath $(BUILD))/runtime.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s" >> $(RUNTIME); exit $$status
 
 .PHONY: all synth floorplan place cts grt route route-report gds place-report channels picture check-floorplan \
-        check-floorplan-case check-floorplan-routed equivalence signoff-early ci ci-flow signoff-function model-tests signoff handoff pad-order routed-picture clean-flow versions \
+        check-floorplan-case check-floorplan-routed check-floorplan-taken-bad equivalence signoff-early ci ci-flow signoff-function model-tests signoff handoff pad-order routed-picture clean-flow versions \
         signoff-level signoff-function-eco ci-flow-eco mark-multicycle mark-multicycle-bad ci-flow-compact pad-order-bad \
         signoff-function-compact
 
@@ -68,7 +68,8 @@ endif
 # floorplan: pad ring, macros, scan flops, rows and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(SYNTHESIZED) flow/config.mk $(LEVEL_SETTINGS) $(wildcard flow/floorplan/*.tcl) \
+# An ECO level's settings include its start level's, and its own entries don't touch that level's layout.
+$(RESULTS)/2_floorplan.odb: $(SYNTHESIZED) flow/config.mk $(if $(LEVEL_ECO),,$(LEVEL_SETTINGS)) $(wildcard flow/floorplan/*.tcl) \
                             flow/scan/replace.tcl
 	mkdir -p $(RESULTS)
 	cp $(SYNTHESIZED) $(RESULTS)/1_2_yosys.v
@@ -168,7 +169,8 @@ $(PLACED)/$(TOP).png: $(PLACED)/$(TOP).def flow/scripts/picture.tcl
 
 # floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --config $(LEVEL_SETTINGS) \
-    --limits $(LEVEL_LIMITS) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(if $(SPARE_PITCH),--spares $(SPARE_LIST))
+    --limits $(LEVEL_LIMITS) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(if $(SPARE_PITCH),--spares $(SPARE_LIST)) \
+    $(if $(SPARE_TAKEN),--taken $(SPARE_TAKEN))
 
 # the spare cells that placement inserted, at a level that has them
 SPARE_LIST = $(RESULTS)/spare_cells.txt
@@ -179,6 +181,16 @@ check-floorplan: $(PLACED)/$(TOP).def
 # the same check on the level's routed design, after the clock tree and the repairs, or after the ECO
 check-floorplan-routed: $(ROUTED_DEF)
 	$(CHECK_FLOORPLAN) --routed --def $<
+
+# the check on the routed ECO layout with a list of taken spares that names one by the wrong type, which must fail
+check-floorplan-taken-bad: $(ROUTED_DEF)
+	mkdir -p $(CHECKS)/floorplan_taken_bad
+	@if $(CHECK_FLOORPLAN) --routed --def $< --taken tests/cases/spares/taken_wrong_type.txt \
+	    > $(CHECKS)/floorplan_taken_bad/check.log; then \
+	    cat $(CHECKS)/floorplan_taken_bad/check.log; echo "FAIL: the check passed a wrong list of taken spares"; exit 1; fi
+	@grep -q "^FAIL taken spares are listed spares of their type" $(CHECKS)/floorplan_taken_bad/check.log \
+	    || { grep "^FAIL" $(CHECKS)/floorplan_taken_bad/check.log; echo "FAIL: the check failed for another reason"; exit 1; }
+	@echo "check-floorplan-taken-bad: $$(grep '^FAIL' $(CHECKS)/floorplan_taken_bad/check.log | head -1)"
 
 # Each case edits the placed DEF into a fault that the check must find; its first line names the failure. A level
 # with spare cells adds its own cases.
@@ -199,16 +211,20 @@ check-floorplan-case: $(PLACED)/$(TOP).def
 
 # The time mark's multicycle in every saved stage of the layout, each stage's database with the SDC that the flow
 # wrote beside it; the stages that are built are checked, and placement at least. MARK_STAGES names others.
+# An ECO level adds the databases of its own stage (MARK_EXTRA_STAGES, each a path without .odb and .sdc).
 MARK_STAGES ?= 2_floorplan 3_place $(if $(wildcard $(RESULTS)/6_final.odb),4_cts 5_1_grt 5_route 6_final)
+MARK_STAGE_PATHS = $(addprefix $(RESULTS)/,$(MARK_STAGES)) $(MARK_EXTRA_STAGES)
 MARK_CHECK = SLOW_LIBS="$(SYNTH_LIBS)" PERIOD=7.405
+MARK_LOGS = $(if $(LEVEL_ECO),$(CHECKS),$(BUILD))/mark
 
 mark-multicycle: $(RESULTS)/3_place.odb flow/scripts/mark_multicycle.tcl
-	mkdir -p $(BUILD)/mark
-	@for stage in $(MARK_STAGES); do \
-	    $(MARK_CHECK) STAGE=$$stage DB=$(RESULTS)/$$stage.odb SDC=$(RESULTS)/$$stage.sdc \
+	mkdir -p $(MARK_LOGS)
+	@for path in $(MARK_STAGE_PATHS); do \
+	    stage=$$(basename $$path); \
+	    $(MARK_CHECK) STAGE=$$stage DB=$$path.odb SDC=$$path.sdc \
 	        $(layout_run) flow/scripts/mark_multicycle.tcl \
-	        > $(BUILD)/mark/$$stage.log 2>&1; status=$$?; \
-	    grep "^PASS\|^FAIL" $(BUILD)/mark/$$stage.log || tail -5 $(BUILD)/mark/$$stage.log; \
+	        > $(MARK_LOGS)/$$stage.log 2>&1; status=$$?; \
+	    grep "^PASS\|^FAIL" $(MARK_LOGS)/$$stage.log || tail -5 $(MARK_LOGS)/$$stage.log; \
 	    test $$status -eq 0 || exit 1; \
 	done
 
@@ -236,9 +252,10 @@ signoff-early: $(PLACED)/$(TOP).def
 # sources and bench, so its function checks are not run twice.
 ECO_LEVEL = $(TOP)_eco1
 COMPACT_LEVEL = $(TOP)_compact
+METAL_LEVEL = $(TOP)_compact_eco1
 
 ci: signoff-function model-tests unit-tests ci-flow signoff-function-eco eco-floor-mutants ci-flow-eco \
-    signoff-function-compact ci-flow-compact
+    signoff-function-compact ci-flow-compact ci-metal
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
@@ -280,11 +297,12 @@ ci-flow-eco:
 	cat $(RUNTIME)
 
 # The whole sign-off from a clean checkout: release 1.0 from RTL to the sealed GDS, then the ECO of release 1.1
-# on its routed database, then the compact die of release 2.0 from the patched RTL that the ECO stage writes. Each
-# level has its layout, the sign-off command, then our own checks of the targets that it does not measure, and its
-# hand-off views. Each step runs even when an earlier one fails, and the target fails if any did. The layout stages
+# on its routed database, then the compact die of release 2.1 from its own copy of the sources, then release 2.2's
+# metal-only change on the routed 2.1 database. Each level has its layout, the sign-off command, then our own
+# checks of the targets that it does not measure, and its hand-off views. Each step runs even when an earlier one fails, and the target fails if any did. The layout stages
 # keep THREADS, so that a rebuild repeats the layout; the sign-off command may take more cores (SIGNOFF_THREADS).
-# SIGNOFF_ARGS goes to every level's run, unless ECO_SIGNOFF_ARGS or COMPACT_SIGNOFF_ARGS is given for that level.
+# SIGNOFF_ARGS goes to every level's run, unless ECO_SIGNOFF_ARGS, COMPACT_SIGNOFF_ARGS or METAL_SIGNOFF_ARGS is
+# given for that level.
 # With --record, each run replaces the rows of its own configuration's name in runs/signoff.csv; a level without
 # rows fails the record check, so a level's first run is the one that records it. The strict antenna deck runs on
 # one core for about 20 minutes, so it starts beside the sign-off command as soon as the GDS is written, and its log
@@ -293,15 +311,18 @@ SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+METAL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 COMPACT_BUILD = build/compact
 
 signoff:
-	rm -rf $(BUILD) $(ECO) $(MASK) $(COMPACT_BUILD)
+	rm -rf $(BUILD) $(ECO) $(MASK) $(COMPACT_BUILD) $(METAL)
 	status=0; \
 	$(MAKE) signoff-level LEVEL=$(TOP) || status=1; \
 	$(MAKE) eco LEVEL=$(TOP) || status=1; \
 	$(MAKE) signoff-level LEVEL=$(ECO_LEVEL) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) signoff-level LEVEL=$(COMPACT_LEVEL) SIGNOFF_ARGS="$(COMPACT_SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) metal-eco || status=1; \
+	$(MAKE) signoff-level LEVEL=$(METAL_LEVEL) SIGNOFF_ARGS="$(METAL_SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 # One level: its layout (the flow's stages for releases 1.0 and 2.0, checks of the ECO's layout that make eco
@@ -309,7 +330,7 @@ signoff:
 # one failure leaves the others' results. `make signoff-level LEVEL=corr_chip_eco1` signs off the ECO again.
 # Never try these two targets with make -n: their lines call make, so a dry run still starts the sign-off command,
 # which empties its folder.
-ifeq ($(LEVEL),$(ECO_LEVEL))
+ifneq ($(LEVEL_ECO),)
 LEVEL_LAYOUT = check-floorplan-routed pad-order
 else
 LEVEL_LAYOUT = gds route-report routed-picture check-floorplan-routed pad-order
@@ -343,7 +364,7 @@ SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
 
 # The pad order from the routed DEF, as a table and as the hand-off notes' reStructuredText, which sign-off
 # compares with the committed copy in doc/. An ECO level writes it among its checks.
-PAD_ORDER = $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(CHECKS)/pad_order,$(BUILD)/pad_order)
+PAD_ORDER = $(if $(LEVEL_ECO),$(CHECKS)/pad_order,$(BUILD)/pad_order)
 # Every level keeps the pads, edges and order of release 1.0's committed table; the compact die's positions differ.
 pad-order: $(ROUTED_DEF) scripts/pad_order.py
 	mkdir -p $(PAD_ORDER)
@@ -370,6 +391,7 @@ handoff: $(LEVEL_GDS) $(ROUTED_DEF) flow/scripts/handoff_views.tcl pad-order
 	cp $(ROUTED_DEF) $(HANDOFF)/$(TOP).def
 	cp $(ROUTED_DEF:.def=.v) $(HANDOFF)/$(TOP).v
 	$(if $(SPARE_PITCH),cp $(SPARE_LIST) $(HANDOFF)/spare_cells.txt)
+	$(if $(SPARE_TAKEN),cp $(SPARE_TAKEN) $(HANDOFF)/spare_cells_taken.txt)
 	$(if $(SPARE_PITCH),awk '$$2 ~ /^u_core[.]u_config[.]u_version[.]/ && $$3 ~ /^sg13g2_tie/ {print $$2 " " $$3 " " $$7 / 1000 " " $$8 / 1000 " " $$10}' \
 	    $(ROUTED_DEF) > $(HANDOFF)/version_cells.txt)
 	$(foreach c,$(HANDOFF_CORNERS),cp $(SIGNOFF_PARASITICS)/$(c).spef $(HANDOFF)/$(TOP)_$(c).spef;)
@@ -396,9 +418,11 @@ versions:
 
 include eco/eco.mk
 include mask/mask.mk
+include metal/metal.mk
 include tests/eco/floor_mutants.mk
 include tests/unit/unit.mk
 include tests/version/version.mk
+include metal/layout.mk
 
 clean-flow:
 	rm -rf $(BUILD)

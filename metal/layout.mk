@@ -1,7 +1,6 @@
 # Release 2.2 layout: the change list of metal/ on release 2.1's routed database, in metal alone. The rules run at
 # LEVEL=corr_chip_compact, whose results are 2.1's; `make metal-eco` calls them so.
 
-METAL ?= build/compact_eco1
 METAL_CHANGES = metal/changes.txt
 METAL_LAYOUT = $(METAL)/layout
 METAL_RESULTS = $(METAL)/flow/results/ihp-sg13g2/$(TOP)/metal
@@ -12,7 +11,7 @@ METAL_ENV = METAL_OUT=$(METAL_LAYOUT) PROJECT_DIR=$(CURDIR) LEFS="$(TECH_LEF) $(
 .PHONY: metal-eco metal-layout metal-picture metal-paths
 
 metal-eco:
-	$(MAKE) metal-layout LEVEL=$(COMPACT_LEVEL)
+	$(MAKE) metal-src metal-synth metal-layout LEVEL=$(COMPACT_LEVEL)
 
 # Only at the start level: elsewhere the ECO's files are taken as they stand, and its checks never rebuild them.
 ifeq ($(LEVEL),$(COMPACT_LEVEL))

@@ -418,8 +418,9 @@ SPARE_CLUSTER = {"sg13g2_inv_1": 1, "sg13g2_inv_4": 1, "sg13g2_buf_1": 1, "sg13g
 SPARE_OUTPUTS = ("Y", "X", "Q", "Q_N")
 
 
-def check_spares(design, settings, spares_path, lef_sizes, report):
-    """The spare cells that the flow inserted, as its list gives them, by type, place, ties and reach."""
+def check_spares(design, settings, spares_path, lef_sizes, report, taken_path=None):
+    """The spare cells that the flow inserted, as its list gives them, by type, place, ties and reach. A metal-only
+    change names the spares that it takes, which must still stand in their places but are no longer tied."""
     listed = {}
     with open(spares_path) as handle:
         for line in handle:
@@ -432,6 +433,19 @@ def check_spares(design, settings, spares_path, lef_sizes, report):
         cluster = name.split("_")[1]
         clusters.setdefault(cluster, {}).setdefault(master, 0)
         clusters[cluster][master] += 1
+    taken = {}
+    if taken_path:
+        with open(taken_path) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) != 2:
+                    raise SystemExit(f"FAIL taken spares: unreadable line {line.strip()!r} in {taken_path}")
+                taken[fields[0]] = fields[1]
+        strangers = [name for name, master in taken.items() if listed.get(name, (None,))[0] != master]
+        report.check(taken and not strangers, "taken spares are listed spares of their type",
+                     f"{len(taken)} taken" + (f", not listed: {strangers[:3]}" if strangers else ""))
+        for name in sorted(taken):
+            print(f"NOTE taken {name} ({taken[name].replace('sg13g2_', '')})")
     whole = [c for c, content in clusters.items() if content == SPARE_CLUSTER]
     report.check(clusters and len(whole) == len(clusters), "every listed spare cluster whole",
                  f"{len(whole)} of {len(clusters)} clusters of {sum(SPARE_CLUSTER.values())} cells")
@@ -448,6 +462,8 @@ def check_spares(design, settings, spares_path, lef_sizes, report):
         location = component[1]
         if location is None or not close(location[0], x) or not close(location[1], y):
             moved.append(name)
+        if name in taken:
+            continue
         for net, pins in design.pin_nets.get(name, {}).items():
             if any(pin in SPARE_OUTPUTS for pin in pins):
                 driven.append(f"{name}/{pins[0]}")
@@ -464,6 +480,12 @@ def check_spares(design, settings, spares_path, lef_sizes, report):
     report.check(not moved, "spare cells where they were inserted", f"{len(moved)} moved, e.g. {moved[:3]}")
     report.check(not loose, "spare inputs tied in their own cluster", f"{len(loose)} not, e.g. {loose[:3]}")
     report.check(not driven, "spare outputs open", f"{len(driven)} connected, e.g. {driven[:3]}")
+    if taken:
+        left = {}
+        for name, (master, _, _) in listed.items():
+            if name not in taken:
+                left[master] = left.get(master, 0) + 1
+        print("NOTE spares left: " + ", ".join(f"{m.replace('sg13g2_', '')} {n}" for m, n in sorted(left.items())))
 
     # the spare flops' clock: the core clock, above the tree's buffers
     driver_of = {}
@@ -581,6 +603,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--routed", action="store_true", help="the DEF is the routed layout, not the placed one")
     parser.add_argument("--spares", help="the spare cells that the flow inserted, one a line: name, cell, x, y")
+    parser.add_argument("--taken", help="the spare cells that a metal-only change took, one a line: name, cell")
     args = parser.parse_args()
 
     report = Report()
@@ -595,7 +618,7 @@ def main():
     check_supply_straps(design, report)
     check_chains(design, report)
     if args.spares:
-        check_spares(design, settings, args.spares, lef_sizes, report)
+        check_spares(design, settings, args.spares, lef_sizes, report, args.taken)
         check_version_pairs(design, report)
     check_layers(settings, report)
     print(f"{report.failures} failed")

@@ -39,11 +39,11 @@ CORNER_fast = fast_1p32V_m40C
 upper = $(if $(filter typ,$(1)),TYP,FAST)
 INSERTION_SDC ?= flow/constraints/func.sdc
 
-# The final netlist is the one that sign-off writes. Until there is one, release 1.0 takes the placed netlist of
-# the flow, as does the compact level in its own build folder, and the ECO level the netlist that the ECO stage
-# writes beside its routed DEF, as it does the chain report.
+# The final netlist is the one that sign-off writes. Until there is one, a level laid out by the flow takes its
+# placed netlist, and an ECO level (LEVEL_ECO in its settings) the netlist that its ECO stage writes beside the
+# routed DEF, as it does the chain report.
 FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
-ifneq ($(LEVEL),$(TOP)_eco1)
+ifeq ($(LEVEL_ECO),)
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 LAYOUT_NETLIST ?= $(PLACED_NETLIST)
 CHAIN_REPORT ?= $(BUILD)/logs/ihp-sg13g2/$(TOP)/base/3_1_place_gp_skip_io.log
@@ -85,14 +85,16 @@ need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run
 # $(1) files
 need_rtl = test -n "$(1)" && ls $(1) > /dev/null || { echo "FAIL: no RTL of $(LEVEL); for an ECO level, run make eco-src"; exit 1; }
 
-.PHONY: insertion-mark-bad
+.PHONY: insertion-mark-bad insertion-compare insertion-compare-bad
 .PHONY: checks antenna-strict antenna-strict-bad antenna-strict-clean insertion insertion-corners grid-report \
         grid-report-bad power-fast grid-report-fast scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
 
 ANTENNA_CHECKS = antenna-strict antenna-strict-bad antenna-strict-clean
 OTHER_CHECKS = insertion insertion-corners $(if $(MARK_INSERTION_slow),insertion-mark-bad) grid-report grid-report-bad \
                grid-report-fast scan-shift scan-shift-broken xcheck bist-netlist bist-stuck pad-order-bad \
-               mark-multicycle mark-multicycle-bad $(if $(SPARE_PITCH),id-read id-read-bad)
+               mark-multicycle mark-multicycle-bad $(if $(SPARE_PITCH),id-read id-read-bad) \
+               $(if $(INSERTION_START),insertion-compare insertion-compare-bad) \
+               $(if $(SPARE_TAKEN),check-floorplan-taken-bad)
 checks: $(ANTENNA_CHECKS) $(OTHER_CHECKS)
 
 # The time-mark register's insertion at each corner, where the level's settings name one (MARK_INSERTION_slow, _typ
@@ -103,7 +105,7 @@ mark_target = MARK_TARGET=$(MARK_INSERTION_$(1)) MARK_TOLERANCE=$(MARK_TOLERANCE
 insertion:
 	mkdir -p $(CHECKS)
 	TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" LIBS="$(SYNTH_LIBS)" DEF=$(ROUTED_DEF) SPEF=$(SLOW_SPEF) \
-	    SDC=$(INSERTION_SDC) REPORT=$(CHECKS)/insertion.rpt $(call mark_target,slow) \
+	    SDC=$(INSERTION_SDC) REPORT=$(CHECKS)/insertion.rpt SINKS=$(CHECKS)/insertion_sinks_slow.txt $(call mark_target,slow) \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/insertion.tcl > $(CHECKS)/insertion.log 2>&1; \
 	    status=$$?; grep -v "^\[\|^read" $(CHECKS)/insertion.log | tail -25; exit $$status
 
@@ -112,11 +114,31 @@ insertion-corners:
 	mkdir -p $(CHECKS)
 	$(foreach corner,typ fast,TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" LIBS="$($(call upper,$(corner))_LIBS)" \
 	    DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/$(CORNER_$(corner)).spef SDC=$(INSERTION_SDC) \
-	    REPORT=$(CHECKS)/insertion_$(corner).rpt $(call mark_target,$(corner)) \
+	    REPORT=$(CHECKS)/insertion_$(corner).rpt SINKS=$(CHECKS)/insertion_sinks_$(corner).txt $(call mark_target,$(corner)) \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/insertion.tcl > $(CHECKS)/insertion_$(corner).log 2>&1 \
 	    || { tail -20 $(CHECKS)/insertion_$(corner).log; exit 1; }; \
 	    echo "$(corner): $$(grep -m1 '^worst' $(CHECKS)/insertion_$(corner).rpt)"; \
 	    grep '^time mark register' $(CHECKS)/insertion_$(corner).rpt;)
+
+# A metal-only change keeps its start level's clock tree, so every sink's arrival at each corner is compared with
+# the start level's (INSERTION_START, that level's checks folder); changes above 5 ps are listed for the record.
+INSERTION_CORNERS = slow typ fast
+
+insertion-compare:
+	@test -n "$(INSERTION_START)" || { echo "FAIL: the level $(LEVEL) names no start level's insertion"; exit 1; }
+	python3 scripts/compare_insertion.py --report $(CHECKS)/insertion_compare.rpt \
+	    $(foreach corner,$(INSERTION_CORNERS),--corner $(corner):$(INSERTION_START)/insertion_sinks_$(corner).txt:$(CHECKS)/insertion_sinks_$(corner).txt)
+
+# the comparison against a start whose slow corner is 6 ps later at one sink, which must list that sink
+insertion-compare-bad:
+	mkdir -p $(CHECKS)/insertion_compare_bad
+	awk 'NR == 1 {$$1 = sprintf("%.4f", $$1 + 0.006)} {print}' $(INSERTION_START)/insertion_sinks_slow.txt \
+	    > $(CHECKS)/insertion_compare_bad/start_slow.txt
+	python3 scripts/compare_insertion.py --report $(CHECKS)/insertion_compare_bad/compare.rpt \
+	    --corner slow:$(CHECKS)/insertion_compare_bad/start_slow.txt:$(CHECKS)/insertion_sinks_slow.txt
+	@grep -q "^slow: .*, [1-9][0-9]* above 5 ps" $(CHECKS)/insertion_compare_bad/compare.rpt \
+	    || { echo "FAIL: the comparison did not list the moved sink"; exit 1; }
+	@echo "insertion-compare-bad: the sink 6 ps off was listed"
 
 # The same slow-corner check with the time mark's target moved by 0.2 ns, which must fail on the register.
 insertion-mark-bad:

@@ -141,6 +141,15 @@ foreach kind {flop sram} names [list $flop_pins $sram_pins] {
     }
 }
 
+# every sink's arrival, for a later level's comparison
+if {[info exists ::env(SINKS)] && $::env(SINKS) ne ""} {
+    set sinks [open $::env(SINKS) w]
+    foreach row [lsort -index 2 $rows] {
+        puts $sinks [format "%.4f %s %s" {*}$row]
+    }
+    close $sinks
+}
+
 # report
 set report [open $::env(REPORT) w]
 proc say {text} {

@@ -1,7 +1,7 @@
 # Release 2.2: only the changed nets are routed. The router would move neighbouring wires and clock trunks too,
 # so in this scratch session every other net is held as special wiring, shape for shape, and the changed nets'
-# wires are taken back into the patched DEF afterwards (scripts/splice_nets.py). The database can't be read
-# here, since a session from it crashes on held nets: the session starts from the DEF.
+# wires are taken back into the patched DEF afterwards (scripts/splice_nets.py). The session starts from the
+# patched DEF, not from the database.
 
 foreach lef $::env(LEFS) {
     read_lef $lef

@@ -1,7 +1,7 @@
 # ID read through the register ring on a netlist, against the version byte in VERSION
 
-VERSION ?= 02
-VERSION_BAD ?= 03
+VERSION ?= $(or $(ID_VERSION),02)
+VERSION_BAD ?= $(or $(ID_VERSION_BAD),03)
 
 .PHONY: id-read id-read-bad
 
