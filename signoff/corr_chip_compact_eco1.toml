@@ -36,8 +36,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The sample buffer's two-port memory has no conflict handling between its ports, so its simulation model here
+# flags both ports reaching one word on the same edge with either writing. The kit's model lets that pass.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tests/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 
 # The pad ring's cells and the flow platform's bond pad join the standard cells as platform cells.
 [platform]
