@@ -220,7 +220,7 @@ MARK_LOGS = $(if $(LEVEL_ECO),$(CHECKS),$(BUILD))/mark
 mark-multicycle: $(RESULTS)/3_place.odb flow/scripts/mark_multicycle.tcl
 	mkdir -p $(MARK_LOGS)
 	@for path in $(MARK_STAGE_PATHS); do \
-	    stage=$$(basename $$path); \
+	    case $$path in $(RESULTS)/*) stage=$$(basename $$path) ;; *) stage=eco_$$(basename $$path) ;; esac; \
 	    $(MARK_CHECK) STAGE=$$stage DB=$$path.odb SDC=$$path.sdc \
 	        $(layout_run) flow/scripts/mark_multicycle.tcl \
 	        > $(MARK_LOGS)/$$stage.log 2>&1; status=$$?; \
