@@ -742,3 +742,135 @@ What changed against 2.0
 * Leaf slew held to 0.114 ns with buffers only, a timing weight cap of 2 in global placement, and slew and
   capacitance repaired to 80% and 90% of their limits.
 * Everything else (floorplan, pads, grid, fill, reset branches, the time-mark ``buf_2``, routed hold repair) is 2.0's.
+
+Release 2.2: the floor bit, a metal-only change
+-----------------------------------------------
+
+Release 2.1's records use the prompt floor in force when the dump forms the prompt metric, and a floor write that
+meets a dump gives the record either the old or the new floor. A record with every flag clear can then be clean or
+floored, and software cannot tell which. Release 2.2 sends the decision with the record: flags bit 15 is the floor
+bit, and ``ID`` reads version 0x03 (interface page, section Metrics). It is made on the routed 2.1 database with
+2.1's spare cells and metal alone, so 2.1's base-layer masks are used again. It is the level
+``corr_chip_compact_eco1``, and 2.1 is rebuilt unchanged beside it.
+
+Sources
+~~~~~~~
+
+2.1's own copy holds only the RTL, while the 2.2 change has bench, model and case hunks too, so the 2.2 copy in
+``build/compact_eco1/src`` (``make metal-src``) is made of 2.1's RTL and 1.1's patched bench, model and model tests.
+The patches in ``metal/`` are applied to it, and the cases are generated again by the patched generator, which
+expects version 0x03. The copy has its own design file and its own synthesis in ``build/compact_eco1/synth``, which
+sign-off's equivalence takes as the resynthesized RTL.
+
+In the RTL, a small module ``flag_word`` in the dump holds the floor bit in one register, ``floor_q``, clocked by the
+flags register's gated clock and loaded from the metric unit's ``below_floor_q``, the comparison that clears the
+pair flags. Like the flags register it has no reset. The record's flags word is ``flags_q`` with ``floor_q`` ORed
+into bit 15. At 16 taps or fewer no pair sets bit 15, so the OR is the bit itself, and it lets the metal change join
+the bit to the existing bit-15 path. Above 16 taps the generate branch builds no register and the word is
+``flags_q``. Version bit 0 moves to its tie-hi partner in ``version_field``, as in the 2.1 trial.
+
+The model sets bit 15 below the floor at 16 taps or fewer. The bench still compares every record whole with the
+model, so bit 15 is checked in every record, and it also fails a record with bit 15 set beside a pair flag. The
+runs cover a floor of 0 (most runs), floors above every prompt metric (``time_mark``, ``epochs_strobe``,
+``max_rate``), floors between the prompt levels of different channels (``reset_chip``, ``reset_tap``,
+``epochs_strobe``) and floor writes that meet a dump (``max_rate``, and in ``reset_tap`` a write from 0x2800 to
+0x11CD6 sent as the records of channels 1 and 5 are formed). Records with the floor bit set appear in seven of the
+twelve runs.
+
+Seven mutants of the change written by hand (``tests/cases/floor_bit_mutants.txt``) are each caught at 12 taps
+(``make floor-bit-mutants``, in CI): the bit stuck at 0 and at 1, loaded on the header register's clock (the
+previous record's decision), taken from the live comparison of ``metric_q`` with the floor, ORed into flags bit 14,
+put into the blocks word, and the version back at 0x02. A mutant that loads the bit on the ungated clock is not in
+the table, since ``below_floor_q`` holds still from the flags edge until the word is loaded and no run can tell. At
+17 taps bit 15 is the sum flag of pair 7, so the 12-tap bench cannot see a mutant there, and none is drawn. A unit
+bench of ``flag_word`` (``make flag-word-17``) shows instead that the bit is built at 12 taps and not at 17: at 17
+taps bit 15 follows the flags whatever ``below_floor`` is and the synthesized module holds no register, and each
+tap count fails the other's expectations.
+
+Change list
+~~~~~~~~~~~
+
+The change list (``metal/changes.txt``) names each spare cell taken and the nets it joins. Cluster 29 lies 23 um from
+``flags_q[15]``, 54 um from the gate that selects it into the record word and 67 um from the flags clock gate, so
+all three cells come from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - function
+     - inputs
+     - output
+   * - ``spare_29_flop_a`` (``dfrbp_1``)
+     - floor bit register, on the ungated core clock, reset still tied inactive
+     - ``D`` from the mux
+     - ``u_core.u_dump.u_flag_word.g_floor_bit.floor_q``
+   * - ``spare_29_mux2`` (``mux2_1``)
+     - the flags clock gate's enable as a data enable
+     - ``S`` the flags gate's ``GATE`` net, ``A1`` ``below_floor_q``, ``A0`` ``floor_q``
+     - ``u_core.u_dump.u_flag_word.floor_next``
+   * - ``spare_29_or2`` (``or2_1``)
+     - flags word bit 15
+     - ``flags_q[15]``, ``floor_q``
+     - ``u_core.u_dump.u_flag_word.word[15]``, into the ``a22oi`` that selects bit 15 of the flags field
+   * - ``u_core.u_config.u_version.u_bit0_partner`` (``tiehi``)
+     - version bit 0
+     - none
+     - version bit 0's net, moved from ``u_bit0``
+
+The spare flops sit on the ungated core clock, while the RTL's register is clocked by the flags gate, so the gate's
+enable becomes a data enable through the mux. The synthesized 2.1 netlist selects ``flags_q[15]`` into the record
+word with an ``a22oi`` whose other input is the decode of the flags field, ahead of the word register's load
+enable. The OR gate goes between ``flags_q[15]`` and that input, so the term is qualified by the field decode and
+the enable, and the phase word that waits in the word register while the field count moves on is never touched. A
+term added after the enable would set bit 15 of that word. A field decode of its own would take about four gates,
+and the existing decode makes one enough. Every input of the three cells is used, the flop's ``RESET_B``
+stays on its tie, and no spare is renamed, since the equivalence check matches registers by function and proves
+clock gates as enables.
+
+Metal-only routing
+~~~~~~~~~~~~~~~~~~
+
+The router moves neighbouring wires and clock trunks whatever their wire type, so a plain incremental route of the
+changed nets would reroute many more. The layout stage (``make metal-eco``) therefore works in three sessions:
+
+#. From the routed 2.1 database, the change list is applied and the wires of the ten changed nets are destroyed
+   (``flow/eco/metal_apply.tcl``). That is the three new nets, ``flags_q[15]``, ``below_floor_q``, the flags gate's
+   enable, the two tie nets that lose inputs, version bit 0's net and the partner's old net.
+2. A scratch session reads that DEF, turns every other net into special wiring with its shapes, and routes the
+   ten nets with global and detailed routing (``flow/eco/metal_route.tcl``). Global routing found one antenna
+   violation and mended it with a jumper, a layer change, and the check after detailed routing found none. No
+   diode is added, since a diode is a base-layer cell.
+3. The changed nets' wires are spliced back into the patched DEF (``scripts/splice_nets.py``), which checks that
+   they join the same pins and that nothing else was routed, and the database is read from it for the flow's final
+   report and stream.
+
+The routed DEF differs from 2.1's in those ten nets alone, and nine of them have wires (the partner's old net has
+one pin). The seal ring is 2.1's, and the fill step copies 2.1's Activ and GatPoly fill and draws the metal fill
+again on the changed metal (``feol_from``). The fillers and every spare not taken stand as 2.1 has them.
+
+Timing, clock and test
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new paths are short: the floor register's load has about 3 ns of setup slack at the slow corner and 0.17 ns of
+hold at the fast one, so no hold fix took a spare buffer. The clock tree and its wires are 2.1's. The flags
+enable's new wire runs beside ``clknet_leaf_22``, the tree net that also clocks the flags gate, and adds about 2 fF
+of coupling to it. The 106 sinks below it (strip 5, the collars of strips 4 and 5, the metric unit, the flags
+registers and cluster 29's spare flops) arrive up to 12.5 ps later at the slow corner (7.4 ps at typical, 4.1 ps at
+fast). The worst insertion and the time-mark register
+keep 2.1's figures. ``make insertion-compare`` lists every sink that moved by more than 5 ps against 2.1.
+
+The floor register is a spare flop and in no chain, so the chains are 2.1's. Two cells of the change cannot be
+tested by scan: the floor register, which the chains neither load nor read, and its mux, which feeds only that
+register. The OR gate's ``floor_q`` input cannot be set by a scan load either. In a capture cycle the floor register
+holds an unknown value, which reaches ``word_q[15]`` while the flags field is selected and ``flags_q[15]`` is 0, so
+patterns that capture there must mask that bit.
+
+What changed against 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Flags bit 15 and ``ID`` version 0x03, in three spare cells and one tie partner.
+* No cell added, moved, removed or resized; nine nets rerouted, 1.58 mm of new wire (0.68 mm more in all).
+* The sign-off configuration of the level simulates the sample buffer's two-port memory with the project's model,
+  which flags both ports reaching one word on the same edge (design review, section Surviving mutants).
+* Everything else, the clock tree, the grid and the base layers included, is 2.1's.

@@ -290,6 +290,63 @@ against the requirements, the 2.0 layout as built and the sign-off command's hel
      - The trial's frozen run (cells added, moved, removed and resized all 0, one net rerouted) and the ``ID`` read
        on both netlists, with the read expecting 0x03 failing on the 2.1 netlist (``make version-trial``).
 
+The plan of release 2.2, the floor bit as a metal-only change of the compact die, was read against the
+requirements, the 2.1 RTL, the make rules, the run record and the sign-off command's help before work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The build has 12 taps, so the flags use bits 0 to 9. A mutant that changes the floor bit above 16 taps leaves
+       the 12-tap record alone and survives every bench run, and the hand-made mutant check, which fails on any
+       survivor, would fail in CI on every landing. A bench built at 17 taps tests nothing, since its cases and its
+       header check follow the package's tap count.
+     - serious
+     - No mutant at 17 taps is drawn. A unit bench of the flag word on a 17-tap copy of the package shows that the
+       bit is not built there.
+     - The hand-made mutants of the floor bit at 12 taps, each caught (``make floor-bit-mutants``, in CI); the
+       17-tap unit bench (``make flag-word-17``, in CI).
+   * - F2
+     - The record word register loads only when the framer has taken the last word, while the field count moves on
+       as soon as the low phase word is loaded. Gates that OR the floor bit into the register's data pin when the
+       field count reaches the flags would set bit 15 of the phase word still waiting there.
+     - medium
+     - The bit joins the word ahead of its load enable: the OR gate feeds the ``a22oi`` that selects the flags field
+       into bit 15, whose other input is the field decode.
+     - Sign-off's equivalence of the 2.2 layout with the 2.2 synthesis; the bench's floored records on the 2.2
+       routed netlist (sign-off's gate-level simulation).
+   * - F3
+     - The router moves neighbouring wires and clock trunks whatever their wire type, so a change of about ten nets
+       through crowded gcells reroutes many more, and the goal set from the change list fails. A moved trunk would
+       also change the insertion of every sink below it.
+     - medium
+     - Every other net is held as special wiring in a scratch session from the 2.1 DEF, only the changed nets are
+       routed, and their wires are spliced back. The goal is the change list's nets. The slew item is dropped; its
+       margin stays listed for a base-layer revision.
+     - Sign-off's frozen run (cells added, moved, removed and resized 0, nine nets rerouted against the goal of
+       nine); the insertion at three corners compared sink by sink with 2.1's (``make insertion-compare``).
+   * - F4
+     - 2.1's copy holds the RTL alone, and 1.1's cases come from the patched generator. A 2.2 patch with bench,
+       model or case hunks cannot apply to it, so making the 2.2 copy stops.
+     - medium
+     - The 2.2 copy is made of 2.1's RTL and 1.1's patched bench, model and model tests, the patches apply there, and
+       the cases are generated again, expecting version 0x03.
+     - CI's function checks on the 2.2 copy (``make ci-metal``: design and bench on
+       ``build/compact_eco1/design.json``).
+   * - F5
+     - The make rules treated only ``corr_chip_eco1`` as an ECO level, so with the new level the sign-off rule would
+       rebuild a fresh layout, and the checks would read the placed netlist and placement log, judging 2.1's layout
+       or a new one, never the ECO's.
+     - low
+     - Being an ECO is a setting of each level (``LEVEL_ECO``).
+     - Every project check at ``corr_chip_compact_eco1`` on the ECO's DEF and netlist in the level's recorded run.
+
 Surviving mutants
 -----------------
 
@@ -343,3 +400,30 @@ fault injected on a memory's output is not possible there.
        workload, max_rate and epochs_strobe runs the records kept their content, length and order and started 0 to
        80 core cycles earlier. The interface page sets no latency beyond leaving as soon as the port is free, so
        the ports cannot tell. The check that a record is never split holds what this logic protects.
+
+The draw on the release 2.2 sources differs, since ``flag_word`` joins the RTL. The sign-off configuration of that
+level simulates the sample buffer's two-port memory with a model of its own
+(``tests/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v``), which raises an error when both ports reach one word on the
+same edge and either writes, since the memory's data sheet says that it has no conflict handling. Functional use
+never does this: port A only writes blocks that the dump has finished with, and in all 12 runs the nearest write and
+read of one word were 170 ns apart. With it the collar's command echo on SBUF1 is caught by ``+test=mbist`` (the
+port-B pass writes port A too), and the draw catches 26 of 30 and 19 of 20. Its survivors are 17, 19 and 108 above
+(mark count bit 26, the ``scan_en`` pad, the record start) and two new ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no port test shows it
+   * - 8 (all)
+     - The flags clock gate's test enable stuck at 1, so the flags and floor registers load every cycle.
+     - Their inputs, the metric unit's flags and ``below_floor_q``, change only while the dump forms the metrics,
+       and the next dump cannot start before the record has left. From the flags edge until the flags word is
+       loaded the registers therefore take the values they hold. The runs with floor writes that meet a dump
+       (``reset_tap``, ``max_rate``) pass with it.
+   * - 30 (all)
+     - Bit 10 of ``flag_word``'s OR stuck at 0.
+     - At 12 taps the five pairs set flag bits 0 to 9 only, so bits 10 to 14 of the flags register are always 0
+       and the OR passes them unchanged. The bit would show only at 13 taps or more.

@@ -374,6 +374,82 @@ version set in metal", rows ``corr_chip_compact`` of ``runs/signoff.csv``):
 The time-mark latch spread between chips at opposite corners is 1.978 - 0.834 = 1.144 ns on the 2.1 die, and a 2.1
 chip latches the mark within 0.030 ns (0.9 cm of range) of a 1.1 chip at the same corner.
 
+Release 2.2, the floor bit in metal
+-----------------------------------
+
+Release 2.2 is a metal-only revision of 2.1 at the level ``corr_chip_compact_eco1``: the same base layers, outline,
+pads, pad places and cells, with the floor bit in the records' flags and ``ID`` version 0x03 (interface page,
+section Metrics). A package or board made for 2.0 or 2.1 takes it unchanged, and it is the die for new builds.
+``make signoff`` builds it after 2.1 and collects its views in ``build/handoff-compact_eco1``, with
+``spare_cells.txt`` (2.1's list) and ``spare_cells_taken.txt`` (the cells that 2.2 uses).
+
+Spares taken and left
+~~~~~~~~~~~~~~~~~~~~~
+
+The change list (``metal/changes.txt``) takes three cells of cluster 29, which stands at about (1,620, 1,680) um
+beside the dump's flags register, and moves version bit 0 to its partner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - now
+   * - ``spare_29_flop_a`` (``dfrbp_1``)
+     - floor bit register, ``D`` from the mux, ``Q`` to the mux and the OR gate
+   * - ``spare_29_mux2`` (``mux2_1``)
+     - floor bit load, selected by the flags clock gate's enable
+   * - ``spare_29_or2`` (``or2_1``)
+     - flags word bit 15, ``flags_q[15]`` or the floor bit
+   * - ``u_core.u_config.u_version.u_bit0_partner`` (``tiehi``)
+     - drives version bit 0; ``u_bit0`` (``tielo``) is now the idle partner
+
+Left for later changes are 53 clusters whole and cluster 29 without its first flop, its mux and its OR gate: 107
+``dfrbp_1``, 53 each of ``mux2_1`` and ``or2_1``, and 54 of every other gate, with all 216 tie cells. Version bits 1
+to 7 keep their pairs as 2.1 has them, and bit 0 can move back to ``u_bit0``.
+
+The next metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steps, as ``make metal-eco`` runs them for 2.2:
+
+#. Write the change list: for each function, the spare of the nearest cluster that has it (``take``), the new nets
+   (``net``) and every pin that moves (``connect``), and the version bits that move (``swap``). Keep every input of a
+   taken cell on a net; a pin left unused stays on its tie.
+#. Apply it to the signed-off routed database and destroy the wires of every net whose pins changed, the tie nets
+   that lose inputs included (``flow/eco/metal_apply.tcl``).
+#. In a scratch session from that DEF, hold every other net as special wiring and route the changed nets alone
+   (``flow/eco/metal_route.tcl``). Mend an antenna violation by a layer change, never by a diode.
+#. Splice the new wires into the patched DEF, read it as the database, and write DEF, netlist and stream through
+   the flow's final report and GDS steps. Copy the base-layer fill of the signed-off GDS and draw the metal fill
+   again; the seal ring stays.
+#. Run the sign-off command with its frozen check against the signed-off routed DEF (ports, pins, pin order,
+   outline, placement, base layers and clock tree kept, no exception), goals holding the cell figures at 0 and the
+   rerouted nets to the change list's, and equivalence against the synthesis of the patched RTL. Then the project's
+   checks at the new level, with the insertion compared sink by sink against the start level.
+
+Figures
+~~~~~~~
+
+From the level's recorded run at commit cc3647e, routed DEF a3e10b37 (run record "Release 2.2: the floor bit in
+metal", rows ``corr_chip_compact_eco1`` of ``runs/signoff.csv``). Every figure not listed is 2.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+   * - frozen against the 2.1 routed DEF
+     - ports, pins, pin order, outline, placement, base layers and clock tree unchanged; no cell added, moved,
+       removed or resized; 9 nets rerouted
+   * - setup and hold, every mode and corner
+     - +0.395 ns and +0.132 ns; through the new cells +2.998 ns (slow) and +0.168 ns (fast)
+   * - insertion, worst flop and time-mark register, slow / typ / fast
+     - 2.207 / 1.391 / 0.936 ns and 1.978 / 1.252 / 0.834 ns, as 2.1; 106 sinks up to 12.5 ps later at slow
+   * - workload power, drop and current density
+     - 62.32 mW (estimate); 3.70 / 3.79 mV typical, 4.19 / 4.29 mV fast; 39.0% of the limit
+   * - scan chains; BIST; ``ID``
+     - 2.1's, 0 mismatches, the floor register in none; pass, ACC3 named when stuck; 0x4D43030C
+
 Known weaknesses and open items
 -------------------------------
 
@@ -395,6 +471,10 @@ The README lists them, and at this release they are:
   the margins act on the global route's parasitics; none is over the limit.
 * The 2.1 trial metal-only change ran the frozen and routing checks and the ``ID`` read, not a whole sign-off.
 * The power, drop and current density are estimates from activity without cell delays.
+* At release 2.2 the floor register and its mux are not reached by scan, and the floor register holds an unknown
+  value in capture, which patterns that capture ``word_q[15]`` through the flags field must mask. The sign-off
+  mutant draw over the 2.2 sources meets its bar exactly (26 of 30), with the sample buffer's memory simulated by a
+  model that flags port collisions. 106 clock sinks arrive up to 12.5 ps later than at 2.1 at the slow corner.
 * The check of a floor write that meets a dump (``+test=max_rate``) was timed to land inside one channel's metric
   steps by trying write times. Should the dump timing move, the run still passes with either outcome, but it no
   longer shows that one record takes one value for all its flags.

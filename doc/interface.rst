@@ -175,7 +175,8 @@ changes nothing else at the pins: ports, pad order, record format and throughput
 1.0 reads version 0x01 and has no register at 0x00E (it reads 0 and ignores writes there), so its flags are those
 of a floor of 0. Releases 2.0 and 2.1 have the function of release 1.1 and read version 0x02. From release 2.1 the
 version is set in metal: each of its bits comes from a tie cell, so a later mask revision that changes only metal
-layers can give the chip a new version.
+layers can give the chip a new version. Release 2.2 is such a revision. It reads version 0x03 and sends the floor
+decision of each record in bit 15 of the record's flags (see Metrics); nothing else changes.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +190,8 @@ layers can give the chip a new version.
      - ``ID``
      - RO
      - see fields
-     - [31:16] 0x4D43, [15:8] version 0x02 (0x01 in release 1.0; set in metal from release 2.1), [7:0] ``NUM_TAPS``
+     - [31:16] 0x4D43, [15:8] version 0x02 (0x01 in release 1.0, 0x03 in release 2.2; set in metal from release
+       2.1), [7:0] ``NUM_TAPS``
    * - 0x001
      - ``CONTROL``
      - RW
@@ -484,6 +486,18 @@ the old or the new value, for all its flags and never a mix; the records of othe
 they get. Software that wants one value for a given integration writes it between integrations, before that
 integration's dump starts.
 
+From release 2.2 the record tells software which case it holds. Bit 15 of the flags field (floor) is 1 when the
+record's ``mP`` was below the floor in force for it, so that every pair flag of the record is 0 because of the floor,
+and 0 otherwise. It is the same comparison that clears the pair flags, loaded with them, so the two always agree,
+also for a record whose dump met a write of ``METRIC_FLOOR``: a floored record has bit 15 set and every pair flag
+clear, and a record with bit 15 clear has the flags that the fractions give. With the floor at 0 the bit is always
+0 and the record is that of release 2.1; at 0xFFFFFF it is always 1. For example, with ``mP`` of 0x002A00 and a
+floor of 0x003000, the flags field reads 0x8000.
+
+Bit 15 is free only while the pairs leave it unused, that is at 16 taps or fewer (at most seven pairs, flag bits 0
+to 13). The floor bit is built only there; at 17 to 20 taps bit 15 stays the sum flag of pair 7. The build has 12
+taps, so its flags use bits 0 to 9 and bit 15.
+
 Result records
 --------------
 
@@ -511,7 +525,8 @@ fields in the order listed.
      - ``start_phase``
    * - flags
      - 16
-     - bit 2i difference flag of pair i, bit 2i + 1 sum flag of pair i, unused bits 0
+     - bit 2i difference flag of pair i, bit 2i + 1 sum flag of pair i; from release 2.2 at 16 taps or fewer, bit
+       15 floor (see Metrics); unused bits 0
    * - taps
      - 48 each
      - for t from 0 to ``NUM_TAPS``: ``I`` (24 bits) then ``Q`` (24 bits)

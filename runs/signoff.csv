@@ -29,6 +29,21 @@ corr_chip_compact,setup_slack_ns,0.395448
 corr_chip_compact,synth_cells,39704
 corr_chip_compact,timed_endpoints,63485
 corr_chip_compact,wire_length_um,3.43868e+06
+corr_chip_compact_eco1,bench_channel_msps,720.2
+corr_chip_compact_eco1,cell_area_um2,949212
+corr_chip_compact_eco1,core_area_um2,2.58017e+06
+corr_chip_compact_eco1,die_area_um2,5.41028e+06
+corr_chip_compact_eco1,excepted_endpoints,906
+corr_chip_compact_eco1,exceptions,26
+corr_chip_compact_eco1,hold_slack_ns,0.132313
+corr_chip_compact_eco1,max_delays_ns,7.405
+corr_chip_compact_eco1,multicycles,7
+corr_chip_compact_eco1,period_ns,7.405
+corr_chip_compact_eco1,power_mw,62.3212
+corr_chip_compact_eco1,setup_slack_ns,0.395466
+corr_chip_compact_eco1,synth_cells,39703
+corr_chip_compact_eco1,timed_endpoints,63488
+corr_chip_compact_eco1,wire_length_um,3.43936e+06
 corr_chip_eco1,bench_channel_msps,720.2
 corr_chip_eco1,cell_area_um2,948000
 corr_chip_eco1,core_area_um2,3.3024e+06

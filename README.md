@@ -11,14 +11,17 @@ pads, outline and every 1.0 cell's place are unchanged. Release 2.0 (commit f9f9
 anew on a core at 65% utilization as the level `corr_chip_compact`: the same ports, pads and pad order on a 2,326 um
 die, 15.9% less area than 1.x's 2,536 um. Release 2.1 replaces 2.0 at that level as the compact die's mask
 revision: the same outline, pads and function, with 54 spare-cell clusters over the cell area and the `ID` version
-byte set in metal (it still reads 0x02), shown by a trial to take a metal-only change. **A customer takes release
-1.1 where a package or board is made for the 1.x die, and release 2.1 for new builds and for anything made for
-2.0**: all of them behave alike, and a station may mix 1.1 and 2.1 chips on one time mark, since the compact die
-latches the mark within 0.1 ns of 1.1 at each corner. Releases 1.0, 1.1 and 2.1 (commit f2e87ad) are signed off
-by one run of `make signoff`, and release 2.0 is rebuilt from its own commit. The Release sections below give each
-release's commit, run and verdicts, and the hand-off notes (`doc/handoff.rst`) describe them all.
+byte set in metal (it still reads 0x02), shown by a trial to take a metal-only change. Release 2.2 is the first
+metal-only revision of 2.1, the level `corr_chip_compact_eco1`: each epoch record's flags carry the floor decision
+in bit 15, and `ID` reads version 0x03, made with three of 2.1's spare cells and metal alone on 2.1's base layers.
+**A customer takes release 1.1 where a package or board is made for the 1.x die, and release 2.2 for new builds and
+for anything made for 2.0 or 2.1**: all of them behave alike but for the floor bit, which is 0 whenever the floor
+is 0, and a station may mix 1.1 and 2.x chips on one time mark, since the compact die latches the mark within
+0.1 ns of 1.1 at each corner. One run of `make signoff` signs off releases 1.0, 1.1, 2.1 and 2.2, and release 2.0
+is rebuilt from its own commit. The Release sections below give each release's commit, run and verdicts, and the
+hand-off notes (`doc/handoff.rst`) describe them all.
 
-<img src="runs/corr_chip_routed.png" width="300" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="300" alt="release 1.1 ECO, new cells in red"> <img src="runs/corr_chip_compact_spares.png" width="300" alt="release 2.1, spare cells in red, version pairs in blue">
+<img src="runs/corr_chip_routed.png" width="300" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="300" alt="release 1.1 ECO, new cells in red"> <img src="runs/corr_chip_compact_spares.png" width="300" alt="release 2.1, spare cells in red, version pairs in blue"> <img src="runs/corr_chip_compact_eco1.png" width="300" alt="release 2.2, taken spares in red, version bit 0 in blue">
 
 The left picture is the routed 1.0 design (pad ring, accumulator column on the east, sample buffer south-west, state
 memory north-west) of the layout of 221daba. The middle one is the release 1.1 layout with the 296 cells of the ECO
@@ -26,7 +29,9 @@ in red (run record "Release 1.1 ECO: the prompt floor on the routed 1.0 layout",
 the compact die of release 2.1 at the same picture size, the column under the state macro, with its 54 spare
 clusters in red and the version field's eight pairs in blue north-west of the centre (run record "Release 2.1: spare
 cells and the version set in metal", `runs/mask.rst`, layout of commit 32de287, routed DEF 9b227f4a); `runs/corr_chip_compact_routed.png`
-shows its routing and `runs/corr_chip_compact_version_pairs.png` the pairs.
+shows its routing and `runs/corr_chip_compact_version_pairs.png` the pairs. The fourth is release 2.2 with the three
+spare cells that it takes in red, north-east of the centre beside the dump's flags register, and version bit 0's pair in
+blue (run record "Release 2.2: the floor bit in metal", `runs/metal.rst`, routed DEF a3e10b37).
 
 ## Targets and measured results, release 1.0
 
@@ -149,6 +154,27 @@ at f9f9160, which rebuilt its recorded layout.
 | BIST, four-state reset, `ID` read | pass, 0 unknown, 0x02 | pass, 0 | pass (ACC3 named when stuck), 0 unknown, `ID` 0x02 (a read expecting 0x03 fails) | `make bist-netlist bist-stuck xcheck id-read id-read-bad` |
 | trial metal-only change: frozen against the 2.1 routed DEF | nothing added, moved or resized | | ports, pins, pin order, outline, placement, base layers and clock tree unchanged; cells added, moved, removed, resized 0, 0, 0, 0; 1 net rerouted, routing clean; `ID` reads 0x03 | `make version-trial` (a record, not a release) |
 
+### Release 2.2, the metal-only level `corr_chip_compact_eco1`
+
+Figures come from the level's recorded run at commit cc3647e, routed DEF a3e10b37 (`runs/signoff.csv`, rows
+`corr_chip_compact_eco1`), with the layout stage, the worst paths and the insertion comparison in `runs/metal.rst`.
+The limits are the compact die's (`signoff/corr_chip_compact_eco1.limits.toml`); rows not listed are 2.1's.
+
+| target | limit | 2.1 | 2.2 | run |
+| --- | --- | --- | --- | --- |
+| frozen against the 2.1 routed DEF: ports, pins, pin order, outline, placement, base layers, clock tree | unchanged, no exception | | unchanged | sign-off frozen |
+| cells added, moved, removed, resized; nets rerouted | 0, 0, 0, 0; at most the change list's 9 routed nets | | 0, 0, 0, 0; 9 | sign-off goals |
+| spares taken | from the nearest cluster | none | 3 of cluster 29 (`dfrbp_1`, `mux2_1`, `or2_1`), 969 left; every spare counted on the routed DEF and the taken ones named | `make check-floorplan-routed LEVEL=corr_chip_compact_eco1` |
+| equivalence with the 2.2 sources and their synthesis | proved | proved (2.1's) | proved | sign-off equiv and rtl |
+| bench and gate simulation, floor bit in every record | pass | 12 of 12 | 12 of 12 on RTL and both netlists; seven hand-made floor-bit mutants caught; the bit absent at 17 taps | sign-off bench, gatesim; `make ci-metal` |
+| mutants, all and control | 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20, with the sample buffer's memory modelled with a port-collision check | sign-off mutants |
+| setup with 5% OCV, hold, every mode and corner | 0 | +0.395 / +0.132 ns | +0.395 / +0.132 ns; through the new cells +2.998 ns (slow) and +0.168 ns (fast) | sign-off slack; `make metal-paths` |
+| insertion, worst flop and time-mark register, slow / typ / fast | 3.5 ns; 1.1's within 0.1 ns | 2.207 / 1.391 / 0.936; 1.978 / 1.252 / 0.834 ns | the same; 106 sinks up to 12.5 / 7.4 / 4.1 ps later (coupling on one leaf net) | `make insertion insertion-corners insertion-compare` |
+| power, drop, current density at 1.25 times | as 2.1 | 62.32 mW; 3.70 / 3.79 and 4.19 / 4.29 mV; 39.0% | the same (estimates) | sign-off power; `make grid-report grid-report-fast` |
+| wire, vias | | 3,438.68 mm, 392,123 | 3,439.36 mm, 392,196 | sign-off routing |
+| DRC with the extra rules, LVS, strict antenna deck | clean, 0 | 0, clean, 0 | 0 (2,303 s), clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
+| scan chains; BIST; four-state reset; `ID` | 0 mismatches; pass; 0 unknown; 0x03 | 2.1's chains; pass; 0; 0x02 | 2.1's chains, 0 mismatches, the floor register in none; pass (ACC3 named when stuck); 0; 0x4D43030C (a read expecting 0x02 fails) | `make scan-shift bist-netlist bist-stuck xcheck id-read id-read-bad` |
+
 ## Status
 
 Closed, release 1.0: the interface specification and the design plan, the review table, the reference model, the
@@ -203,6 +229,17 @@ with its cause, and the tree, timing-weight and margin settings that answer them
 checks at the level (SIGNOFF PASS, 31 checks passed, on the layout of 32de287); the release run of all three levels
 (section Release 2.1 below).
 
+Closed, release 2.2 (`corr_chip_compact_eco1`): the interface page's floor bit and version 0x03, the design notes'
+Release 2.2 section, the hand-off notes' spares taken and left and the steps of the next metal-only change, and the
+review rows F1 to F5 with their tests; the 2.2 sources as patches in `metal/` on a copy made of 2.1's RTL and 1.1's
+patched bench, model and model tests, with its own design file and synthesis; the bench checking the floor bit of
+every record, the seven hand-made mutants and the 17-tap unit bench, all in CI (`make ci-metal`); the change list
+and the scripted layout stage (`make metal-eco`), routing the changed nets alone with every other net held; the
+frozen check with no exception and the goals on cells and rerouted nets; being an ECO as a level setting, with every
+project check at the new level, the insertion compared sink by sink with 2.1's; the sample buffer's memory modelled
+with a port-collision check at that level; the recorded run (SIGNOFF PASS, 32 checks passed, with the extra DRC
+rules).
+
 Nothing is open in `signoff/pending`.
 
 Known weaknesses:
@@ -240,6 +277,17 @@ Known weaknesses:
   sign-off, since it is a record and its function differs from the 2.1 sources by one bit.
 - The spares' reach is sampled every 20 um along every second row; the farthest placed cell is 151.9 um from a
   cluster's centre, against the plan's 150 um.
+- At 2.2 the sign-off mutant draw changes with the new module and meets its bar exactly, 26 of 30, with two new
+  survivors that cannot show at 12 taps (the flags gate's test enable stuck at 1, bit 10 of `flag_word`'s OR stuck
+  at 0). It reaches the bar only with the sample buffer's memory simulated by the project's model, which flags a
+  same-edge access of both ports to one word; the kit's model lets the collar's command echo pass (25 of 30). The
+  model is used at the 2.2 level alone.
+- At 2.2 the floor register and its mux cannot be reached by scan, and the floor register holds an unknown value in
+  capture: a pattern that captures `word_q[15]` through the flags field must mask it.
+- At 2.2, 106 clock sinks below one leaf net arrive up to 12.5 ps later than at 2.1 at the slow corner, from the
+  coupling of a new wire; the router takes no spacing rule from nets that it is not routing.
+- At 2.2 the routed slew margin of 2.1 (26 pins over 80% of the limit) stays; the spare buffers are kept for
+  changes of function and their hold fixes.
 
 ## Release 1.0
 
@@ -336,27 +384,34 @@ command's early checks. For release 2.1 it applies the version patch to a copy o
 mask-src`), runs the sign-off command's design and bench checks on them (`make signoff-function-compact`), and runs
 the compact level through placement with its floorplan, utilization, spare-cell and scan checks and their failing
 cases, the time-mark multicycle check and its failing case, the equivalence check and the early checks (`make
-ci-flow LEVEL=corr_chip_compact`). A clean clone of c5ddb4f took 13 minutes.
+ci-flow LEVEL=corr_chip_compact`). For release 2.2 it makes the 2.2 copy of the sources (`make metal-src`) and runs
+the sign-off command's design and bench checks on it, the copy's model tests, the seven hand-made mutants of the
+floor bit with a table that must fail, and the unit bench of the flag word at 12 and 17 taps (`make ci-metal`). A
+clean clone of cc3647e took 19 minutes, beside a sign-off run.
 
 Each level has a settings file in `flow/levels` (build folder, sources, core side, macro places, grid pitch,
 placement density, port trees, clock cells, routed hold rounds, fill unit, floorplan-check bounds), and the shared
 scripts default to release 1.x's values. `make gds` builds the routed, filled and sealed 1.0 layout, `make eco` the
-release 1.1 layout on it, and `make gds LEVEL=corr_chip_compact` the release 2.1 layout in `build/compact`. `make
-signoff` rebuilds all three from a clean checkout and signs off each level in turn, 1.0 (`corr_chip`), the ECO
-(`corr_chip_eco1`) and the compact die (`corr_chip_compact`): the sign-off command with the strict antenna deck
+release 1.1 layout on it, `make gds LEVEL=corr_chip_compact` the release 2.1 layout in `build/compact`, and `make
+metal-eco` the release 2.2 layout on 2.1's routed database in `build/compact_eco1`. `make signoff` rebuilds all four
+from a clean checkout and signs off each level in turn, 1.0 (`corr_chip`), the ECO (`corr_chip_eco1`), the compact
+die (`corr_chip_compact`) and its metal-only revision (`corr_chip_compact_eco1`): the sign-off command with the
+strict antenna deck
 beside it, then the project's own checks (the floorplan check on the routed design, insertion delay at three
 corners with the time-mark match where the level names one, IR drop and current density at 1.25 times peak at the
 typical and fast corners, scan shift through both chains, the four-state reset simulation, BIST on the final
 netlist, the pad order against release 1.0's table, the time-mark multicycle in every stage and, at the compact
-level, the spare cells and version pairs on the routed DEF and the `ID` read on the final netlist, each with a case
-that must fail) and the hand-off views, in `build/handoff`, `build/handoff-eco1` and `build/handoff-compact`. Each
-check takes `LEVEL=corr_chip_eco1` or `LEVEL=corr_chip_compact`, and `make signoff-level LEVEL=...` signs off one
-level again.
+level, the spare cells and version pairs on the routed DEF and the `ID` read on the final netlist, and at the
+metal-only level the taken spares and every sink's insertion against 2.1's, each with a case that must fail) and the
+hand-off views, in `build/handoff`, `build/handoff-eco1`, `build/handoff-compact` and `build/handoff-compact_eco1`.
+Each check takes `LEVEL=corr_chip_eco1`, `LEVEL=corr_chip_compact` or `LEVEL=corr_chip_compact_eco1` (a level's
+settings say whether it is an ECO, `LEVEL_ECO`), and `make signoff-level LEVEL=...` signs off one level again.
 `make eco-prove` proves the 1.0 synthesized netlist with the patch spliced in equal to the patched RTL, `make
 eco-paths` reports the worst paths through the new cells, and `make eco-picture` draws the ECO with its new cells
 marked. `make version-trial` runs release 2.1's trial metal-only change on the routed compact layout (version bit 0
 to its partner), its frozen and routing checks and the `ID` reads, and `make spare-picture` draws the compact layout
-with its spare cells and version pairs marked; neither is part of `make signoff`.
+with its spare cells and version pairs marked; neither is part of `make signoff`. `make metal-paths` reports the worst
+paths through release 2.2's taken spares, and `make metal-picture` draws them.
 
 `make antenna-strict` runs the kit's KLayout antenna deck, edited in the build folder so that a diode protects a
 gate only from the metal level that joins the two, and `make antenna-strict-bad` passes only when that step fails
@@ -381,11 +436,12 @@ Verilator, Python 3 with numpy and pytest, and the ihp-sg13g2 kit.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the Python reference model |
 | `tb/` | the top testbench and the generator of its cases |
-| `tests/` | unit benches, model tests, cases and the project's own check benches |
-| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/levels/` the settings of each level; `flow/eco/` the release 1.1 ECO stage and release 2.1's trial; `flow/place/` the port trees, spare clusters and version pairs |
+| `tests/` | unit benches, model tests, cases, the project's own check benches, and the simulation model of the sample buffer's memory used at the 2.2 level |
+| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/levels/` the settings of each level; `flow/eco/` the release 1.1 ECO stage, release 2.1's trial and release 2.2's metal-only stage; `flow/place/` the port trees, spare clusters and version pairs |
 | `eco/` | release 1.1: the RTL, model, bench and case changes as patches, the patch netlist's RTL and the make rules of the ECO |
 | `mask/` | release 2.1: the version-field patch on 1.1's patched sources, and the make rules of its copy, the trial metal-only change and the spare picture |
+| `metal/` | release 2.2: the RTL, model, bench and case patches on 2.1's copy, the change list, and the make rules of the copy and the metal-only layout stage |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of the three levels, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the four levels and of 2.1's trial, the locked limits and the pending list |
 | `runs/` | the run table, run records and the layout pictures |
