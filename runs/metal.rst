@@ -103,8 +103,8 @@ new wire passes beside it and adds 1.95 fF of coupling (sign-off's slow extracti
 the sinks also lie below ``clknet_7_54`` (+0.46 fF) and 6 below ``clknet_leaf_332`` (+1.99 fF), the leaf of
 cluster 29. The extra load slows those buffers' edges. The worst insertion (2.207 / 1.391 / 0.936 ns)
 and the time-mark register (1.978 / 1.252 / 0.834 ns) are 2.1's to the picosecond, and setup and hold are 2.1's
-figures. Keeping the new wires a track further from clock leaves would need a rule that the router does not have
-for nets that it is not routing, so we leave it.
+figures. A wider spacing rule on the changed nets would keep them further from the leaf net; since no slack moves,
+it was not tried.
 
 Before and after
 ----------------
@@ -182,5 +182,5 @@ Not run or not met
   unknown value in capture, which a pattern that captures ``word_q[15]`` through the flags field must mask.
 * The 26 pins above 80% of the slew limit on 2.1's routed wires were left as they are: each cluster has one buffer
   of each strength, kept for changes of function and their hold fixes.
-* 106 sinks arrive 5 to 12.5 ps later than at 2.1 at the slow corner, from coupling that the router cannot be told
-  to avoid for nets that it is not routing. Setup and hold are unchanged.
+* 106 sinks arrive 5 to 12.5 ps later than at 2.1 at the slow corner, from the coupling of the flags enable's new
+  wire to one leaf net. Setup and hold are unchanged. A wider spacing rule on the changed nets was not tried.

@@ -285,7 +285,7 @@ Known weaknesses:
 - At 2.2 the floor register and its mux cannot be reached by scan, and the floor register holds an unknown value in
   capture: a pattern that captures `word_q[15]` through the flags field must mask it.
 - At 2.2, 106 clock sinks below one leaf net arrive up to 12.5 ps later than at 2.1 at the slow corner, from the
-  coupling of a new wire; the router takes no spacing rule from nets that it is not routing.
+  coupling of a new wire; setup and hold are unchanged, and a wider spacing rule on the changed nets was not tried.
 - At 2.2 the routed slew margin of 2.1 (26 pins over 80% of the limit) stays; the spare buffers are kept for
   changes of function and their hold fixes.
 
