@@ -238,3 +238,72 @@ The 1.0 and 1.1 levels' checks gave the figures of their earlier runs. ``make ha
 ``build/handoff``, ``build/handoff-eco1`` and ``build/handoff-compact``, the last with the spare cells' and version
 cells' lists. The trial metal-only change is no part of the release; its record is in the run record of release 2.1.
 Nothing was open in ``signoff/pending``.
+
+Release 2.2
+-----------
+
+Release 2.2 is commit 90cbe1a. From a clean clone of it and an empty build folder,
+``make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release`` signed off the four levels in turn in 145
+minutes, 18 of them beside a CI run of the same commit: release 1.0 from RTL to the sealed GDS, the ECO of release
+1.1, the compact die of release 2.1, then release 2.2's change list on the 2.1 routed database that the run had just
+written (``make metal-eco``). The routed DEFs have the checksums of their earlier runs: 1.0 0ab3ba4e, the ECO
+aa96b195, 2.1 9b227f4a (their release runs) and 2.2 a3e10b37 (its recorded run at cc3647e).
+
+Verdict lines::
+
+    SIGNOFF PASS corr_chip: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS corr_chip_eco1: 33 passed; not applicable: levels
+    SIGNOFF PASS corr_chip_compact: 32 passed; not applicable: frozen, levels
+    PASS  slack        63 of 63 items passed, 108 s     (corr_chip_compact_eco1)
+    PASS  equiv        6 of 6 items passed, 127 s      against the 2.2 synthesis
+    PASS  frozen       7 of 7 items passed, 214 s      against the 2.1 routed DEF
+    PASS  gatesim      24 of 24 items passed, 256 s
+    PASS  mutants      2 of 2 items passed, 478 s      26 of 30 and 19 of 20
+    PASS  rtl          7 of 7 items passed, 558 s      against the 2.2 sources
+    PASS  drc          3 of 3 items passed, 812 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          27 of 27 items passed, 1064 s
+    PASS  goals        7 of 7 items passed, 0 s        cells added, moved, removed, resized 0; nets rerouted 9
+    PASS  faults       3 of 3 items passed, 172 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_channel_msps=720.2 synth_cells=39703 die_area_um2=5.4103e+06 wire_length_um=3.4394e+06
+             power_mw=62.321 setup_slack_ns=0.39547 hold_slack_ns=0.13231 ...
+    SIGNOFF PASS corr_chip_compact_eco1: 33 passed; not applicable: levels
+
+The release leaves out the kit's extra DRC rules at this size; the same GDS passed them in the recorded run (run
+record "Release 2.2: the floor bit in metal"). The project's checks at the 2.2 level in the same run, all passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan check on the routed DEF
+     - 0 failed; 972 spare cells counted at their places, the three taken named; 8 version pairs abutting; chains
+       4,041 and 4,040 flops; a list naming a taken spare by the wrong type fails
+   * - strict antenna deck on the sealed, filled GDS
+     - 0 markers in 31 rules (749 s); its bad cases fail
+   * - insertion at slow, typical and fast
+     - 2.207, 1.391 and 0.936 ns worst; the time-mark register at 1.978, 1.252 and 0.834 ns; with the target moved by
+       0.2 ns the check fails
+   * - every sink against 2.1
+     - largest change +12.5 / +7.4 / +4.1 ps, 106 / 106 / 0 sinks over 5 ps; a start 6 ps off is listed
+   * - grid at 1.25 times the typical and the fast corner's power
+     - drop 3.70 / 3.79 mV of 24 mV and 4.19 / 4.29 mV of 26.4 mV, no element over its current limit
+   * - scan shift on sign-off's final netlist
+     - 4,041 and 4,039 shift cycles, 0 mismatches; the broken copy fails
+   * - BIST through JTAG on sign-off's final netlist
+     - pass; with a stuck bit, fails and names ACC3
+   * - four-state reset simulation of the 2.2 RTL
+     - 0 unknown output samples
+   * - pad order against release 1.0's table
+     - the 52 pads keep their edges, cells and order; the copy with two swapped pads fails
+   * - time-mark multicycle in every stage
+     - four cycles from 2_floorplan to 6_final and on the ECO's own two databases; the stage without it fails
+   * - ``ID`` read on sign-off's final netlist
+     - 0x4D43030C; the read expecting version 0x02 fails
+
+At the 2.1 level the ``ID`` read gave 0x4D43020C and the read expecting 0x03 failed, so the 2.2 netlist and 2.1's
+differ in the version as they must. ``make handoff`` wrote each level's views, the last to
+``build/handoff-compact_eco1`` with the spare cells' list and the list of the taken ones. Nothing was open in
+``signoff/pending``.

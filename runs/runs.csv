@@ -46,3 +46,4 @@ release21_f2e87ad,sign-off of three levels (release bars),0.395,0.000,0.132,0,0 
 metal_route,metal-only change on the routed 2.1 database (scratch routing),,,,0,0,,release 2.2 change list: 3 spares of cluster 29 and version bit 0's partner; 51915 nets held as special wiring; 10 nets routed (1582 um); 1 antenna jumper; routed DEF differs from 2.1 in those nets alone; routed DEF a3e10b37
 metal_mutants_kit,sign-off mutants on the 2.2 sources (kit memory models),,,,,,,25 of 30 and 19 of 20: the flags gate's test enable stuck at 1 and flag_word bit 10 stuck at 0 new survivors; run stopped after its DRC
 metal_record,sign-off of corr_chip_compact_eco1 (recorded),0.395,0.000,0.132,0,0,949212,SIGNOFF PASS (32) with the extra DRC rules; frozen 7 of 7 kept; cells added/moved/removed/resized 0/0/0/0; 9 nets rerouted; own model of the sample buffer's memory: mutants 26 of 30 and 19 of 20; every project check passes; ID 0x03; 106 sinks up to 12.5 ps later at slow
+release22_90cbe1a,sign-off of four levels (release bars),0.395,0.000,0.132,0,0 (Pad.fR not counted),949212,release 2.2 from a clean clone: corr_chip SIGNOFF PASS (32); corr_chip_eco1 SIGNOFF PASS (33); corr_chip_compact SIGNOFF PASS (32); corr_chip_compact_eco1 SIGNOFF PASS (33); routed DEFs 0ab3ba4e / aa96b195 / 9b227f4a / a3e10b37 rebuilt unchanged; every project check passes; 145 min

@@ -238,7 +238,7 @@ and the scripted layout stage (`make metal-eco`), routing the changed nets alone
 frozen check with no exception and the goals on cells and rerouted nets; being an ECO as a level setting, with every
 project check at the new level, the insertion compared sink by sink with 2.1's; the sample buffer's memory modelled
 with a port-collision check at that level; the recorded run (SIGNOFF PASS, 32 checks passed, with the extra DRC
-rules).
+rules); the release run of all four levels (section Release 2.2 below).
 
 Nothing is open in `signoff/pending`.
 
@@ -365,8 +365,37 @@ failing case where it has one. The trial metal-only change (`make version-trial`
 release) passed the sign-off command's frozen check against the 2.1 routed DEF with no cell added, moved, removed or
 resized and one net rerouted, and its netlist reads `ID` version 0x03 (`runs/mask.rst`). Closed at this release:
 everything listed under Status. Open: nothing in `signoff/pending`; the known weaknesses listed above. A customer
-takes release 1.1 where a package or board is made for the 1.x die, and release 2.1 for new builds and for anything
-made for 2.0.
+took release 1.1 where a package or board was made for the 1.x die, and release 2.1 for new builds and for anything
+made for 2.0, until release 2.2.
+
+## Release 2.2
+
+Release 2.2 is commit 90cbe1a. From a clean clone of it and an empty build folder, `make signoff THREADS=8
+SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` rebuilt and signed off the four levels in turn in 145 minutes (a CI run
+shared the machine for its first 18), and ran every project check and the hand-off of each (run record "Release 1.0
+run", section Release 2.2, `runs/release.rst`):
+
+- `corr_chip` (release 1.0): SIGNOFF PASS, 32 checks passed (frozen and levels not applicable); routed DEF equal to
+  its release run's (0ab3ba4e).
+- `corr_chip_eco1` (release 1.1): SIGNOFF PASS, 33 checks passed (levels not applicable); routed DEF aa96b195.
+- `corr_chip_compact` (release 2.1): SIGNOFF PASS, 32 checks passed (frozen and levels not applicable); routed DEF
+  9b227f4a.
+- `corr_chip_compact_eco1` (release 2.2): SIGNOFF PASS, 33 checks passed (levels not applicable), among them frozen
+  against the 2.1 routed DEF with ports, pins, pin order, outline, placement, base layers and clock tree kept and no
+  exception, the goals on cells added, moved, removed and resized (0 each) and nets rerouted (9), equivalence with
+  the 2.2 sources and their synthesis, the bench with the floor bit on RTL and both netlists, the mutants (26 of 30
+  and 19 of 20), the three planted faults on the 2.2 layout and every recorded figure; routed DEF equal to its
+  recorded run's (a3e10b37). The release leaves out the kit's extra DRC rules at this size; they passed on the same
+  GDS in the recorded run.
+
+The project's checks passed at all four levels: at 2.2 every spare counted and the three taken named, the version
+pairs, insertion at three corners as 2.1's with 106 sinks up to 12.5 ps later, drop 3.70 / 3.79 mV at typical and
+4.19 / 4.29 mV at fast, scan shift and BIST on the final netlist, the four-state reset, the strict antenna deck (0
+markers), the pad order, the time-mark multicycle in 2.1's stages and the ECO's own, and the `ID` read (0x03 on
+2.2's netlist; 0x02 on 2.1's, where the read expecting 0x03 fails), each with its failing case. Closed at this
+release: everything listed under Status. Open: nothing in `signoff/pending`; the known weaknesses listed above. A
+customer takes release 1.1 where a package or board is made for the 1.x die, and release 2.2 for new builds and for
+anything made for 2.0 or 2.1; it is made on 2.1's base layers.
 
 ## Building and testing
 
