@@ -419,6 +419,7 @@ versions:
 include eco/eco.mk
 include mask/mask.mk
 include metal/metal.mk
+include lp/lp.mk
 include tests/eco/floor_mutants.mk
 include tests/unit/unit.mk
 include tests/version/version.mk

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the design file of release 2.2's copy: release 2.1's design file with its RTL, bench, cases and model taken
-from the copy, and the copy's new files listed ahead of the first file that instantiates their module."""
+"""Writes the design file of a patched copy (release 2.2's, release 3.0's): the earlier design file with its RTL,
+bench, cases and model taken from the copy, and the copy's new files listed ahead of the first file that
+instantiates their module."""
 
 import argparse
 import json
@@ -12,8 +13,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="design file of release 2.1")
     parser.add_argument("--from-src", action="append", required=True,
-                        help="a patched copy that the design file names (2.1's for the RTL, 1.1's for the bench)")
-    parser.add_argument("--src", required=True, help="2.2's patched copy")
+                        help="a patched copy that the design file names (at 2.2, 2.1's for the RTL and 1.1's for the bench)")
+    parser.add_argument("--src", required=True, help="the new patched copy")
     parser.add_argument("--new", action="append", default=[], help="a file that the patches add, within the copy")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
