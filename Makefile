@@ -423,6 +423,7 @@ include lp/lp.mk
 include tests/eco/floor_mutants.mk
 include tests/unit/unit.mk
 include tests/version/version.mk
+include tests/power/power.mk
 include metal/layout.mk
 
 clean-flow:
