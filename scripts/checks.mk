@@ -85,7 +85,7 @@ need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run
 # $(1) files
 need_rtl = test -n "$(1)" && ls $(1) > /dev/null || { echo "FAIL: no RTL of $(LEVEL); for an ECO level, run make eco-src"; exit 1; }
 
-.PHONY: insertion-mark-bad insertion-compare insertion-compare-bad
+.PHONY: insertion-mark-bad insertion-compare insertion-compare-bad slew-margin slew-margin-bad
 .PHONY: checks antenna-strict antenna-strict-bad antenna-strict-clean insertion insertion-corners grid-report \
         grid-report-bad power-fast grid-report-fast scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
 
@@ -94,7 +94,7 @@ OTHER_CHECKS = insertion insertion-corners $(if $(MARK_INSERTION_slow),insertion
                grid-report-fast scan-shift scan-shift-broken xcheck bist-netlist bist-stuck pad-order-bad \
                mark-multicycle mark-multicycle-bad $(if $(SPARE_PITCH),id-read id-read-bad) \
                $(if $(INSERTION_START),insertion-compare insertion-compare-bad) \
-               $(if $(SPARE_TAKEN),check-floorplan-taken-bad)
+               $(if $(SPARE_TAKEN),check-floorplan-taken-bad) $(if $(SLEW_PINS_MAX),slew-margin slew-margin-bad)
 checks: $(ANTENNA_CHECKS) $(OTHER_CHECKS)
 
 # The time-mark register's insertion at each corner, where the level's settings name one (MARK_INSERTION_slow, _typ
@@ -328,3 +328,30 @@ antenna-strict-clean:
 	$(call run_antenna_case,metal1) && grep -q "^antenna, strict reading: 0 markers" $$log \
 	    || { cat $$log; echo "FAIL: the strict antenna step did not pass the gate with its diode on the Metal1"; exit 1; }; \
 	echo "antenna-strict-clean, diode metal1: $$(tail -1 $$log)"
+
+# Pins above SLEW_LIMIT of slew on the routed wires at the slow corner, on sign-off's extraction; a level with
+# SLEW_PINS_MAX in its settings must keep to it. At 2.0 ns, 80% of the cells' 2.507 ns limit, release 2.1's wires
+# (also release 2.2's) have 26 such pins, so the check run there with the bound of 0 must fail (slew-margin-bad).
+SLEW_LIMIT ?= 2.0
+SLEW_MARGIN_RUN = TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" LIBS="$(SYNTH_LIBS)" SPEF=$(SLOW_SPEF) \
+    SDC=flow/constraints/func.sdc SLEW_LIMIT=$(SLEW_LIMIT) openroad -exit -no_splash -threads $(THREADS) \
+    scripts/slew_margin.tcl
+
+slew-margin: scripts/slew_margin.tcl
+	mkdir -p $(CHECKS)
+	DEF=$(ROUTED_DEF) REPORT=$(CHECKS)/slew_margin.rpt SLEW_PINS_MAX=$(SLEW_PINS_MAX) $(SLEW_MARGIN_RUN) \
+	    > $(CHECKS)/slew_margin.log 2>&1; status=$$?; grep "^PASS\|^FAIL" $(CHECKS)/slew_margin.log \
+	    || tail -5 $(CHECKS)/slew_margin.log; exit $$status
+
+SLEW_BAD_LEVEL = $(TOP)_compact_eco1
+SLEW_BAD_CHECKS = $(call level_folder,build/checks,$(SLEW_BAD_LEVEL))
+
+slew-margin-bad: scripts/slew_margin.tcl
+	mkdir -p $(CHECKS)/slew_margin_bad
+	@if DEF=$$(python3 scripts/signoff_files.py signoff/$(SLEW_BAD_LEVEL).toml def) \
+	    SPEF=build/signoff/$(SLEW_BAD_LEVEL)/parasitics/slow_1p08V_125C.spef REPORT=$(CHECKS)/slew_margin_bad/slew_margin.rpt \
+	    SLEW_PINS_MAX=0 $(subst SPEF=$(SLOW_SPEF),,$(SLEW_MARGIN_RUN)) > $(CHECKS)/slew_margin_bad/slew_margin.log 2>&1; then \
+	    tail -3 $(CHECKS)/slew_margin_bad/slew_margin.log; echo "FAIL: the check passed release 2.2's routed wires"; exit 1; fi
+	@grep -q "^FAIL: [1-9][0-9]* pins above" $(CHECKS)/slew_margin_bad/slew_margin.log \
+	    || { tail -5 $(CHECKS)/slew_margin_bad/slew_margin.log; echo "FAIL: the check failed for another reason"; exit 1; }
+	@echo "slew-margin-bad: $$(grep '^FAIL' $(CHECKS)/slew_margin_bad/slew_margin.log)"
