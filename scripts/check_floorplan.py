@@ -27,6 +27,7 @@ MACRO_SIZE = {ACC: (784.48, 118.78), STATE: (784.48, 64.36), SBUF: (702.83, 136.
 HALO = 20.0
 TOLERANCE = 0.5
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
+CLOCK_GATES = ("sg13g2_slgcp_", "sg13g2_lgcp_")
 
 
 class Design:
@@ -111,6 +112,11 @@ def read_settings(config_paths, limits_path):
 
     for config_path in config_paths:
         read(config_path)
+    # make puts a setting given on its command line into the recipe's environment, over the level's file
+    if "SPARE_CLOCK_GATE" in os.environ:
+        settings["SPARE_CLOCK_GATE"] = os.environ["SPARE_CLOCK_GATE"]
+    if settings.get("SPARE_CLOCK_GATE", "") not in ("", "0", "1"):
+        raise SystemExit(f"FAIL settings: SPARE_CLOCK_GATE is {settings['SPARE_CLOCK_GATE']!r}, not 0 or 1")
     for name in ("CORE_SIDE", "CORE_INSET", "CHECK_CHANNEL", "CHECK_UTILIZATION_MIN", "CHECK_UTILIZATION_MAX",
                  "CHECK_UTILIZATION_ROUTED_MAX", "ACC_COLUMN"):
         if name not in settings:
@@ -416,6 +422,8 @@ SPARE_CLUSTER = {"sg13g2_inv_1": 1, "sg13g2_inv_4": 1, "sg13g2_buf_1": 1, "sg13g
                  "sg13g2_nor2_1": 1, "sg13g2_and2_1": 1, "sg13g2_or2_1": 1, "sg13g2_xor2_1": 1, "sg13g2_mux2_1": 1,
                  "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1, "sg13g2_dfrbp_1": 2, "sg13g2_tielo": 2, "sg13g2_tiehi": 2}
 SPARE_OUTPUTS = ("Y", "X", "Q", "Q_N")
+# with SPARE_CLOCK_GATE, every cluster adds its flops' clock gate and the gate's tie pair
+SPARE_GATE_CELLS = {"sg13g2_slgcp_1": 1, "sg13g2_tielo": 1, "sg13g2_tiehi": 1}
 
 
 def check_spares(design, settings, spares_path, lef_sizes, report, taken_path=None):
@@ -446,9 +454,14 @@ def check_spares(design, settings, spares_path, lef_sizes, report, taken_path=No
                      f"{len(taken)} taken" + (f", not listed: {strangers[:3]}" if strangers else ""))
         for name in sorted(taken):
             print(f"NOTE taken {name} ({taken[name].replace('sg13g2_', '')})")
-    whole = [c for c, content in clusters.items() if content == SPARE_CLUSTER]
+    gated = settings.get("SPARE_CLOCK_GATE") == "1"
+    cluster_cells = dict(SPARE_CLUSTER)
+    if gated:
+        for master, count in SPARE_GATE_CELLS.items():
+            cluster_cells[master] = cluster_cells.get(master, 0) + count
+    whole = [c for c, content in clusters.items() if content == cluster_cells]
     report.check(clusters and len(whole) == len(clusters), "every listed spare cluster whole",
-                 f"{len(whole)} of {len(clusters)} clusters of {sum(SPARE_CLUSTER.values())} cells")
+                 f"{len(whole)} of {len(clusters)} clusters of {sum(cluster_cells.values())} cells")
 
     # by type, on this DEF against the list
     wanted, found = {}, {}
@@ -469,10 +482,12 @@ def check_spares(design, settings, spares_path, lef_sizes, report, taken_path=No
                 driven.append(f"{name}/{pins[0]}")
         if not master.startswith("sg13g2_tie"):
             prefix = name.rsplit("_", 1)[0] if master != "sg13g2_dfrbp_1" else "_".join(name.split("_")[:2])
+            # the clock gate's clock and scan enable pins are judged with the gate
+            unjudged = ("CLK", "GCLK", "SCE") if gated else ("CLK",)
             inputs = [pin for net, pins in design.pin_nets.get(name, {}).items() for pin in pins
-                      if pin not in SPARE_OUTPUTS and pin != "CLK"]
+                      if pin not in SPARE_OUTPUTS and pin not in unjudged]
             tied = [pin for net, pins in design.pin_nets.get(name, {}).items() for pin in pins
-                    if net.startswith("_".join(name.split("_")[:2]) + "_")]
+                    if net.startswith("_".join(name.split("_")[:2]) + "_") and not (gated and pin in unjudged)]
             if not inputs or len(tied) != len(inputs):
                 loose.append(name)
     table = ", ".join(f"{m.replace('sg13g2_', '')} {found.get(m, 0)}/{n}" for m, n in sorted(wanted.items()))
@@ -493,14 +508,19 @@ def check_spares(design, settings, spares_path, lef_sizes, report, taken_path=No
         for inst, pin in pins:
             if pin in ("Q", "X", "Y", "p2c"):
                 driver_of[net] = (inst, pin)
+    # with the clock gates, the gates' clock in place of the flops'
+    clocked = "sg13g2_slgcp_1" if gated else "sg13g2_dfrbp_1"
     roots = set()
     for name, (master, _, _) in listed.items():
-        if master == "sg13g2_dfrbp_1" and name in design.components:
+        if master == clocked and name in design.components:
             roots.add(clock_root(design, driver_of, net_of(design, name, "CLK")))
     core_clock = [net for net, pins in design.nets.items() if any(inst.endswith("pad_core_clk") and pin == "p2c"
                                                                  for inst, pin in pins)]
-    report.check(len(roots) == 1 and roots == set(core_clock), "spare flops on the core clock",
+    report.check(len(roots) == 1 and roots == set(core_clock),
+                 "spare clock gates on the core clock" if gated else "spare flops on the core clock",
                  f"roots {sorted(r or 'none' for r in roots)[:3]}")
+    if gated:
+        check_spare_gates(design, sorted(clusters), taken, report)
     print(f"NOTE {wanted.get('sg13g2_dfrbp_1', 0)} spare flops, outside the scan chains")
 
     # reach: every placed cell within SPARE_REACH of a cluster centre, with a margin for the flow's sampling of the
@@ -525,6 +545,92 @@ def check_spares(design, settings, spares_path, lef_sizes, report, taken_path=No
     reach = float(settings["SPARE_REACH"])
     report.check(worst <= reach + 10.0, f"every cell within {reach + 10.0:g} um of a spare cluster",
                  f"{len(clusters)} clusters, farthest cell {worst:.1f} um ({worst_cell})")
+
+
+def check_spare_gates(design, clusters, taken, report):
+    """Each cluster's clock gate: its clock reaches the cluster's two flops and nothing else, its GATE is on a tie
+    of its own with a partner of the other value beside it, and its SCE is on the scan enable."""
+    driver_of, loads = {}, {}
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            if pin in ("Q", "X", "Y", "p2c", "GCLK", "L_LO", "L_HI"):
+                driver_of[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+
+    # loads behind the buffers that the clock tree may add
+    def sinks(net):
+        found, frontier, seen = set(), [net], set()
+        while frontier:
+            net = frontier.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in loads.get(net, []):
+                if pin == "A" and design.components[inst][0].startswith(BUFFERS):
+                    frontier.append(net_of(design, inst, "X") or net_of(design, inst, "Y"))
+                else:
+                    found.add((inst, pin))
+        return found
+
+    # the net above the scan enable tree's buffers, and whether an odd number of inverters lies between
+    def enable_root(net):
+        inverted, seen = False, set()
+        while net in driver_of and net not in seen:
+            seen.add(net)
+            inst, _ = driver_of[net]
+            master = design.components[inst][0]
+            if not master.startswith(BUFFERS):
+                break
+            inverted ^= master.startswith("sg13g2_inv_")
+            net = net_of(design, inst, "A")
+        return net, inverted
+
+    scan_enable = [net for net, pins in design.nets.items()
+                   if any(inst.endswith("pad_scan_en") and pin == "p2c" for inst, pin in pins)]
+    missing, strays, enables, off_scan = [], [], [], []
+    for cluster in clusters:
+        gate = f"spare_{cluster}_clock_gate"
+        if design.components.get(gate, (None,))[0] != "sg13g2_slgcp_1":
+            missing.append(cluster)
+            continue
+        if gate in taken:
+            continue
+        flops = {(f"spare_{cluster}_flop_a", "CLK"), (f"spare_{cluster}_flop_b", "CLK")}
+        clocked = sinks(net_of(design, gate, "GCLK"))
+        if clocked != flops:
+            strays.append(f"{cluster}: {' '.join(sorted(f'{inst}/{pin}' for inst, pin in clocked ^ flops))}")
+
+        # the version pairs' rule: one row, at most 4 um apart
+        tie, _ = driver_of.get(net_of(design, gate, "GATE"), (None, None))
+        pair = {f"spare_{cluster}_tielo_gate", f"spare_{cluster}_tiehi_gate"}
+        if tie not in pair:
+            enables.append(f"{cluster} GATE on {tie or 'no tie'}")
+            continue
+        partner = (pair - {tie}).pop()
+        if loads.get(net_of(design, tie, "L_LO") or net_of(design, tie, "L_HI")) != [(gate, "GATE")]:
+            enables.append(f"{cluster} {tie} drives more than GATE")
+        (tie_master, tie_place), (partner_master, partner_place) = \
+            design.components[tie], design.components.get(partner, (None, None))
+        if {tie_master, partner_master} != {"sg13g2_tielo", "sg13g2_tiehi"}:
+            enables.append(f"{cluster} {tie_master} and {partner_master}")
+        elif tie_master == "sg13g2_tiehi" and not flops & {(name, "CLK") for name in taken}:
+            enables.append(f"{cluster} GATE high with neither flop taken")
+        if tie_place is None or partner_place is None:
+            enables.append(f"{cluster} tie pair unplaced")
+        else:
+            distance = ((tie_place[0] - partner_place[0]) ** 2 + (tie_place[1] - partner_place[1]) ** 2) ** 0.5
+            if tie_place[1] != partner_place[1] or distance > 4.0:
+                enables.append(f"{cluster} {distance:.2f} um apart")
+
+        root, inverted = enable_root(net_of(design, gate, "SCE"))
+        if root not in scan_enable or inverted:
+            off_scan.append(f"{cluster} on {root}{' inverted' if inverted else ''}")
+    report.check(clusters and not missing, "a spare clock gate in every cluster",
+                 f"none in {', '.join(missing[:5])}" if missing else f"{len(clusters)} gates")
+    report.check(not strays, "spare clock gates clock their cluster's two flops alone", "; ".join(strays[:3]))
+    report.check(not enables, "spare clock gate enables tied beside their partners", "; ".join(enables[:3]))
+    report.check(scan_enable and not off_scan, "spare clock gates on the scan enable", "; ".join(off_scan[:3]))
 
 
 def check_version_pairs(design, report):
@@ -553,14 +659,18 @@ def check_version_pairs(design, report):
 
 
 def clock_root(design, driver_of, net):
-    """The clock net above the buffers and inverters of a tree: the same for every leaf of one clock."""
+    """The clock net above the buffers, inverters and clock gates of a tree: the same for every leaf of one clock."""
     seen = set()
     while net in driver_of and net not in seen:
         seen.add(net)
         inst, _ = driver_of[net]
-        if not design.components[inst][0].startswith(BUFFERS):
+        cell = design.components[inst][0]
+        if cell.startswith(CLOCK_GATES):
+            net = net_of(design, inst, "CLK")
+        elif cell.startswith(BUFFERS):
+            net = net_of(design, inst, "A")
+        else:
             break
-        net = net_of(design, inst, "A")
     return net
 
 
@@ -568,7 +678,7 @@ def first_stage(design, loads, flop):
     driver_of = {}
     for net, pins in design.nets.items():
         for inst, pin in pins:
-            if pin in ("Q", "X", "Y", "L_HI", "L_LO"):
+            if pin in ("Q", "X", "Y", "L_HI", "L_LO", "GCLK"):
                 driver_of[net] = (inst, pin)
     clock = clock_root(design, driver_of, net_of(design, flop, "CLK"))
     net = net_of(design, flop, "D")

@@ -28,6 +28,28 @@ set cluster_rows {
     }
 }
 set tie_outputs {tielo_a {L_LO lo_a} tielo_b {L_LO lo_b} tiehi_a {L_HI hi_a} tiehi_b {L_HI hi_b}}
+set tie_nets {lo_a lo_b hi_a hi_b}
+
+# spare clock gate (SPARE_CLOCK_GATE = 1)
+if {[info exists ::env(SPARE_CLOCK_GATE)] && $::env(SPARE_CLOCK_GATE) ni {"" 0 1}} {
+    utl::error FLW 953 "SPARE_CLOCK_GATE is $::env(SPARE_CLOCK_GATE), not 0 or 1."
+}
+set spare_clock_gate [expr {[info exists ::env(SPARE_CLOCK_GATE)] && $::env(SPARE_CLOCK_GATE) eq "1"}]
+
+# The flops take their clock from a gate in the cluster that stays shut. Its GATE has a tielo of its own with a
+# tiehi beside it, as the version bits have, so that a metal-only change that takes a flop moves the enable to the
+# tiehi. The gate goes after flop_b, the shorter row, and its tie pair after flop_a, just below it.
+if {$spare_clock_gate} {
+    foreach row {0 1} {
+        lset cluster_rows $row 0 3 {D lo_b RESET_B hi_a CLK gated_clock}
+    }
+    lset cluster_rows 0 [linsert [lindex $cluster_rows 0] 1 \
+        {tielo_gate tielo_gate sg13g2_tielo {}} {tiehi_gate tiehi_gate sg13g2_tiehi {}}]
+    lset cluster_rows 1 [linsert [lindex $cluster_rows 1] 1 \
+        {clock_gate clock_gate sg13g2_slgcp_1 {CLK clock GATE gate_enable SCE scan_enable GCLK gated_clock}}]
+    dict set tie_outputs tielo_gate {L_LO gate_enable}
+    lappend tie_nets gate_enable
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -245,18 +267,31 @@ utl::info FLW 952 "Spare clusters: [llength $::placed_clusters] ($added added fo
 # the core clock ahead of its tree
 set clock_net [[[$block findInst u_pads.pad_core_clk] findITerm p2c] getNet]
 
-# Cells: fixed and don't-touch, so that no buffer removal or repair takes them out. The flops stay free of
-# don't-touch, because the tree builder cannot connect a don't-touch sink, and they are no buffers.
+# The gates' SCE joins the scan enable pad's net, as the scan flops' and the other clock gates' do, so the scan
+# enable tree that is built after the repairs takes it in.
+if {$spare_clock_gate} {
+    set scan_enable_net [[[$block findInst u_pads.pad_scan_en] findITerm p2c] getNet]
+    if {$scan_enable_net eq "NULL"} {
+        utl::error FLW 954 "The scan_en pad drives no net for the spare clock gates."
+    }
+}
+
+# Cells: fixed and don't-touch, so that no buffer removal or repair takes them out. The flops and the clock gate
+# stay free of don't-touch, because the tree builder cannot connect a don't-touch sink, and they are no buffers.
 set list_file [open $::env(RESULTS_DIR)/spare_cells.txt w]
 set vss [$block findNet VSS]
 set number 0
 foreach cluster $::placed_clusters {
     lassign $cluster left lower upper
     set prefix [format spare_%02d $number]
-    foreach name {lo_a lo_b hi_a hi_b} {
+    foreach name $tie_nets {
         set nets($name) [odb::dbNet_create $block ${prefix}_$name]
     }
     set nets(clock) $clock_net
+    if {$spare_clock_gate} {
+        set nets(gated_clock) [odb::dbNet_create $block ${prefix}_gated_clock]
+        set nets(scan_enable) $scan_enable_net
+    }
     foreach row $cluster_rows y [list $lower $upper] {
         set x $left
         foreach cell $row {
@@ -273,14 +308,14 @@ foreach cluster $::placed_clusters {
                 lassign [dict get $tie_outputs $name] pin net
                 [$inst findITerm $pin] connect $nets($net)
             }
-            if {$master_name ne "sg13g2_dfrbp_1"} {
+            if {$master_name ni {sg13g2_dfrbp_1 sg13g2_slgcp_1}} {
                 $inst setDoNotTouch 1
             }
             puts $list_file "[$inst getName] $master_name [format %.2f $x] [format %.2f $y]"
             set x [expr {$x + [um [$master getWidth]]}]
         }
     }
-    foreach name {lo_a lo_b hi_a hi_b} {
+    foreach name $tie_nets {
         $nets($name) setDoNotTouch 1
     }
     incr number
