@@ -424,6 +424,8 @@ include tests/eco/floor_mutants.mk
 include tests/unit/unit.mk
 include tests/version/version.mk
 include tests/power/power.mk
+include tests/lp/gate_mutants.mk
+include tests/lp/lockstep.mk
 include metal/layout.mk
 
 clean-flow:
