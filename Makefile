@@ -49,7 +49,7 @@ timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - sta
 .PHONY: all synth floorplan place cts grt route route-report gds place-report channels picture check-floorplan \
         check-floorplan-case check-floorplan-routed check-floorplan-taken-bad equivalence signoff-early ci ci-flow signoff-function model-tests signoff handoff pad-order routed-picture clean-flow versions \
         signoff-level signoff-function-eco ci-flow-eco mark-multicycle mark-multicycle-bad ci-flow-compact pad-order-bad \
-        signoff-function-compact
+        signoff-function-compact ci-lp ci-flow-lp
 
 all: place-report picture
 
@@ -253,9 +253,10 @@ signoff-early: $(PLACED)/$(TOP).def
 ECO_LEVEL = $(TOP)_eco1
 COMPACT_LEVEL = $(TOP)_compact
 METAL_LEVEL = $(TOP)_compact_eco1
+LP_LEVEL = $(TOP)_compact_lp
 
 ci: signoff-function model-tests unit-tests ci-flow signoff-function-eco eco-floor-mutants ci-flow-eco \
-    signoff-function-compact ci-flow-compact ci-metal
+    signoff-function-compact ci-flow-compact ci-metal ci-lp
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
@@ -279,6 +280,14 @@ ci-flow-compact:
 
 # Release 2.1's sources differ from 1.1's by the version field, so its design file and bench run on their own; the
 # coverage and mutants of the one changed module run in its sign-off.
+# Release 3.0 in CI: its copy's design and bench checks, the gates' hand mutants, the lock-step run beside 2.2 with
+# its failing case, and the level's layout through placement with the floorplan, multicycle and equivalence checks.
+ci-lp: signoff-function-lp gate-mutants lockstep lockstep-bad ci-flow-lp
+
+ci-flow-lp:
+	$(MAKE) lp-src
+	$(MAKE) ci-flow LEVEL=$(LP_LEVEL)
+
 signoff-function-compact:
 	$(MAKE) mask-src
 	signoff run signoff/$(COMPACT_LEVEL).toml --only design,bench -j $(THREADS) \
@@ -298,11 +307,11 @@ ci-flow-eco:
 
 # The whole sign-off from a clean checkout: release 1.0 from RTL to the sealed GDS, then the ECO of release 1.1
 # on its routed database, then the compact die of release 2.1 from its own copy of the sources, then release 2.2's
-# metal-only change on the routed 2.1 database. Each level has its layout, the sign-off command, then our own
+# metal-only change on the routed 2.1 database, then release 3.0's gated compact die from its own copy. Each level has its layout, the sign-off command, then our own
 # checks of the targets that it does not measure, and its hand-off views. Each step runs even when an earlier one fails, and the target fails if any did. The layout stages
 # keep THREADS, so that a rebuild repeats the layout; the sign-off command may take more cores (SIGNOFF_THREADS).
-# SIGNOFF_ARGS goes to every level's run, unless ECO_SIGNOFF_ARGS, COMPACT_SIGNOFF_ARGS or METAL_SIGNOFF_ARGS is
-# given for that level.
+# SIGNOFF_ARGS goes to every level's run, unless ECO_SIGNOFF_ARGS, COMPACT_SIGNOFF_ARGS, METAL_SIGNOFF_ARGS or
+# LP_SIGNOFF_ARGS is given for that level.
 # With --record, each run replaces the rows of its own configuration's name in runs/signoff.csv; a level without
 # rows fails the record check, so a level's first run is the one that records it. The strict antenna deck runs on
 # one core for about 20 minutes, so it starts beside the sign-off command as soon as the GDS is written, and its log
@@ -312,10 +321,12 @@ SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 METAL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 COMPACT_BUILD = build/compact
+LP_BUILD = build/compact_lp
 
 signoff:
-	rm -rf $(BUILD) $(ECO) $(MASK) $(COMPACT_BUILD) $(METAL)
+	rm -rf $(BUILD) $(ECO) $(MASK) $(COMPACT_BUILD) $(METAL) $(LP) $(LP_BUILD)
 	status=0; \
 	$(MAKE) signoff-level LEVEL=$(TOP) || status=1; \
 	$(MAKE) eco LEVEL=$(TOP) || status=1; \
@@ -323,6 +334,8 @@ signoff:
 	$(MAKE) signoff-level LEVEL=$(COMPACT_LEVEL) SIGNOFF_ARGS="$(COMPACT_SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) metal-eco || status=1; \
 	$(MAKE) signoff-level LEVEL=$(METAL_LEVEL) SIGNOFF_ARGS="$(METAL_SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) lp-src || status=1; \
+	$(MAKE) signoff-level LEVEL=$(LP_LEVEL) SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 # One level: its layout (the flow's stages for releases 1.0 and 2.0, checks of the ECO's layout that make eco

@@ -874,3 +874,124 @@ What changed against 2.1
 * The sign-off configuration of the level simulates the sample buffer's two-port memory with the project's model,
   which flags both ports reaching one word on the same edge (design review, section Surviving mutants).
 * Everything else, the clock tree, the grid and the base layers included, is 2.1's.
+
+Release 3.0: power recovery on the compact die
+----------------------------------------------
+
+Release 2.2 draws 62.32 mW on the workload at typical, and half of it is the clock pins of registers on the ungated
+core clock, which load every cycle whether or not they take data. Release 3.0 is a base-layer revision of the
+compact die that clocks each of those register groups only in the cycles in which it takes data. The function,
+registers, records, ports and ``ID`` (0x03) are 2.2's, on the same outline, pads and pad order. It is the level
+``corr_chip_compact_lp``, laid out anew on 2.1's floorplan, and the four levels before it are rebuilt unchanged.
+
+Sources
+~~~~~~~
+
+The copy in ``build/lp/src`` (``make lp-src``) is 2.2's whole copy, RTL, bench, model, model tests and cases, with
+the patches in ``lp/`` applied to the RTL alone. A patch that names a file outside ``rtl/`` stops the build, so the
+bench, model, cases and memory model that judge the level are 2.2's. The copy has its own design file and its own
+synthesis in ``build/compact_lp/synth``. The floor register of 2.2 is an ordinary register of the RTL here, so the
+flow makes it a scan flop and 2.2's scan gap closes.
+
+Gating by group
+~~~~~~~~~~~~~~~
+
+Every gate is the kit's latch gate through ``clock_gate``, with ``scan_en`` on its test enable, so shift clocks every
+flop. Each enable is a short function of registered state from its own group's timing, and each includes its unit's
+synchronous reset (``datapath_reset``) where the unit has one. The gates are few and coarse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gate
+     - registers
+     - enable
+   * - channel datapath: wipe-off lanes, tap select, strobe, adder trees
+     - ``u_core.u_datapath_gate``
+     - 824
+     - ``datapath_run``
+   * - code NCO fraction and lane positions, carrier NCO phase and lanes, C/A generator
+     - ``u_lane_gate`` in each of the three units
+     - 231
+     - ``datapath_run``
+   * - accumulator strip pin register, for each of the six strips
+     - ``u_read_gate``
+     - 64
+     - a read of the macro in the cycle before, BIST enable, datapath reset
+   * - strip add registers (picked pre-sum word and sums)
+     - ``u_add_gate``
+     - 78
+     - pass steps 1 to WORDS + 1
+   * - strip write-data register
+     - ``u_write_gate``
+     - 48
+     - pass steps 3 to WORDS + 2
+   * - sample buffer port B and port A pin registers
+     - ``u_port_b_gate``, ``u_port_a_gate``
+     - 64 each
+     - a port B read in the cycle before (port B), BIST enable (both), datapath reset
+   * - channel state pin register
+     - ``u_pin_gate``
+     - 64
+     - a read of the macro in the cycle before, BIST enable, datapath reset
+   * - the nine BIST collars
+     - ``u_core.u_collar_gate``
+     - 161
+     - BIST enable
+   * - BIST controller's march counters and command bus
+     - ``u_mbist.u_march_gate``
+     - 28
+     - BIST enable or an accepted request
+   * - the dump's record pass (word, field, part and tap counters)
+     - ``u_dump.u_record_gate``
+     - 31
+     - dump state not idle, datapath reset
+   * - the metric unit's magnitude steps
+     - ``u_metric.u_magnitude_gate``
+     - 219
+     - metric pass or a step running, datapath reset
+   * - each spare cluster's two flops
+     - ``spare_NN_clock_gate``
+     - 2 each
+     - a tie-lo with a tie-hi partner beside it
+
+``datapath_run`` is a register in the code NCO, high from step 3 to step 17 of any active slot. The code NCO's
+slot-step shift register (14 steps, slot start at step 7) gives steps 3 to 14 and two more stages carry its last bit
+on. The phase load is at step 4, the store at steps 12 and 13, and the last tree sum that the pre-sum bank takes is
+at step 16, so the window leaves one cycle before and one after. Slots follow each other every eight cycles within
+a block, so the datapath runs through the block's 128 reads and stops for the rest of its 192 cycles, and while no
+channel is enabled.
+
+The groups that wait for events stay on the core clock: the sample buffer's counts and synchronizers, the
+sequencer, the slot-step register itself, the strips' busy and step registers, the dump's pending, bank, settle,
+header and state registers, and the BIST controller's request synchronizer, acknowledge and state. The registered
+BIST enable joins the enable of every macro's pin register, because BIST reads come back through them (design
+review G1).
+
+The strips' pin registers, the sample buffer's and the channel state's load exactly where 2.2's took a new value,
+since a macro's output holds between reads. The other gated registers hold where 2.2 loaded a value that nothing
+reads. A gate near the root sees its clock early, so the enables come from registers or from a compare of
+registered state, and their setup at the gates is among the paths that sign-off times.
+
+Power intent and its checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL states the power intent in assertions that the locked bench runs:
+
+* Each gate has a stop assertion for the cycles in which its group must be stopped: no active slot within the
+  datapath's lead and lag, no pass step of the group, no read in the cycle before, no BIST, the dump idle, no metric
+  step. The enable and the test enable are both named, so either held at 1 fails a run.
+* ``clock_gate`` asserts that the gated clock rises only after an edge with its enable or test enable high.
+* Each register group that now holds has an assertion that it was clocked whenever it is read:
+  ``tree_words_clocked`` (pre-sum bank takes tree sums), ``slot_state_clocked`` (NCO and code stores),
+  ``write_data_loaded`` (strip write-back), ``record_fields_loaded``, ``magnitude_steps_loaded`` and
+  ``command_bus_loaded``.
+* ``collars_running`` asserts that the collars are clocked through BIST, and each collar that every command for a
+  port of its macro reaches the pins.
+
+``make lockstep`` runs the 3.0 RTL beside 2.2's under the bench's 12 runs and compares every output in every cycle
+and every register of the same name at every core clock edge. It is a simulation over those runs, not a proof. The
+outputs agree in every run, and 182 registers hold where 2.2 loaded a value. They must equal the list in
+``tests/lp/held_registers.txt``, and each entry names the assertion above that covers it. ``make gate-mutants``
+holds each new gate's enable and test enable at 1 and each enable at 0 (43 mutants), and each is caught.

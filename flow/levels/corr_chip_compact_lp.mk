@@ -21,3 +21,7 @@ SLEW_PINS_MAX = 0
 # beside it, and the floorplan check's faulty cases for the gate besides release 2.1's
 export SPARE_CLOCK_GATE = 1
 CHECK_CASES += $(wildcard tests/cases/spares/clock_gate/*.sed)
+
+# workload power by unit and class against release 2.2's sign-off run, with its failing cases
+POWER_REPORT = 1
+POWER_OUT = $(CHECKS)/power_report
