@@ -427,3 +427,94 @@ port-B pass writes port A too), and the draw catches 26 of 30 and 19 of 20. Its 
      - Bit 10 of ``flag_word``'s OR stuck at 0.
      - At 12 taps the five pairs set flag bits 0 to 9 only, so bits 10 to 14 of the flags register are always 0
        and the OR passes them unchanged. The bit would show only at 13 taps or more.
+
+The plan of release 3.0, power recovery on the compact die by clock gating, was read against the requirements, the
+2.2 RTL, the bench generator, the review table and the sign-off command's help before work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Every macro's read data returns to its BIST collar through the owning unit's pin register. Gated on slot and
+       dump cycles alone, a pin register holds a stale word during March C-, so a good memory fails or a stuck bit
+       hides. A request synchronizer behind a gate that runs only in BIST never sees the request.
+     - serious
+     - The registered BIST enable joins the enable of every macro's pin register (strips, sample buffer ports A
+       and B, channel state). The controller's request synchronizer, acknowledge and state stay on the core clock.
+     - BIST on the final netlist passing and failing with the stuck bit on ACC3 (``make bist-netlist bist-stuck``);
+       the bench's ``+test=mbist`` on RTL and both netlists; the pin registers load where 2.2's took a new value
+       (none is among the held registers of ``make lockstep``).
+   * - G2
+     - ``flip_valid`` and ``header_valid`` are one-cycle pulses that load the dump's pending, bank, settle and header
+       registers while it is idle. With the dump's clock off they are lost and the state never leaves idle, and a
+       pending dump survives a datapath reset.
+     - serious
+     - Only the record pass's data registers and the metric unit's magnitude steps are gated, each enable including
+       the datapath reset. The event and schedule registers stay on the core clock.
+     - The bench's 12 runs on RTL and both netlists (every run dumps epochs, and ``reset_tap`` and
+       ``reset_datapath`` reset mid-epoch); ``record_fields_loaded`` and ``magnitude_steps_loaded``; the dump's
+       hand mutants in ``make gate-mutants``.
+   * - G3
+     - The sample buffer's read side holds the block-count and overrun synchronizers and the write, take, read and
+       sample counts. Stopped in free cycles, ``block_ready`` never rises, the reload after a datapath reset does
+       not run, and a mark records a stale sample count.
+     - serious
+     - Only port B's pin register is gated (reads and BIST), and port A's (BIST). No synchronizer stage and no
+       register that waits for an event is behind a gate.
+     - The bench's capture, reset and time-mark runs; sign-off's crossing check at the level; the port gates' stop
+       assertions and hand mutants.
+   * - G4
+     - The state prefetch leads a slot by 13 cycles and channel 15's last tree sums and strip pass lag the last
+       buffer read. Stopping the datapath in all 64 free cycles cuts both, and the recovery estimate rests on it.
+     - serious
+     - Each group's enable comes from its own stage timing: the code NCO's slot-step register gives the datapath
+       steps 3 to 17 of every active slot, and a strip's busy and step registers its read, add and write groups.
+       The power goal is set from the corrected estimate.
+     - The bench's 12 runs; ``make lockstep`` with every held register listed and covered by
+       ``tree_words_clocked``, ``slot_state_clocked`` or ``write_data_loaded``; a window three cycles short fails
+       ``tree_words_clocked``.
+   * - G5
+     - The 2.2 draw meets its bar exactly, and each new gate adds enable mutants that only add loads, which the
+       command's proof may leave undecided. CI had little room for a fifth level.
+     - serious
+     - Few, coarse gates with shared, registered enables; stop assertions for each gate, and a gate-level assertion
+       that a gated clock rises only after an edge with its enable or test enable high; the draw runs on the first
+       3.0 RTL. CI adds the copy's design and bench checks, the gates' hand mutants, the lock-step run and the level
+       through placement.
+     - The sign-off draw on the 3.0 sources (26 of 30, 18 of 20; survivors below); ``make gate-mutants`` (44 of 44
+       caught, in CI); CI's time on a clean clone.
+
+The sign-off draw on the 3.0 sources, run before the first layout and again in the level's recorded run, catches
+26 of 30 and 18 of 20. Its survivors are 2.2's 17, 19 and 30 (mark count bit 26, the ``scan_en`` pad, flag_word's
+OR bit 10), 2.2's survivor 8 as number 9 (a clock gate's test pin held at 1, here the flags gate's), and two in the
+control draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no port test shows it
+   * - 9 (all)
+     - The flags clock gate's test pin stuck at 1 inside its wrapper.
+     - As for 2.2's survivor 8, the flags and floor registers then take the values they hold. The sign-off draw
+       simulates the mutated design as Yosys writes it, without the RTL's assertions, so ``gate_follows_enable``
+       cannot answer it there. The same change on every gate's test pin is caught by that assertion in the
+       project's own hand mutants (``make gate-mutants``, G43).
+   * - 103 (control)
+     - Strip 0 collar's command issue inverted.
+     - The collar then sends no command to its macro during the march and commands while idle, which the macro
+       ignores without its BIST enable. No read reaches the collar's compare, so nothing fails, and with fault-free
+       memories BIST passes. Only a faulty ACC0 would show it, and the bench cannot force one. The collar's
+       assertion ``command_issued`` catches it in the project's hand mutants (G44), but not in the sign-off draw,
+       which runs without the RTL's assertions.
+   * - 110 (control)
+     - The dump's record-start condition inverted.
+     - 2.2's survivor 108, argued above.

@@ -450,6 +450,28 @@ metal", rows ``corr_chip_compact_eco1`` of ``runs/signoff.csv``). Every figure n
    * - scan chains; BIST; ``ID``
      - 2.1's, 0 mismatches, the floor register in none; pass, ACC3 named when stuck; 0x4D43030C
 
+Release 3.0, the gated compact die
+----------------------------------
+
+Release 3.0 is a base-layer revision of the compact die at the level ``corr_chip_compact_lp``: 2.2's function,
+registers, records, ports and ``ID`` (0x03) on the same outline, pads and pad order, laid out anew with clock gates
+on the register groups that idle. A package or board made for 2.x takes it unchanged. ``make signoff`` builds it
+after 2.2 and collects its views in ``build/handoff-compact_lp``, with ``spare_cells.txt``.
+
+Spare cells and their clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout has 55 spare clusters, one more than 2.1, since the wider cluster needs one more to keep every row within
+reach. Each cluster has 2.1's cells, and its two flops now take their clock from a spare clock gate of their own
+(``spare_NN_clock_gate``, ``slgcp_1``). The gate's enable is tied low by ``spare_NN_tielo_gate``, with a tie-hi
+partner ``spare_NN_tiehi_gate`` beside it, as the version bits have theirs. Its test enable is ``scan_en``, so the
+flops are clocked in shift and stopped in functional use.
+
+A metal-only change that takes a spare flop adds one step to those of release 2.2 (section "The next metal-only
+change" above): move the cluster's gate enable from ``spare_NN_tielo_gate`` to ``spare_NN_tiehi_gate`` in the same
+change list, so that the flop is clocked. The floorplan check (``--taken``) then accepts the enable on the tie-hi,
+and only where a flop of that cluster is listed as taken.
+
 Known weaknesses and open items
 -------------------------------
 

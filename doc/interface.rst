@@ -176,7 +176,9 @@ changes nothing else at the pins: ports, pad order, record format and throughput
 of a floor of 0. Releases 2.0 and 2.1 have the function of release 1.1 and read version 0x02. From release 2.1 the
 version is set in metal: each of its bits comes from a tie cell, so a later mask revision that changes only metal
 layers can give the chip a new version. Release 2.2 is such a revision. It reads version 0x03 and sends the floor
-decision of each record in bit 15 of the record's flags (see Metrics); nothing else changes.
+decision of each record in bit 15 of the record's flags (see Metrics); nothing else changes. Release 3.0 reads as
+release 2.2 in every register, record and port, version 0x03 included; it differs only inside, in clock gating that
+lowers the power, so station software needs nothing new for it.
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +192,8 @@ decision of each record in bit 15 of the record's flags (see Metrics); nothing e
      - ``ID``
      - RO
      - see fields
-     - [31:16] 0x4D43, [15:8] version 0x02 (0x01 in release 1.0, 0x03 in release 2.2; set in metal from release
-       2.1), [7:0] ``NUM_TAPS``
+     - [31:16] 0x4D43, [15:8] version 0x02 (0x01 in release 1.0, 0x03 in releases 2.2 and 3.0; set in metal from
+       release 2.1), [7:0] ``NUM_TAPS``
    * - 0x001
      - ``CONTROL``
      - RW

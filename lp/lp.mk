@@ -35,3 +35,29 @@ $(LP_RTL_FILES): $(LP_DESIGN) ;
 signoff-function-lp: $(LP_DESIGN)
 	signoff run signoff/$(TOP)_compact_lp.toml --only design,bench -j $(THREADS) \
 	    --out $(call level_folder,build/signoff-function,$(TOP)_compact_lp)
+
+# picture of the routed layout with the clock gates marked: the design's gates in red, the spare clusters' in blue
+LP_RESULTS = build/compact_lp/results/ihp-sg13g2/$(TOP)/base
+LP_GATES = $(LP)/picture
+
+.PHONY: lp-picture
+
+lp-picture: $(LP_RESULTS)/6_final.def scripts/eco_picture.py
+	mkdir -p $(LP_GATES)
+	awk '$$1 == "-" && $$3 == "sg13g2_slgcp_1" {print $$2}' $< | grep -v '^spare_' > $(LP_GATES)/gates.txt
+	awk '$$1 == "-" && $$3 == "sg13g2_slgcp_1" {print $$2}' $< | grep '^spare_' > $(LP_GATES)/spare_gates.txt
+	python3 scripts/eco_picture.py --def $< $(foreach lef,$(TECH_LEF) $(LAYOUT_LEFS),--lef $(lef)) \
+	    --marked $(LP_GATES)/gates.txt --also $(LP_GATES)/spare_gates.txt --png runs/$(TOP)_compact_lp_gates.png
+
+# the clock gates' enable setup at the slow corner with 5% on-chip variation, after the level's sign-off run
+LP_SIGNOFF_OUT = build/signoff/$(TOP)_compact_lp
+
+.PHONY: gate-paths
+
+gate-paths: flow/scripts/gate_paths.tcl
+	mkdir -p $(LP_GATES)
+	TECH_LEF=$(TECH_LEF) LEFS="$(LAYOUT_LEFS)" LIBS="$(SYNTH_LIBS)" DEF=$(LP_RESULTS)/6_final.def \
+	    SPEF=$(LP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=flow/constraints/func.sdc CORNER=slow_1p08V_125C \
+	    REPORT=$(LP_GATES)/gate_paths.rpt openroad -exit -no_splash -threads $(THREADS) flow/scripts/gate_paths.tcl \
+	    > $(LP_GATES)/gate_paths.log 2>&1 || { tail -20 $(LP_GATES)/gate_paths.log; exit 1; }
+	head -12 $(LP_GATES)/gate_paths.rpt
