@@ -28,13 +28,13 @@ UNITS = [
     ("sample buffer", r"u_core\.u_sbuf\."),
     ("sequencer", r"u_core\.u_sequencer\."),
     ("NCOs and C/A generator", r"u_core\.(u_code_nco|u_carrier_nco|u_ca_code_gen)\."),
-    ("wipe-off lanes, tap select and strobe", r"u_core\.(g_wipeoff\[|u_tap_select\.|u_strobe_gen\.)"),
+    ("wipe-off lanes, tap select and strobe", r"u_core\.(g_wipeoff\[|u_tap_select\.|u_strobe_gen\.|u_datapath_gate\.)"),
     ("time-mark capture", r"u_core\.u_mark\."),
     ("configuration registers", r"u_core\.u_config\."),
     ("ring port", r"u_core\.u_ring\."),
     ("result framer", r"u_core\.u_framer\."),
     ("JTAG TAP", r"u_core\.u_tap\."),
-    ("BIST collars and controller", r"u_core\.(u_mbist\.|g_\w*collar\[|u_\w*collar\.)"),
+    ("BIST collars and controller", r"u_core\.(u_mbist\.|g_\w*collar\[|u_\w*collar\.|u_collar_gate\.)"),
     ("clock muxes and reset synchronizers", r"u_core\.u_\w+_(clock_mux|reset_sync)\."),
     ("pad ring", r"u_pads\.|IO_(BOND|FILL|CORNER)_"),
 ]
@@ -44,7 +44,7 @@ LAYOUT_GROUPS = [
     ("clock tree", r"(clkbuf_|mark_clock_delay_)"),
     ("scan enable and reset trees", r"(scan_enable_tree|reset_tree)_\d+$"),
     ("hold buffers", r"hold\d+$"),
-    ("layout buffers", r"(rebuffer|fanout|load_slew|max_cap|input|output)\d+$"),
+    ("layout buffers", r"(rebuffer|fanout|load_slew|max_cap|input|output|wire|clock_data_buffer_|clock_data_delay_)\d+$"),
     ("spare cells", r"spare_\d+_"),
     ("scan lockup latches", r"scan_lockup_(tie_)?\d+$"),
     ("fill and antenna", r"(FILLER|ANTENNA|DECAP|TAP|PHY)_"),
@@ -53,9 +53,9 @@ LAYOUT_GROUPS = [
 GROUPS = [(name, re.compile(pattern)) for name, pattern in UNITS + LAYOUT_GROUPS]
 ORDER = [name for name, _ in GROUPS]
 
-# Synthesis flattens the logic between registers and names its cells _N_ (copies made in the layout _N__M), so these are
-# placed by their connections instead.
-SYNTHESIZED = re.compile(r"_\d+_(_\d+)?$")
+# Synthesis flattens the logic between registers and names its cells _N_ (copies made in the layout _N__M, logic that
+# the routed repair maps anew remapN), so these are placed by their connections instead.
+SYNTHESIZED = re.compile(r"(_\d+_(_\d+)?|^remap\d+)$")
 PASSING = {"clock tree", "scan enable and reset trees", "hold buffers", "layout buffers"}
 
 # classes

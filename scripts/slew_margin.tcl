@@ -40,7 +40,10 @@ while {[gets $report line] >= 0} {
 }
 close $report
 
-set summary "$pins pins above $::env(SLEW_LIMIT) ns of slew at the slow corner, worst [format %.3f $worst] ns"
+set summary "$pins pins above $::env(SLEW_LIMIT) ns of slew at the slow corner"
+if {$pins > 0} {
+    append summary ", worst [format %.3f $worst] ns"
+}
 if {$pins > $::env(SLEW_PINS_MAX)} {
     puts "FAIL: $summary, more than $::env(SLEW_PINS_MAX)"
     exit 1

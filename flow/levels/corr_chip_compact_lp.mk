@@ -12,9 +12,10 @@ ID_VERSION = 03
 ID_VERSION_BAD = 02
 
 # At release 2.1 the repair to 80% of the slew limit acted on the global route's wires, and the detailed router's
-# detours left 26 pins above 80% on the routed wires. Here the routed repair round holds them to 2.0 ns, 80% of
-# the cells' 2.507 ns limit at the slow corner.
-export ROUTED_SLEW_LIMIT = 2.0
+# detours left 26 pins above 80% on the routed wires. Here the routed repair round holds them to 1.8 ns: with
+# 2.0 ns, 80% of the cells' 2.507 ns limit at the slow corner, 13 pins stayed above it on sign-off's extraction (up
+# to 2.13 ns), which reads the wires a little slower than the router's own, and with 1.9 ns two stayed at 2.01 ns.
+export ROUTED_SLEW_LIMIT = 1.8
 SLEW_PINS_MAX = 0
 
 # spare cells: each cluster's two flops behind a clock gate of their own, held shut by a tielo with a tiehi
@@ -25,3 +26,7 @@ CHECK_CASES += $(wildcard tests/cases/spares/clock_gate/*.sed)
 # workload power by unit and class against release 2.2's sign-off run, with its failing cases
 POWER_REPORT = 1
 POWER_OUT = $(CHECKS)/power_report
+
+# Slew is repaired to 70% of the cells' limits before routing, since at 80% the collars' address and command nets,
+# which run from the BIST controller to all nine macros, left seven pins above 2.0 ns after a routed repair to 1.9 ns.
+export SLEW_MARGIN = 30

@@ -25,8 +25,8 @@ module bist_tb;
   logic       adc_clk = 1'b0;
   logic       ring_clk = 1'b0;
   logic       tck = 1'b0;
-  logic       rst_n = 1'b0;
-  logic       trst_n = 1'b0;
+  logic       rst_n = 1'b1;
+  logic       trst_n = 1'b1;
   logic       tms = 1'b1;
   logic       tdi = 1'b0;
   logic [3:0] res_data;
@@ -143,7 +143,11 @@ module bist_tb;
 
     $timeformat(-9, 1, " ns", 0);
 
-    // Both resets stay low over several edges of every clock, so that every synchronizer has cleared.
+    // Both resets fall just after the start, since a flop on a clock gate that stays shut sees no edge but that
+    // of its asynchronous reset, and they stay low over several edges of every clock, so that every synchronizer
+    // has cleared.
+    #1 rst_n = 1'b0;
+    trst_n = 1'b0;
     repeat (8) @(posedge tck);
     trst_n = 1'b1;
     @(negedge core_clk);
