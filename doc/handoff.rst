@@ -472,6 +472,28 @@ change" above): move the cluster's gate enable from ``spare_NN_tielo_gate`` to `
 change list, so that the flop is clocked. The floorplan check (``--taken``) then accepts the enable on the tie-hi,
 and only where a flop of that cluster is listed as taken.
 
+Figures
+~~~~~~~
+
+From the level's recorded run at commit 67de0fe, routed DEF a132a197 (run record "Release 3.0: power recovery by
+clock gating", rows ``corr_chip_compact_lp`` of ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+   * - workload power at typical (estimate)
+     - 47.17 mW (2.2: 62.32 mW)
+   * - setup and hold, every mode and corner
+     - +0.221 ns and +0.018 ns (shift, ``tms``)
+   * - insertion, worst, slow / typ; time-mark register
+     - 2.508 / 1.563 ns; 2.159 / 1.366 ns, outside 1.1's instant by more than 0.1 ns (open)
+   * - drop and current density at 1.25 times
+     - 2.64 / 2.67 mV typical, 2.98 / 3.02 mV fast; 24.8% of the limit
+   * - scan chains; BIST; ``ID``
+     - 4,047 and 4,045 flops, 0 mismatches; pass, ACC3 named when stuck; 0x4D43030C
+
 Known weaknesses and open items
 -------------------------------
 

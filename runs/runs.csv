@@ -47,3 +47,7 @@ metal_route,metal-only change on the routed 2.1 database (scratch routing),,,,0,
 metal_mutants_kit,sign-off mutants on the 2.2 sources (kit memory models),,,,,,,25 of 30 and 19 of 20: the flags gate's test enable stuck at 1 and flag_word bit 10 stuck at 0 new survivors; run stopped after its DRC
 metal_record,sign-off of corr_chip_compact_eco1 (recorded),0.395,0.000,0.132,0,0,949212,SIGNOFF PASS (32) with the extra DRC rules; frozen 7 of 7 kept; cells added/moved/removed/resized 0/0/0/0; 9 nets rerouted; own model of the sample buffer's memory: mutants 26 of 30 and 19 of 20; every project check passes; ID 0x03; 106 sinks up to 12.5 ps later at slow
 release22_90cbe1a,sign-off of four levels (release bars),0.395,0.000,0.132,0,0 (Pad.fR not counted),949212,release 2.2 from a clean clone: corr_chip SIGNOFF PASS (32); corr_chip_eco1 SIGNOFF PASS (33); corr_chip_compact SIGNOFF PASS (32); corr_chip_compact_eco1 SIGNOFF PASS (33); routed DEFs 0ab3ba4e / aa96b195 / 9b227f4a / a3e10b37 rebuilt unchanged; every project check passes; 145 min
+lp_slew_2.0,routed repair of 3.0 with the slew held to 2.0 ns,,,,,,,13 pins above 2.0 ns on sign-off's extraction (worst 2.13 ns); time mark 2.159 ns at slow
+lp_slew_1.8,routed repair of 3.0 with the slew held to 1.8 ns and repaired to 70% before routing,0.303,0.000,0.288,,,,0 pins above 2.0 ns; layout of the recorded run
+lp_record,sign-off of corr_chip_compact_lp (recorded),0.221,0.000,0.018,0,0,969907,SIGNOFF PASS (31) at 67de0fe; power 47.17 mW (2.2: 62.32); routed DEF a132a197; time-mark register 2.159 / 1.366 ns at slow / typ (rule 0.1 ns from 2.008 / 1.250) failed; every other project check passes
+lp_mark_unbuffered,3.0 without the time-mark buffer,,,,,,,mark 2.012 / 1.284 / 0.866 ns within the rule; removal of trst_n in shift missed by 0.021 ns at fast; hold margins 0.2 and 0.17 ns missed setup or recovery into collar 0 by 0.06 ns

@@ -18,7 +18,10 @@ in bit 15, and `ID` reads version 0x03, made with three of 2.1's spare cells and
 for anything made for 2.0 or 2.1**: all of them behave alike but for the floor bit, which is 0 whenever the floor
 is 0, and a station may mix 1.1 and 2.x chips on one time mark, since the compact die latches the mark within
 0.1 ns of 1.1 at each corner. One run of `make signoff` signs off releases 1.0, 1.1, 2.1 and 2.2, and release 2.0
-is rebuilt from its own commit. The Release sections below give each release's commit, run and verdicts, and the
+is rebuilt from its own commit. Release 3.0, the level `corr_chip_compact_lp`, is a base-layer revision of the
+compact die with 2.2's function, registers, records and pads, whose register groups are clock-gated: its recorded
+run passed sign-off at 47.17 mW of workload power against 2.2's 62.32 mW, but it is not signed off as a release
+(section Release 3.0 below), so 2.2 stays the die for new builds. The Release sections below give each release's commit, run and verdicts, and the
 hand-off notes (`doc/handoff.rst`) describe them all.
 
 <img src="runs/corr_chip_routed.png" width="300" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="300" alt="release 1.1 ECO, new cells in red"> <img src="runs/corr_chip_compact_spares.png" width="300" alt="release 2.1, spare cells in red, version pairs in blue"> <img src="runs/corr_chip_compact_eco1.png" width="300" alt="release 2.2, taken spares in red, version bit 0 in blue">
@@ -175,6 +178,26 @@ The limits are the compact die's (`signoff/corr_chip_compact_eco1.limits.toml`);
 | DRC with the extra rules, LVS, strict antenna deck | clean, 0 | 0, clean, 0 | 0 (2,303 s), clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
 | scan chains; BIST; four-state reset; `ID` | 0 mismatches; pass; 0 unknown; 0x03 | 2.1's chains; pass; 0; 0x02 | 2.1's chains, 0 mismatches, the floor register in none; pass (ACC3 named when stuck); 0; 0x4D43030C (a read expecting 0x02 fails) | `make scan-shift bist-netlist bist-stuck xcheck id-read id-read-bad` |
 
+### Release 3.0, the gated compact level `corr_chip_compact_lp`
+
+Figures come from the level's recorded run at commit 67de0fe, routed DEF a132a197 (`runs/signoff.csv`, rows
+`corr_chip_compact_lp`), with the power tables, the gates' enabled fractions, the worst paths and the attempts in
+`runs/lp.rst`. The limits are the compact die's with the power goal (`signoff/corr_chip_compact_lp.limits.toml`).
+
+| target | limit | 2.2 | 3.0 | run |
+| --- | --- | --- | --- | --- |
+| workload power at typical | at most 54.0 mW | 62.32 mW | 47.17 mW (clock tree 7.88, gates 0.34, registers 20.06, logic 9.65, macros 7.35, pads 1.90) | sign-off power; `make power-report` |
+| bench and gate simulation; lock-step beside 2.2 | pass; outputs equal | 12 of 12 | 12 of 12 on RTL and both netlists; outputs equal in 12 runs, 182 held registers each with its assertion | sign-off bench, gatesim; `make lockstep` |
+| mutants, all and control; gate mutants | 85% and 70%; all | 26 of 30, 19 of 20 | 26 of 30, 18 of 20; 44 of 44 | sign-off mutants; `make gate-mutants` |
+| equivalence of both netlists with the 3.0 RTL | proved | proved | proved | sign-off equiv and rtl |
+| setup with 5% OCV, hold, every mode and corner | 0 | +0.395 / +0.132 ns | +0.221 / +0.018 ns; gate enables at least +1.29 ns | sign-off slack; `make gate-paths` |
+| insertion, worst; time-mark register, slow / typ / fast | 3.5 ns; 1.1's within 0.1 ns | 2.207 ns; 1.978 / 1.252 / 0.834 ns | 2.508 ns; 2.159 / 1.366 ns / not reached: **fails** | `make insertion insertion-corners` |
+| drop and current density at 1.25 times | 24.0 / 26.4 mV; 70% | 3.70 / 3.79, 4.19 / 4.29 mV; 39.0% | 2.64 / 2.67, 2.98 / 3.02 mV; 24.8% | `make grid-report grid-report-fast` |
+| pins above 2.0 ns of slew on the routed wires | 0 | 26 | 0 | `make slew-margin` |
+| utilization at placement; die | 64% to 66%; 5,410,300 um2 | 65.2% | 65.3%; 5,410,276 um2 | `make check-floorplan`; sign-off goals |
+| DRC with the extra rules, LVS, strict antenna deck | clean, 0 | 0, clean, 0 | 0 (2,134 s), clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
+| scan chains; BIST; four-state reset; `ID` | 0 mismatches; pass; 0 unknown; 0x03 | 4,041 and 4,040; pass; 0; 0x03 | 4,047 and 4,045, 0 mismatches, the floor register in one; pass (ACC3 named when stuck); 0; 0x4D43030C | `make scan-shift bist-netlist bist-stuck xcheck id-read` |
+
 ## Status
 
 Closed, release 1.0: the interface specification and the design plan, the review table, the reference model, the
@@ -240,6 +263,23 @@ project check at the new level, the insertion compared sink by sink with 2.1's; 
 with a port-collision check at that level; the recorded run (SIGNOFF PASS, 32 checks passed, with the extra DRC
 rules); the release run of all four levels (section Release 2.2 below).
 
+Closed, release 3.0 (`corr_chip_compact_lp`): the power report by unit and class from sign-off's instance table, 2.2
+and 3.0 side by side with each gate's enabled fraction, and its failing cases; the 3.0 copy of 2.2's copy with
+patches to the RTL alone (`lp/`), its own design file and synthesis; the clock gates by group with registered
+enables, the synchronous reset in each, `scan_en` on every test enable and the BIST enable in every macro pin
+register's enable; the stop assertions and the clocked-when-read assertions, the lock-step run beside 2.2 with its
+held registers, and 44 hand mutants of the gates; the sign-off draw on the first 3.0 RTL; spare clock gates with
+tie pairs and their floorplan checks; the layout on 2.1's floorplan with the slew margin mended; the level's sign-off
+configuration and its recorded run (SIGNOFF PASS, 31 checks passed, 47.17 mW); the design notes' Release 3.0
+section, the review rows G1 to G5, the hand-off notes' spare gates and the interface page's note; CI with the 3.0
+copy's design and bench checks, the gate mutants, the lock-step run and the level through placement.
+
+Open, release 3.0: the time-mark register arrives 0.151 ns (slow) and 0.116 ns (typical) after 1.1's instant,
+outside the 0.1 ns rule, so the level's project checks do not all pass; without 2.1's added buffer the mark is within
+the rule at all three corners, but the layouts tried so far then missed a removal or setup check by 0.02 to 0.06 ns
+(`runs/lp.rst`). The release run of all five levels from a clean checkout has not been made, so release 3.0 is not
+signed off.
+
 Nothing is open in `signoff/pending`.
 
 Known weaknesses:
@@ -287,7 +327,16 @@ Known weaknesses:
 - At 2.2, 106 clock sinks below one leaf net arrive up to 12.5 ps later than at 2.1 at the slow corner, from the
   coupling of a new wire; setup and hold are unchanged, and a wider spacing rule on the changed nets was not tried.
 - At 2.2 the routed slew margin of 2.1 (26 pins over 80% of the limit) stays; the spare buffers are kept for
-  changes of function and their hold fixes.
+  changes of function and their hold fixes. Release 3.0 mends it (0 pins).
+- At 3.0 the lock-step comparison with 2.2 is a simulation over the bench's 12 runs, not a proof, and its held
+  registers rest on the RTL assertions that name them. The sign-off draw simulates the design as Yosys writes it,
+  without the RTL's assertions, so its survivors 9 (a clock gate's test pin) and 103 (a collar's issue) are caught
+  only by the project's own hand mutants.
+- At 3.0 the shift-mode hold margin is +0.018 ns (`tms` into the TAP state), and the datapath's window keeps one
+  cycle before and one after the slot steps it needs; a window three cycles shorter fails `tree_words_clocked`.
+- At 3.0 the version pairs' placement script puts a partner beside its tie without looking at the other ties
+  that are not yet fixed; on one trial placement two ties overlapped. The recorded layout has all eight pairs
+  1.92 um apart.
 
 ## Release 1.0
 
@@ -397,6 +446,15 @@ release: everything listed under Status. Open: nothing in `signoff/pending`; the
 customer takes release 1.1 where a package or board is made for the 1.x die, and release 2.2 for new builds and for
 anything made for 2.0 or 2.1; it is made on 2.1's base layers.
 
+## Release 3.0
+
+Release 3.0 is not signed off. Its level passed the sign-off command in the recorded run at commit 67de0fe (SIGNOFF
+PASS, 31 checks, 47.17 mW against the goal of 54.0 mW and 2.2's 62.32 mW), and every project check passed there but
+the time-mark register's match with 1.1 at the slow and typical corners (section Status). The release run of all
+five levels with the release bars has not been made. Until it passes, a customer takes release 2.2 for new builds
+and wherever 2.1's base layers are held, and release 1.1 for the 1.x package; once signed off, 3.0 is meant for new
+builds on the same package and board as 2.x.
+
 ## Building and testing
 
 The tests that CI runs:
@@ -415,16 +473,21 @@ the compact level through placement with its floorplan, utilization, spare-cell 
 cases, the time-mark multicycle check and its failing case, the equivalence check and the early checks (`make
 ci-flow LEVEL=corr_chip_compact`). For release 2.2 it makes the 2.2 copy of the sources (`make metal-src`) and runs
 the sign-off command's design and bench checks on it, the copy's model tests, the seven hand-made mutants of the
-floor bit with a table that must fail, and the unit bench of the flag word at 12 and 17 taps (`make ci-metal`). A
-clean clone of cc3647e took 19 minutes, beside a sign-off run.
+floor bit with a table that must fail, and the unit bench of the flag word at 12 and 17 taps (`make ci-metal`). For
+release 3.0 it makes the 3.0 copy (`make lp-src`) and runs the sign-off command's design and bench checks on it, the
+44 hand mutants of the clock gates (`make gate-mutants`), the lock-step run beside 2.2 and its failing case (`make
+lockstep lockstep-bad`), and the 3.0 level through placement with its floorplan, spare-gate, multicycle and
+equivalence checks (`make ci-lp`). A clean clone of 04eba25 took 25 minutes, beside a sign-off run.
 
 Each level has a settings file in `flow/levels` (build folder, sources, core side, macro places, grid pitch,
 placement density, port trees, clock cells, routed hold rounds, fill unit, floorplan-check bounds), and the shared
 scripts default to release 1.x's values. `make gds` builds the routed, filled and sealed 1.0 layout, `make eco` the
 release 1.1 layout on it, `make gds LEVEL=corr_chip_compact` the release 2.1 layout in `build/compact`, and `make
-metal-eco` the release 2.2 layout on 2.1's routed database in `build/compact_eco1`. `make signoff` rebuilds all four
-from a clean checkout and signs off each level in turn, 1.0 (`corr_chip`), the ECO (`corr_chip_eco1`), the compact
-die (`corr_chip_compact`) and its metal-only revision (`corr_chip_compact_eco1`): the sign-off command with the
+metal-eco` the release 2.2 layout on 2.1's routed database in `build/compact_eco1`, and `make gds
+LEVEL=corr_chip_compact_lp` the release 3.0 layout in `build/compact_lp`. `make signoff` rebuilds all five from a
+clean checkout and signs off each level in turn, 1.0 (`corr_chip`), the ECO (`corr_chip_eco1`), the compact die
+(`corr_chip_compact`), its metal-only revision (`corr_chip_compact_eco1`) and the gated compact die
+(`corr_chip_compact_lp`, with the power report against 2.2 and the slew margin among its checks): the sign-off command with the
 strict antenna deck
 beside it, then the project's own checks (the floorplan check on the routed design, insertion delay at three
 corners with the time-mark match where the level names one, IR drop and current density at 1.25 times peak at the
