@@ -115,8 +115,11 @@ slow corner and 1.366 ns at typical, 0.151 and 0.116 ns after 1.1's instant, out
 (``make insertion insertion-corners`` fail; the fast corner was not reached). The worst insertion is 2.508 ns at
 slow, within the 3.5 ns cap. Without the buffer the mark falls at 2.012, 1.284 and 0.866 ns, within the rule at
 all three corners, but that layout missed removal on ``trst_n`` in shift mode by 0.021 ns at the fast corner. Hold
-margins of 0.2 and 0.17 ns before routing then missed setup and recovery into collar 0 by 0.06 ns. The match is
-open.
+margins of 0.2 and 0.17 ns before routing then missed setup and recovery into collar 0 by 0.06 ns. Joining shift
+mode to the routed repair round, as the repair behind the clock tree does, met removal but not the rest: the layout
+tool dropped the functional constraints when the second mode was read at that stage (its message is in
+``tools/README.rst``), and the layout missed recovery into collar 0 by 0.214 ns with eight pins above 2.0 ns of
+slew. That change was taken back. The match is open.
 
 Other checks
 ------------
