@@ -17,8 +17,9 @@ in bit 15, and `ID` reads version 0x03, made with three of 2.1's spare cells and
 **A customer takes release 1.1 where a package or board is made for the 1.x die, and release 2.2 for new builds and
 for anything made for 2.0 or 2.1**: all of them behave alike but for the floor bit, which is 0 whenever the floor
 is 0, and a station may mix 1.1 and 2.x chips on one time mark, since the compact die latches the mark within
-0.1 ns of 1.1 at each corner. One run of `make signoff` signs off releases 1.0, 1.1, 2.1 and 2.2, and release 2.0
-is rebuilt from its own commit. Release 3.0, the level `corr_chip_compact_lp`, is a base-layer revision of the
+0.1 ns of 1.1 at each corner. One run of `make signoff` builds and checks releases 1.0, 1.1, 2.1, 2.2 and 3.0 (the
+release runs of the first four are recorded below), and release 2.0 is rebuilt from its own commit. At the commit of
+this README the 3.0 level's time-mark check fails, so that run ends in failure until it is closed. Release 3.0, the level `corr_chip_compact_lp`, is a base-layer revision of the
 compact die with 2.2's function, registers, records and pads, whose register groups are clock-gated: its recorded
 run passed sign-off at 47.17 mW of workload power against 2.2's 62.32 mW, but it is not signed off as a release
 (section Release 3.0 below), so 2.2 stays the die for new builds. The Release sections below give each release's commit, run and verdicts, and the
