@@ -96,8 +96,49 @@ grt: $(RESULTS)/5_1_grt.def
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/floorplan/layers.tcl $(wildcard flow/route/*.tcl)
 	@$(call timed,global route,$(LAYOUT_MAKE) do-5_1_grt)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(wildcard tools/hooks/*.tcl)
-	@$(call timed,detailed route,$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(wildcard tools/hooks/*.tcl)
+	@$(call timed,detailed route,$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc)
+
+# The routed database that the final stage reads: the router's, or, where the level lists ROUTED_ECO_DELAYS, the
+# routed ECO's (flow/eco/routed_delay.tcl), which puts delay cells ahead of those register pins for misses in
+# shift mode, which the routed repair round does not read.
+ifeq ($(ROUTED_ECO_DELAYS),)
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
+	cp $< $@
+else
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/eco/routed_delay.tcl flow/floorplan/layers.tcl \
+                        flow/route/layers.tcl flow/constraints/shift.sdc flow/constraints/pads.tcl
+	@$(call timed,routed ECO,ECO_IN=$< ECO_OUT=$(RESULTS)/5_4_eco.odb ECO_OUT_DIR=$(RESULTS) \
+	    ECO_DELAYS="$(ROUTED_ECO_DELAYS)" ECO_DELAY_CELL=$(ROUTED_ECO_CELL) ECO_MODE_SDC=flow/constraints/shift.sdc \
+	    PROJECT_DIR=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" SLOW_LIBS="$(SYNTH_LIBS)" \
+	    FAST_LIBS="$(FAST_LIBS)" $(call layout_script,flow/eco/routed_delay.tcl,$(RESULTS)/5_4_eco.log))
+	grep "FLW-084" $(RESULTS)/5_4_eco.log
+	mv $(RESULTS)/5_4_eco.odb $@
+endif
+
+# The routed ECO on faulty lists, each of which must stop it before it changes the layout: a pattern that
+# matches no register, and pins that lie on two nets (the two stages' clock pins).
+ROUTED_ECO_BAD_CASES = no_match:u_core.no_such_register*:RESET_B:FLW-0841 \
+                       two_nets:u_core.u_tap_reset_sync.stage?_q?_DFF_PN0_:CLK:FLW-0842
+routed-eco-bad: $(RESULTS)/5_3_fillcell.odb flow/eco/routed_delay.tcl
+	mkdir -p $(CHECKS)/routed_eco_bad
+	@$(foreach case,$(ROUTED_ECO_BAD_CASES),$(call routed_eco_bad,$(subst :, ,$(case)))) \
+	echo "routed-eco-bad: both faulty lists stopped the ECO"
+
+# $(1) name, pattern, pin and expected message of one case
+define routed_eco_bad
+set -- $(1); dir=$(CHECKS)/routed_eco_bad/$$1; mkdir -p $$dir; \
+if ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$$dir/eco.odb ECO_OUT_DIR=$$dir ECO_DELAYS="$$2:$$3" \
+    ECO_DELAY_CELL=$(ROUTED_ECO_CELL) ECO_MODE_SDC=flow/constraints/shift.sdc PROJECT_DIR=$(CURDIR) \
+    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+    FILL_CELLS="sg13g2_fill_1" SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+    $(layout_run) flow/eco/routed_delay.tcl > $$dir/eco.log 2>&1; \
+then echo "FAIL: the routed ECO ran on the list $$2:$$3"; exit 1; fi; \
+grep -q "$$4" $$dir/eco.log || { tail -5 $$dir/eco.log; echo "FAIL: the list $$2:$$3 did not stop with $$4"; exit 1; }; \
+test ! -e $$dir/eco.odb || { echo "FAIL: the list $$2:$$3 left a database"; exit 1; }; \
+echo "$$1: stopped with $$4";
+endef
 
 # the routed design as DEF, netlist and parasitics, as sign-off reads it
 route: $(RESULTS)/6_final.def $(foreach stage,3_place $(ROUTED_STAGES),$(RESULTS)/$(stage).def)

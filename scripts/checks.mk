@@ -85,7 +85,7 @@ need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run
 # $(1) files
 need_rtl = test -n "$(1)" && ls $(1) > /dev/null || { echo "FAIL: no RTL of $(LEVEL); for an ECO level, run make eco-src"; exit 1; }
 
-.PHONY: insertion-mark-bad insertion-compare insertion-compare-bad slew-margin slew-margin-bad
+.PHONY: routed-eco-bad insertion-mark-bad insertion-compare insertion-compare-bad slew-margin slew-margin-bad
 .PHONY: checks antenna-strict antenna-strict-bad antenna-strict-clean insertion insertion-corners grid-report \
         grid-report-bad power-fast grid-report-fast scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
 
@@ -95,7 +95,7 @@ OTHER_CHECKS = insertion insertion-corners $(if $(MARK_INSERTION_slow),insertion
                mark-multicycle mark-multicycle-bad $(if $(SPARE_PITCH),id-read id-read-bad) \
                $(if $(INSERTION_START),insertion-compare insertion-compare-bad) \
                $(if $(SPARE_TAKEN),check-floorplan-taken-bad) $(if $(SLEW_PINS_MAX),slew-margin slew-margin-bad) \
-               $(if $(POWER_REPORT),power-report power-report-bad)
+               $(if $(POWER_REPORT),power-report power-report-bad) $(if $(ROUTED_ECO_DELAYS),routed-eco-bad)
 checks: $(ANTENNA_CHECKS) $(OTHER_CHECKS)
 
 # The time-mark register's insertion at each corner, where the level's settings name one (MARK_INSERTION_slow, _typ

@@ -30,3 +30,13 @@ POWER_OUT = $(CHECKS)/power_report
 # Slew is repaired to 70% of the cells' limits before routing, since at 80% the collars' address and command nets,
 # which run from the BIST controller to all nine macros, left seven pins above 2.0 ns after a routed repair to 1.9 ns.
 export SLEW_MARGIN = 30
+
+# The time-mark register's clock takes no added cell here: the gated tree puts its leaf at 1.1's instant (2.012,
+# 1.284 and 0.866 ns at slow, typical and fast on the run without one), and 2.1's added buf_2 made it 0.151 ns late.
+export MARK_CLOCK_CELLS =
+
+# On that layout the TAP's reset synchronizer missed removal from trst_n in shift mode at the fast corner by
+# 0.021 ns, a mode that the routed repair round does not read. The routed ECO puts one delay cell ahead of both
+# stages' reset pins; recovery on those pins has 28 ns to spare in shift mode and 2 ns in func.
+export ROUTED_ECO_DELAYS = u_core.u_tap_reset_sync.stage?_q?_DFF_PN0_:RESET_B
+export ROUTED_ECO_CELL = sg13g2_dlygate4sd3_1
