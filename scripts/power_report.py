@@ -43,7 +43,8 @@ UNITS = [
 LAYOUT_GROUPS = [
     ("clock tree", r"(clkbuf_|mark_clock_delay_)"),
     ("scan enable and reset trees", r"(scan_enable_tree|reset_tree)_\d+$"),
-    ("hold buffers", r"hold\d+$"),
+    # the routed ECO's delay cells (eco_delay_N) pad removal and hold like the repair's hold buffers
+    ("hold buffers", r"(hold|eco_delay_)\d+$"),
     ("layout buffers", r"(rebuffer|fanout|load_slew|max_cap|input|output|wire|clock_data_buffer_|clock_data_delay_)\d+$"),
     ("spare cells", r"spare_\d+_"),
     ("scan lockup latches", r"scan_lockup_(tie_)?\d+$"),
