@@ -974,6 +974,27 @@ since a macro's output holds between reads. The other gated registers hold where
 reads. A gate near the root sees its clock early, so the enables come from registers or from a compare of
 registered state, and their setup at the gates is among the paths that sign-off times.
 
+Time mark and the routed ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 2.1 the clock-tree stage put one ``buf_2`` ahead of the time-mark register's clock pin, so that it latches the
+mark at 1.1's instant. The gated tree of 3.0 reaches that register's leaf later, and with the buffer the register
+was clocked 0.151 ns (slow) and 0.116 ns (typical) after 1.1's instant, outside the 0.1 ns rule. Release 3.0 adds no
+cell there (``MARK_CLOCK_CELLS`` empty in the level's settings): the register's clock arrives at 2.012, 1.284 and
+0.866 ns at slow, typical and fast, against 1.1's 2.008, 1.250 and 0.809 ns.
+
+That layout missed removal from ``trst_n`` into the TAP's reset synchronizer in shift mode at the fast corner by
+0.021 ns. In test mode the synchronizer is clocked by ``core_clk`` through its whole tree and the TAP clock mux
+(0.82 ns at fast), while the tester may change ``trst_n`` at the clock edge. The repair behind the clock tree pads
+that path in shift mode, but the routed repair round reads the functional mode alone, and the routed wires took the
+last 0.02 ns. A scripted ECO stage on the routed database (``flow/eco/routed_delay.tcl``, run for a level that
+lists ``ROUTED_ECO_DELAYS``) puts one ``sg13g2_dlygate4sd3_1`` ahead of both stages' reset pins, legalizes it with
+every other cell locked, routes the touched nets again and puts the fill back. On the router's extraction the pins'
+worst removal slack at fast went from 0.000 to +0.247 ns. Their recovery has 28 ns to spare in shift mode and 2 ns in
+the functional mode, and the cell only delays an asynchronous reset by a few tenths of a nanosecond. The stage stops
+before it changes the layout on a pattern that matches no register or on pins that lie on more than one net
+(``make routed-eco-bad``).
+
 Power intent and its checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

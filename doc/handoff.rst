@@ -475,8 +475,8 @@ and only where a flop of that cluster is listed as taken.
 Figures
 ~~~~~~~
 
-From the level's recorded run at commit 67de0fe, routed DEF a132a197 (run record "Release 3.0: power recovery by
-clock gating", rows ``corr_chip_compact_lp`` of ``runs/signoff.csv``):
+From the release run at 4ea522a, routed DEF 1da7a0a6 (run records "Release 3.0: power recovery by clock gating"
+and "Release 1.0 run", section Release 3.0; rows ``corr_chip_compact_lp`` of ``runs/signoff.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -484,15 +484,20 @@ clock gating", rows ``corr_chip_compact_lp`` of ``runs/signoff.csv``):
    * - figure
      - release 3.0
    * - workload power at typical (estimate)
-     - 47.17 mW (2.2: 62.32 mW)
+     - 47.12 mW (2.2: 62.32 mW)
    * - setup and hold, every mode and corner
-     - +0.221 ns and +0.018 ns (shift, ``tms``)
+     - +0.014 ns (recovery, ``rst_n`` into collar 0) and +0.003 ns (shift, ``tms``)
    * - insertion, worst, slow / typ; time-mark register
-     - 2.508 / 1.563 ns; 2.159 / 1.366 ns, outside 1.1's instant by more than 0.1 ns (open)
+     - 2.464 / 1.532 ns; 2.012 / 1.284 / 0.866 ns at slow / typ / fast, within 0.1 ns of 1.1's
    * - drop and current density at 1.25 times
-     - 2.64 / 2.67 mV typical, 2.98 / 3.02 mV fast; 24.8% of the limit
+     - 2.63 / 2.66 mV typical, 2.97 / 3.01 mV fast; 24.7% of the limit
    * - scan chains; BIST; ``ID``
      - 4,047 and 4,045 flops, 0 mismatches; pass, ACC3 named when stuck; 0x4D43030C
+
+The 3.0 layout has one cell from the routed ECO stage: ``eco_delay_121013``, an ``sg13g2_dlygate4sd3_1``
+ahead of the reset pins of the TAP's reset synchronizer, put in by the routed ECO stage for removal in shift mode
+(design notes, "Time mark and the routed ECO"). A metal-only change of 3.0 keeps it, and its routed-ECO list
+(``ROUTED_ECO_DELAYS``) belongs to the base layers.
 
 Known weaknesses and open items
 -------------------------------
@@ -522,3 +527,6 @@ The README lists them, and at this release they are:
 * The check of a floor write that meets a dump (``+test=max_rate``) was timed to land inside one channel's metric
   steps by trying write times. Should the dump timing move, the run still passes with either outcome, but it no
   longer shows that one record takes one value for all its flags.
+* At release 3.0 the margins are thin: recovery from ``rst_n`` into BIST collar 0 at +0.014 ns (slow corner) and
+  hold of ``tms`` into the TAP state in shift mode at +0.003 ns (fast corner). The lock-step comparison with 2.2 is a
+  simulation over the bench's 12 runs, not a proof.

@@ -3,11 +3,13 @@ Release 3.0: power recovery by clock gating
 
 Release 3.0 clocks each register group of the compact die only in the cycles in which it takes data. The design
 notes (section "Release 3.0") give the gating by group. The sources are ``make lp-src``, the layout the flow's at
-``LEVEL=corr_chip_compact_lp`` (about five minutes from synthesis to GDS), and the level's recorded run is
-``make signoff-level LEVEL=corr_chip_compact_lp SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_THREADS=12`` at commit
-67de0fe (routed DEF a132a197), rows ``corr_chip_compact_lp`` of ``runs/signoff.csv``. It ended in SIGNOFF PASS with
-31 checks passed. Of the project's checks, the time-mark register's match with 1.1 failed (below); every other
-check passed.
+``LEVEL=corr_chip_compact_lp`` (about five minutes from synthesis to GDS). The level's first recorded run, ``make
+signoff-level LEVEL=corr_chip_compact_lp SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_THREADS=12`` at commit 67de0fe
+(routed DEF a132a197), ended in SIGNOFF PASS with 31 checks passed, and every project check passed there but the
+time-mark register's match with 1.1 (section Time mark). The released layout (routed DEF 1da7a0a6) has no added
+clock cell at the time-mark register and a routed ECO stage; its figures were recorded again at 4d235e4, and it was
+signed off in the release runs (``runs/release.rst``, section Release 3.0). Figures below name their run; power
+figures are from the first recorded run unless said otherwise, and the release layout's total is 47.12 mW.
 
 Power
 -----
@@ -83,19 +85,18 @@ datapath reset, which also opens every other gate that includes that reset.
 Worst paths
 -----------
 
-From the recorded run's timing reports (``scripts/worst_paths.py``)::
+From the release run's timing reports at 4ea522a (routed DEF 1da7a0a6), the sign-off figures' worst paths::
 
     func setup, binding corner slow_1p08V_125C
-      rst_n -> u_core.g_strip_collar[0].u_collar.data_q  slack 0.221 ns  (recovery)
-      u_core.u_mbist.command_write_q -> u_core.u_state_collar.a_wen_q  slack 0.234 ns
-      u_core.g_strip[0].u_strip.u_ram.u_macro -> u_core.g_strip[0].u_strip.read_data_q[26]  slack 0.301 ns
-    func hold, binding corner fast_1p32V_m40C
-      u_core.u_sbuf.u_capture.pack_q[24] -> u_core.u_sbuf.u_ram_low.u_macro  slack 0.134 ns
+      rst_n -> u_core.g_strip_collar[0].u_collar.data_q  slack 0.014 ns  (recovery)
     shift hold, binding corner fast_1p32V_m40C
-      tms -> u_core.u_tap.state_q[2]  slack 0.018 ns
+      tms -> u_core.u_tap.state_q[2]  slack 0.003 ns
+      trst_n -> u_core.u_tap_reset_sync.stage2_q  slack 0.224 ns after the routed ECO (before it: -0.021 ns)
 
-The gates' enables (``make gate-paths``, slow corner, 5% on-chip variation) have at least 1.29 ns of setup, the
-worst at the dump's header gate; of the new gates the worst is strip 2's write gate (1.81 ns).
+On the first recorded layout (67de0fe, a132a197) they were recovery into the same collar at +0.221 ns and ``tms``
+at +0.018 ns. The gates' enables (``make gate-paths`` on the release layout with the release run's slow extraction,
+5% on-chip variation) have at least 1.397 ns of setup, the worst at the state macro's pin register gate, then the
+dump's tap-buffer gate (1.446 ns) and strip 2's write gate (1.563 ns).
 
 Slew margin
 -----------
@@ -110,16 +111,39 @@ routed limit of 1.8 ns none.
 Time mark
 ---------
 
-The time-mark register's clock still passes 2.1's added ``buf_2``. On this tree that puts it at 2.159 ns at the
-slow corner and 1.366 ns at typical, 0.151 and 0.116 ns after 1.1's instant, outside the 0.1 ns rule
-(``make insertion insertion-corners`` fail; the fast corner was not reached). The worst insertion is 2.508 ns at
-slow, within the 3.5 ns cap. Without the buffer the mark falls at 2.012, 1.284 and 0.866 ns, within the rule at
-all three corners, but that layout missed removal on ``trst_n`` in shift mode by 0.021 ns at the fast corner. Hold
-margins of 0.2 and 0.17 ns before routing then missed setup and recovery into collar 0 by 0.06 ns. Joining shift
-mode to the routed repair round, as the repair behind the clock tree does, met removal but not the rest: the layout
-tool dropped the functional constraints when the second mode was read at that stage (its message is in
-``tools/README.rst``), and the layout missed recovery into collar 0 by 0.214 ns with eight pins above 2.0 ns of
-slew. That change was taken back. The match is open.
+In the first recorded run (commit 67de0fe, routed DEF a132a197) the time-mark register's clock still passed 2.1's
+added ``buf_2``. On the gated tree that put it at 2.159 ns at the slow corner and 1.366 ns at typical, 0.151 and
+0.116 ns after 1.1's instant, outside the 0.1 ns rule. Three attempts came before the fix:
+
+* Without the buffer the mark fell at 2.012, 1.284 and 0.866 ns, within the rule at all three corners, but that
+  layout missed removal on ``trst_n`` into the TAP's reset synchronizer in shift mode by 0.021 ns at the fast corner
+  (sign-off slack, 2 of 83 endpoints, the other at -0.004 ns). The routed repair round reads the functional mode
+  alone, and the path is one of shift mode's: the synchronizer is clocked through the whole tree and the TAP clock
+  mux (0.818 ns at fast) while ``trst_n`` may change at the edge.
+* Hold margins of 0.2 and 0.17 ns before routing then missed setup and recovery into collar 0 by 0.06 ns.
+* Joining shift mode to the routed repair round, as the repair behind the clock tree does, met removal but not the
+  rest: the layout tool dropped the functional constraints when the second mode was read at that stage (its message
+  is in ``tools/README.rst``), and the layout missed recovery into collar 0 by 0.214 ns with eight pins above 2.0 ns
+  of slew. That change was taken back.
+
+The fix keeps the layout without the buffer and adds a scripted ECO stage on the routed database
+(``flow/eco/routed_delay.tcl``, design notes "Time mark and the routed ECO"): one ``sg13g2_dlygate4sd3_1`` ahead of
+both synchronizer stages' reset pins, placed with every other cell locked, its two nets routed again and the fill put
+back. The stage took 5 s. Its own report, on the router's extraction with the shift constraints alone::
+
+    before: u_core.u_tap_reset_sync.stage?_q?_DFF_PN0_:RESET_B at the slow corner, worst removal or hold slack 0.144 ns
+    before: u_core.u_tap_reset_sync.stage?_q?_DFF_PN0_:RESET_B at the fast corner, worst removal or hold slack 0.000 ns
+    u_core.u_tap_reset_sync.stage?_q?_DFF_PN0_:RESET_B: eco_delay_121013 (sg13g2_dlygate4sd3_1) ahead of 2 pins of _28946_
+    after: u_core.u_tap_reset_sync.stage?_q?_DFF_PN0_:RESET_B at the slow corner, worst removal or hold slack 0.715 ns
+    after: u_core.u_tap_reset_sync.stage?_q?_DFF_PN0_:RESET_B at the fast corner, worst removal or hold slack 0.247 ns
+
+Sign-off's slack check on the result (``--only slack,electrical``) passed with setup +0.014 ns and hold +0.003 ns,
+and removal at the two reset pins of +0.224 and +0.241 ns at fast in shift mode;
+the figures of the slack, power, size, routing and placement checks were recorded again at commit 4d235e4 (setup had
+moved by more than the record check's 2% of the period). The insertion check on sign-off's extraction gives the
+mark at 2.012 / 1.284 / 0.866 ns (+0.004 / +0.034 / +0.057 from 1.1's), and the worst insertion 2.464 ns at slow.
+The thinner margins are listed among the weaknesses: recovery from ``rst_n`` into collar 0 at +0.014 ns and hold of
+``tms`` into the TAP state in shift mode at +0.003 ns.
 
 Other checks
 ------------
@@ -130,9 +154,11 @@ Other checks
   netlist: the bench's resets began low with no falling edge, so flops behind a shut gate kept their random state.
   The bench now drops its resets 1 ns after the start.
 * Four-state reset: 0 unknown samples. Strict antenna deck: 0 markers. Pad order as 1.0's. Time-mark multicycle in
-  every stage. ``ID`` 0x4D43030C, and the read expecting 0x02 fails.
-* Grid at 1.25 times the new power: static drop 2.64 / 2.67 mV (VDD / VSS) at typical and 2.98 / 3.02 mV at fast,
-  current density at most 24.8% of the limit at fast.
+  every stage, the ECO's database among them. ``ID`` 0x4D43030C, and the read expecting 0x02 fails.
+* Grid at 1.25 times the new power, on the release layout: static drop 2.63 / 2.66 mV (VDD / VSS) at typical and
+  2.97 / 3.01 mV at fast, current density at most 24.7% of the limit at fast (first layout: 2.64 / 2.67, 2.98 /
+  3.02 mV, 24.8%).
+* The routed ECO stops on a pattern that matches no register and on pins on two nets (``make routed-eco-bad``).
 * Spare clusters: 55 (one more than 2.1 for reach), each with its clock gate tied shut beside a partner.
 
 Against 2.2
@@ -146,28 +172,28 @@ Against 2.2
      - 3.0
    * - workload power
      - 62.32 mW
-     - 47.17 mW
+     - 47.12 mW (first layout 47.17 mW)
    * - cell area; synthesized cells
      - 949,212 um2; 39,703
-     - 969,907 um2; 39,820
+     - 968,853 um2; 39,820
    * - clock gates (design; spare)
      - 48; none
      - 77; 55
    * - wire
      - 3,439.36 mm
-     - 3,583.45 mm
+     - 3,581.91 mm
    * - setup (OCV), hold, every mode
      - +0.395 / +0.132 ns
-     - +0.221 / +0.018 ns (shift, ``tms``)
+     - +0.014 ns (recovery into collar 0) / +0.003 ns (shift, ``tms``)
    * - insertion, worst, slow / typ
      - 2.207 / 1.391 ns
-     - 2.508 / 1.563 ns
+     - 2.464 / 1.532 ns
    * - time-mark register, slow / typ / fast
      - 1.978 / 1.252 / 0.834 ns
-     - 2.159 / 1.366 ns / not run (open)
+     - 2.012 / 1.284 / 0.866 ns
    * - drop, typical / fast; current density
      - 3.70 / 3.79 and 4.19 / 4.29 mV; 39.0%
-     - 2.64 / 2.67 and 2.98 / 3.02 mV; 24.8%
+     - 2.63 / 2.66 and 2.97 / 3.01 mV; 24.7%
    * - pins above 2.0 ns of slew
      - 26
      - 0
@@ -181,4 +207,5 @@ Against 2.2
      - 26 of 30, 19 of 20
      - 26 of 30, 18 of 20
 
-Not run: the release run of all five levels, and the comparison of 1.0 to 2.2's routed DEFs in it.
+The 3.0 column is the release layout's (routed DEF 1da7a0a6, release run at 4ea522a) but for the mutants, drawn on
+the first 3.0 RTL, and DRC with the kit's extra rules (section Release 3.0 of ``runs/release.rst``).

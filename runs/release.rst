@@ -307,3 +307,91 @@ At the 2.1 level the ``ID`` read gave 0x4D43020C and the read expecting 0x03 fai
 differ in the version as they must. ``make handoff`` wrote each level's views, the last to
 ``build/handoff-compact_eco1`` with the spare cells' list and the list of the taken ones. Nothing was open in
 ``signoff/pending``.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 4d3bc9c. Its evidence is two runs, each from a clean clone and an empty build folder.
+
+The five-level run, at 4ea522a. ``make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release`` signed off
+the five levels in turn in 153 minutes: release 1.0 from RTL to the sealed GDS, the ECO of release 1.1, the compact
+die of release 2.1, release 2.2's change list on the 2.1 routed database that the run had just written, then the 3.0
+copy of the sources (``make lp-src``) and its own layout. The routed DEFs have the checksums of their earlier runs:
+1.0 0ab3ba4e, the ECO aa96b195, 2.1 9b227f4a, 2.2 a3e10b37, and 3.0 1da7a0a6, the layout whose figures were
+recorded at 4d235e4. Verdict lines::
+
+    SIGNOFF PASS corr_chip: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS corr_chip_eco1: 32 passed; not applicable: lock, levels
+    SIGNOFF PASS corr_chip_compact: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS corr_chip_compact_eco1: 32 passed; not applicable: lock, levels
+    SIGNOFF PASS corr_chip_compact_lp: 31 passed; not applicable: lock, frozen, levels
+
+Every project check of the first four levels passed. At 3.0 every project check passed but the power report, which
+stopped on the routed ECO's delay cell (``eco_delay_121013``), an instance that none of its rules placed in a unit;
+the run ended with exit status 2. Commit 4d3bc9c adds the rule (the ECO's delay cells count with the hold buffers)
+and changes nothing else; the power report is run at the 3.0 level alone. On that run's tables it then passes: 2.2
+62.32 mW and 3.0 47.12 mW, each equal to sign-off's figure.
+
+The lock check read "not applicable" at every level, since the clones stood where the lock's source is not found.
+The lock check alone (``--only lock``) in the working checkout of 4d3bc9c passed at all five levels (3 of 3 items
+each).
+
+The 3.0 level again, at 4d3bc9c: from a clean clone, ``make lp-src`` and ``make signoff-level
+LEVEL=corr_chip_compact_lp THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release``, with the result below. The
+1.0 to 2.2 levels were not run again at 4d3bc9c; the commit touches only the power report, which they do not run.
+
+Verdict lines of that run::
+
+    PASS  mutants      2 of 2 items passed, 629 s
+    PASS  drc          3 of 3 items passed, 1016 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          27 of 27 items passed, 1240 s
+    PASS  faults       3 of 3 items passed, 168 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_channel_msps=720.2 synth_cells=39820 die_area_um2=5.4103e+06 wire_length_um=3.5819e+06
+             power_mw=47.117 setup_slack_ns=0.013952 hold_slack_ns=0.002868 ...
+    SIGNOFF PASS corr_chip_compact_lp: 31 passed; not applicable: lock, frozen, levels
+
+It took 39 minutes and wrote the same routed DEF, 1da7a0a6. Three project checks failed there because they read
+the 2.2 level's results, which a clone holding one level lacks: the power report and its failing case (2.2's power
+table) and the slew margin's failing case (the 26 pins of 2.1's routed wires, read on 2.2's layout). With the 2.2
+level's sign-off folder and routed layout (DEF a3e10b37) copied in from the five-level run, those three passed in
+the same clone: 2.2 62.32 mW and 3.0 47.12 mW, each equal to sign-off's figure; the failing cases each failed for
+their own reason. The other project checks at 3.0, all passing in that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan check on the routed DEF
+     - 0 failed; 55 spare clusters whole and in place, each with its clock gate on the core clock, tied beside its
+       partner; 8 version pairs 1.92 um apart; chains of 4,047 and 4,046 flops; routed utilization 68.6% (not judged)
+   * - strict antenna deck on the sealed, filled GDS
+     - 0 markers in 31 rules (993 s); its bad cases fail
+   * - insertion at slow, typical and fast
+     - 2.464, 1.532 and 1.001 ns worst; the time-mark register at 2.012, 1.284 and 0.866 ns (+0.004, +0.034,
+       +0.057 from 1.1's); with the target moved by 0.2 ns the check fails
+   * - grid at 1.25 times the typical and the fast corner's power
+     - drop 2.63 / 2.66 mV of 24 mV and 2.97 / 3.01 mV of 26.4 mV, current density at most 24.7% of the limit
+   * - slew margin on sign-off's slow extraction
+     - 0 pins above 2.0 ns
+   * - scan shift on sign-off's final netlist
+     - 4,047 and 4,045 shift cycles, 0 mismatches; the broken copy fails
+   * - BIST through JTAG on sign-off's final netlist
+     - pass; with a stuck bit, fails and names ACC3
+   * - four-state reset simulation of the 3.0 RTL
+     - 0 unknown output samples
+   * - pad order against release 1.0's table
+     - the 52 pads keep their edges, cells and order; the copy with two swapped pads fails
+   * - time-mark multicycle in every stage
+     - four cycles from 2_floorplan to 6_final, the routed ECO's database among them; the stage without it fails
+   * - ``ID`` read on sign-off's final netlist
+     - 0x4D43030C; the read expecting version 0x02 fails
+   * - routed ECO's failing lists
+     - a pattern matching no register and pins on two nets each stop the stage
+
+The kit's extra DRC rules, left out by the release bars at this size, passed on the five-level run's 3.0 GDS
+(``signoff run signoff/corr_chip_compact_lp.toml --only drc`` in that clone, 3 of 3 items, 2,187 s). ``make
+handoff`` wrote the 3.0 views to ``build/handoff-compact_lp``. Nothing was open in ``signoff/pending``.
+
