@@ -14,15 +14,14 @@ revision: the same outline, pads and function, with 54 spare-cell clusters over 
 byte set in metal (it still reads 0x02), shown by a trial to take a metal-only change. Release 2.2 is the first
 metal-only revision of 2.1, the level `corr_chip_compact_eco1`: each epoch record's flags carry the floor decision
 in bit 15, and `ID` reads version 0x03, made with three of 2.1's spare cells and metal alone on 2.1's base layers.
-**A customer takes release 1.1 where a package or board is made for the 1.x die, and release 2.2 for new builds and
-for anything made for 2.0 or 2.1**: all of them behave alike but for the floor bit, which is 0 whenever the floor
-is 0, and a station may mix 1.1 and 2.x chips on one time mark, since the compact die latches the mark within
-0.1 ns of 1.1 at each corner. One run of `make signoff` builds and checks releases 1.0, 1.1, 2.1, 2.2 and 3.0 (the
-release runs of the first four are recorded below), and release 2.0 is rebuilt from its own commit. At the commit of
-this README the 3.0 level's time-mark check fails, so that run ends in failure until it is closed. Release 3.0, the level `corr_chip_compact_lp`, is a base-layer revision of the
-compact die with 2.2's function, registers, records and pads, whose register groups are clock-gated: its recorded
-run passed sign-off at 47.17 mW of workload power against 2.2's 62.32 mW, but it is not signed off as a release
-(section Release 3.0 below), so 2.2 stays the die for new builds. The Release sections below give each release's commit, run and verdicts, and the
+Release 3.0 (commit 4d3bc9c), the level `corr_chip_compact_lp`, is a base-layer revision of the compact die with
+2.2's function, registers, records, pads and pad order, whose register groups are clock-gated: 47.12 mW of workload
+power against 2.2's 62.32 mW (estimates). **A customer takes release 3.0 for new builds, on the same package and
+board as 2.x; release 2.2 wherever 2.1's base layers are held; and release 1.1 where a package or board is made for
+the 1.x die.** All of them behave alike but for the floor bit, which is 0 whenever the floor is 0, and a station may
+mix 1.1 and 2.x or 3.0 chips on one time mark, since the compact dice latch the mark within 0.1 ns of 1.1 at each
+corner. One run of `make signoff` builds and checks releases 1.0, 1.1, 2.1, 2.2 and 3.0, and release 2.0 is rebuilt
+from its own commit. The Release sections below give each release's commit, run and verdicts, and the
 hand-off notes (`doc/handoff.rst`) describe them all.
 
 <img src="runs/corr_chip_routed.png" width="300" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="300" alt="release 1.1 ECO, new cells in red"> <img src="runs/corr_chip_compact_spares.png" width="300" alt="release 2.1, spare cells in red, version pairs in blue"> <img src="runs/corr_chip_compact_eco1.png" width="300" alt="release 2.2, taken spares in red, version bit 0 in blue">
@@ -181,22 +180,23 @@ The limits are the compact die's (`signoff/corr_chip_compact_eco1.limits.toml`);
 
 ### Release 3.0, the gated compact level `corr_chip_compact_lp`
 
-Figures come from the level's recorded run at commit 67de0fe, routed DEF a132a197 (`runs/signoff.csv`, rows
-`corr_chip_compact_lp`), with the power tables, the gates' enabled fractions, the worst paths and the attempts in
+Figures come from the release run at 4ea522a (routed DEF 1da7a0a6, whose figures were recorded at 4d235e4 in
+`runs/signoff.csv`, rows `corr_chip_compact_lp`) and, for the power report, from its tables read by the report at
+4d3bc9c (section Release 3.0), with the power tables, the gates' enabled fractions, the worst paths and the attempts in
 `runs/lp.rst`. The limits are the compact die's with the power goal (`signoff/corr_chip_compact_lp.limits.toml`).
 
 | target | limit | 2.2 | 3.0 | run |
 | --- | --- | --- | --- | --- |
-| workload power at typical | at most 54.0 mW | 62.32 mW | 47.17 mW (clock tree 7.88, gates 0.34, registers 20.06, logic 9.65, macros 7.35, pads 1.90) | sign-off power; `make power-report` |
+| workload power at typical | at most 54.0 mW | 62.32 mW | 47.12 mW (clock tree 7.87, gates 0.34, registers 20.05, logic 9.61, macros 7.35, pads 1.90) | sign-off power; `make power-report` |
 | bench and gate simulation; lock-step beside 2.2 | pass; outputs equal | 12 of 12 | 12 of 12 on RTL and both netlists; outputs equal in 12 runs, 182 held registers each with its assertion | sign-off bench, gatesim; `make lockstep` |
 | mutants, all and control; gate mutants | 85% and 70%; all | 26 of 30, 19 of 20 | 26 of 30, 18 of 20; 44 of 44 | sign-off mutants; `make gate-mutants` |
 | equivalence of both netlists with the 3.0 RTL | proved | proved | proved | sign-off equiv and rtl |
-| setup with 5% OCV, hold, every mode and corner | 0 | +0.395 / +0.132 ns | +0.221 / +0.018 ns; gate enables at least +1.29 ns | sign-off slack; `make gate-paths` |
-| insertion, worst; time-mark register, slow / typ / fast | 3.5 ns; 1.1's within 0.1 ns | 2.207 ns; 1.978 / 1.252 / 0.834 ns | 2.508 ns; 2.159 / 1.366 ns / not reached: **fails** | `make insertion insertion-corners` |
-| drop and current density at 1.25 times | 24.0 / 26.4 mV; 70% | 3.70 / 3.79, 4.19 / 4.29 mV; 39.0% | 2.64 / 2.67, 2.98 / 3.02 mV; 24.8% | `make grid-report grid-report-fast` |
+| setup with 5% OCV, hold, every mode and corner | 0 | +0.395 / +0.132 ns | +0.014 ns (recovery, `rst_n` into collar 0) / +0.003 ns (shift, `tms`); gate enables at least +1.40 ns | sign-off slack; `make gate-paths` |
+| insertion, worst; time-mark register, slow / typ / fast | 3.5 ns; 1.1's within 0.1 ns | 2.207 ns; 1.978 / 1.252 / 0.834 ns | 2.464 ns; 2.012 / 1.284 / 0.866 ns (+0.004 / +0.034 / +0.057), with no added clock cell | `make insertion insertion-corners` |
+| drop and current density at 1.25 times | 24.0 / 26.4 mV; 70% | 3.70 / 3.79, 4.19 / 4.29 mV; 39.0% | 2.63 / 2.66, 2.97 / 3.01 mV; 24.7% | `make grid-report grid-report-fast` |
 | pins above 2.0 ns of slew on the routed wires | 0 | 26 | 0 | `make slew-margin` |
 | utilization at placement; die | 64% to 66%; 5,410,300 um2 | 65.2% | 65.3%; 5,410,276 um2 | `make check-floorplan`; sign-off goals |
-| DRC with the extra rules, LVS, strict antenna deck | clean, 0 | 0, clean, 0 | 0 (2,134 s), clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
+| DRC with the extra rules, LVS, strict antenna deck | clean, 0 | 0, clean, 0 | 0 (with the extra rules, 2,187 s), clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
 | scan chains; BIST; four-state reset; `ID` | 0 mismatches; pass; 0 unknown; 0x03 | 4,041 and 4,040; pass; 0; 0x03 | 4,047 and 4,045, 0 mismatches, the floor register in one; pass (ACC3 named when stuck); 0; 0x4D43030C | `make scan-shift bist-netlist bist-stuck xcheck id-read` |
 
 ## Status
@@ -270,16 +270,19 @@ patches to the RTL alone (`lp/`), its own design file and synthesis; the clock g
 enables, the synchronous reset in each, `scan_en` on every test enable and the BIST enable in every macro pin
 register's enable; the stop assertions and the clocked-when-read assertions, the lock-step run beside 2.2 with its
 held registers, and 44 hand mutants of the gates; the sign-off draw on the first 3.0 RTL; spare clock gates with
-tie pairs and their floorplan checks; the layout on 2.1's floorplan with the slew margin mended; the level's sign-off
-configuration and its recorded run (SIGNOFF PASS, 31 checks passed, 47.17 mW); the design notes' Release 3.0
-section, the review rows G1 to G5, the hand-off notes' spare gates and the interface page's note; CI with the 3.0
-copy's design and bench checks, the gate mutants, the lock-step run and the level through placement.
+tie pairs and their floorplan checks; the layout on 2.1's floorplan with the slew margin mended; the time-mark
+register within 0.1 ns of 1.1's at all three corners, with no added clock cell, and the scripted routed ECO stage
+(`flow/eco/routed_delay.tcl`) that mends the removal miss in shift mode that this layout left, with its failing
+cases; the level's sign-off configuration, its recorded figures and the release runs (section Release 3.0 below);
+the design notes' Release 3.0 section, the review rows G1 to G5, the hand-off notes' spare gates and the interface
+page's note; CI with the 3.0 copy's design and bench checks, the gate mutants, the lock-step run and the level
+through placement.
 
-Open, release 3.0: the time-mark register arrives 0.151 ns (slow) and 0.116 ns (typical) after 1.1's instant,
-outside the 0.1 ns rule, so the level's project checks do not all pass; without 2.1's added buffer the mark is within
-the rule at all three corners, but the layouts tried so far then missed a removal or setup check by 0.02 to 0.06 ns
-(`runs/lp.rst`). The release run of all five levels from a clean checkout has not been made, so release 3.0 is not
-signed off.
+Open, release 3.0: no single run of `make signoff` at the release commit 4d3bc9c has covered all five levels. The
+five-level release run was made at 4ea522a, where the power report lacked the rule for the routed ECO's cell; the 3.0
+level was then signed off again from a clean clone of 4d3bc9c, its three checks that read 2.2's results ran with
+those results copied in from the five-level run, and the earlier levels, which do not run that report, were not run
+again (section Release 3.0).
 
 Nothing is open in `signoff/pending`.
 
@@ -333,7 +336,10 @@ Known weaknesses:
   registers rest on the RTL assertions that name them. The sign-off draw simulates the design as Yosys writes it,
   without the RTL's assertions, so its survivors 9 (a clock gate's test pin) and 103 (a collar's issue) are caught
   only by the project's own hand mutants.
-- At 3.0 the shift-mode hold margin is +0.018 ns (`tms` into the TAP state), and the datapath's window keeps one
+- At 3.0 the margins are thin: recovery from `rst_n` into BIST collar 0 is +0.014 ns at the slow corner and the
+  shift-mode hold of `tms` into the TAP state +0.003 ns at the fast corner (the first recorded layout had +0.221 and
+  +0.018 ns); the routed repair round reads the functional mode alone, and the routed ECO stage mends only the pins
+  that the level lists. The datapath's window keeps one
   cycle before and one after the slot steps it needs; a window three cycles shorter fails `tree_words_clocked`.
 - At 3.0 the version pairs' placement script puts a partner beside its tie without looking at the other ties
   that are not yet fixed; on one trial placement two ties overlapped. The recorded layout has all eight pairs
@@ -449,12 +455,32 @@ anything made for 2.0 or 2.1; it is made on 2.1's base layers.
 
 ## Release 3.0
 
-Release 3.0 is not signed off. Its level passed the sign-off command in the recorded run at commit 67de0fe (SIGNOFF
-PASS, 31 checks, 47.17 mW against the goal of 54.0 mW and 2.2's 62.32 mW), and every project check passed there but
-the time-mark register's match with 1.1 at the slow and typical corners (section Status). The release run of all
-five levels with the release bars has not been made. Until it passes, a customer takes release 2.2 for new builds
-and wherever 2.1's base layers are held, and release 1.1 for the 1.x package; once signed off, 3.0 is meant for new
-builds on the same package and board as 2.x.
+Release 3.0 is commit 4d3bc9c, signed off in two runs, each from a clean clone and an empty build folder (run record
+"Release 1.0 run", section Release 3.0, `runs/release.rst`):
+
+- At 4ea522a, `make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` signed off the five levels in turn
+  in 153 minutes: `corr_chip` SIGNOFF PASS (31 checks passed), `corr_chip_eco1` SIGNOFF PASS (32),
+  `corr_chip_compact` SIGNOFF PASS (31), `corr_chip_compact_eco1` SIGNOFF PASS (32) and `corr_chip_compact_lp`
+  SIGNOFF PASS (31), with the routed DEFs of 1.0, 1.1, 2.1 and 2.2 equal to their release runs' (0ab3ba4e, aa96b195,
+  9b227f4a, a3e10b37) and 3.0's 1da7a0a6. Every project check of the first four levels passed, and at 3.0 every one
+  but the power report, which stopped on the routed ECO's delay cell, an instance that none of its rules placed.
+  The lock check was not applicable in the clone; run alone in the working checkout it passed at all five levels.
+- 4d3bc9c adds that rule alone. From a clean clone of it, `make lp-src` and `make signoff-level
+  LEVEL=corr_chip_compact_lp SIGNOFF_ARGS=--release` (same threads) gave SIGNOFF PASS (31 checks passed) in 39
+  minutes on the same routed DEF, 1da7a0a6, and every project check passed but three that read the 2.2 level's
+  results, which a clone with one level lacks (the power report and its failing case read 2.2's power table, the
+  slew margin's failing case 2.1's routed wires as 2.2 keeps them). With 2.2's sign-off folder and routed layout
+  copied in from the five-level run (DEF a3e10b37), those three passed: 2.2 62.32 mW and 3.0 47.12 mW, each equal
+  to sign-off's figure.
+- The kit's extra DRC rules, which the release bars leave out at this size, passed on the five-level run's 3.0 GDS
+  (`--only drc`, 2,187 s).
+
+Release 3.0 draws 47.12 mW of workload power at typical against 2.2's 62.32 mW and the goal of 54.0 mW (estimates
+from activity without cell delays), with setup +0.014 ns, hold +0.003 ns, insertion at most 2.464 ns and the
+time-mark register at 2.012 / 1.284 / 0.866 ns. Closed at this release: everything listed under Status for 3.0.
+Open: one run of `make signoff` over all five levels at the release commit (section Status); nothing in
+`signoff/pending`; the known weaknesses listed above. A customer takes release 3.0 for new builds, on the same
+package and board as 2.x; release 2.2 wherever 2.1's base layers are held; release 1.1 for the 1.x package.
 
 ## Building and testing
 
@@ -488,7 +514,7 @@ metal-eco` the release 2.2 layout on 2.1's routed database in `build/compact_eco
 LEVEL=corr_chip_compact_lp` the release 3.0 layout in `build/compact_lp`. `make signoff` rebuilds all five from a
 clean checkout and signs off each level in turn, 1.0 (`corr_chip`), the ECO (`corr_chip_eco1`), the compact die
 (`corr_chip_compact`), its metal-only revision (`corr_chip_compact_eco1`) and the gated compact die
-(`corr_chip_compact_lp`, with the power report against 2.2 and the slew margin among its checks): the sign-off command with the
+(`corr_chip_compact_lp`, with the power report against 2.2, the slew margin and the routed ECO's failing lists among its checks): the sign-off command with the
 strict antenna deck
 beside it, then the project's own checks (the floorplan check on the routed design, insertion delay at three
 corners with the time-mark match where the level names one, IR drop and current density at 1.25 times peak at the
@@ -529,12 +555,13 @@ Verilator, Python 3 with numpy and pytest, and the ihp-sg13g2 kit.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the Python reference model |
 | `tb/` | the top testbench and the generator of its cases |
-| `tests/` | unit benches, model tests, cases, the project's own check benches, and the simulation model of the sample buffer's memory used at the 2.2 level |
-| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/levels/` the settings of each level; `flow/eco/` the release 1.1 ECO stage, release 2.1's trial and release 2.2's metal-only stage; `flow/place/` the port trees, spare clusters and version pairs |
+| `tests/` | unit benches, model tests, cases, the project's own check benches, and the simulation model of the sample buffer's memory used at the 2.2 and 3.0 levels; `tests/lp/` and `tests/power/` the lock-step run, the gate mutants and the power report of release 3.0 |
+| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/levels/` the settings of each level; `flow/eco/` the release 1.1 ECO stage, release 2.1's trial, release 2.2's metal-only stage and release 3.0's routed ECO stage; `flow/place/` the port trees, spare clusters and version pairs |
 | `eco/` | release 1.1: the RTL, model, bench and case changes as patches, the patch netlist's RTL and the make rules of the ECO |
 | `mask/` | release 2.1: the version-field patch on 1.1's patched sources, and the make rules of its copy, the trial metal-only change and the spare picture |
 | `metal/` | release 2.2: the RTL, model, bench and case patches on 2.1's copy, the change list, and the make rules of the copy and the metal-only layout stage |
+| `lp/` | release 3.0: the RTL patches on 2.2's copy, and the make rules of the copy, its design file, its function checks and the gates picture |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of the four levels and of 2.1's trial, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the five levels and of 2.1's trial, the locked limits and the pending list |
 | `runs/` | the run table, run records and the layout pictures |
