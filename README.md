@@ -504,7 +504,7 @@ floor bit with a table that must fail, and the unit bench of the flag word at 12
 release 3.0 it makes the 3.0 copy (`make lp-src`) and runs the sign-off command's design and bench checks on it, the
 44 hand mutants of the clock gates (`make gate-mutants`), the lock-step run beside 2.2 and its failing case (`make
 lockstep lockstep-bad`), and the 3.0 level through placement with its floorplan, spare-gate, multicycle and
-equivalence checks (`make ci-lp`). A clean clone of 28aa577 took 25 minutes, partly beside layout runs.
+equivalence checks (`make ci-lp`). A clean clone of 02f1bf9 took 25 minutes with an empty HOME.
 
 Each level has a settings file in `flow/levels` (build folder, sources, core side, macro places, grid pitch,
 placement density, port trees, clock cells, routed hold rounds, fill unit, floorplan-check bounds), and the shared
