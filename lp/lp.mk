@@ -1,6 +1,7 @@
-# Release 3.0: power recovery on the compact die. The copy takes release 2.2's whole copy (RTL, bench, model, model
-# tests and cases) and applies the patches in lp/ to its RTL alone, in name order; a patch that names a file
-# outside rtl/ stops the build, since the bench, model and cases that judge this level are 2.2's.
+# Release 3.0: power recovery on the compact die. The copy takes release 2.2's whole copy (RTL, bench, model and
+# model tests) and applies the patches in lp/ in name order. The bench patch adds the runs of the defects that 3.0
+# mends and may touch the bench, model and model tests alone; every other patch touches the RTL alone. The copy's
+# generator then writes the cases, and the bench's 12 runs must get exactly 2.2's, since they judge this level.
 
 LP = build/lp
 LP_SRC = $(LP)/src
@@ -13,17 +14,30 @@ LP_RTL_FILES = $(addprefix $(LP_SRC)/,$(RTL_FILES) $(MASK_NEW_FILES) $(METAL_NEW
 
 lp-src: $(LP_DESIGN)
 
+LP_BENCH_PATCH = lp/bench.patch
+LP_BENCH_PLACES = ^tb/\|^model/\|^tests/model/
+LP_BENCH_RUNS = $(shell sed -n 's/^ *"\([a-z_]*\)": run_[a-z_]*,$$/\1/p' $(METAL_SRC)/tb/gen_cases.py 2>/dev/null)
+
 $(LP_DESIGN): $(METAL_DESIGN) $(LP_PATCHES) scripts/metal_design.py
 	@for patch in $(LP_PATCHES); do \
-	    outside=$$(sed -n 's/^+++ [^/]*\/\([^[:space:]]*\).*/\1/p' $$patch | grep -v '^rtl/'); \
-	    test -z "$$outside" || { echo "FAIL: $$patch touches $$outside, outside the RTL"; exit 1; }; \
+	    if [ $$patch = $(LP_BENCH_PATCH) ]; then places='$(LP_BENCH_PLACES)'; kind="the bench, model and model tests"; \
+	    else places='^rtl/'; kind="the RTL"; fi; \
+	    outside=$$(sed -n 's/^+++ [^/]*\/\([^[:space:]]*\).*/\1/p' $$patch | grep -v "$$places"); \
+	    test -z "$$outside" || { echo "FAIL: $$patch touches $$outside, outside $$kind"; exit 1; }; \
 	done
-	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
-	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model $(METAL_SRC)/tests $(LP_SRC)/
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)/tests
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model $(LP_SRC)/ && cp -r $(METAL_SRC)/tests/model $(LP_SRC)/tests/
 	@for patch in $(LP_PATCHES); do \
 	    echo "applying $$patch"; \
 	    patch -p1 -s -d $(LP_SRC) --no-backup-if-mismatch -r - < $$patch || exit 1; \
 	done
+	python3 $(LP_SRC)/tb/gen_cases.py --out $(LP_SRC)/tests/cases > $(LP)/cases.log \
+	    || { tail -20 $(LP)/cases.log; exit 1; }
+	@test -n "$(LP_BENCH_RUNS)" || { echo "FAIL: no runs found in 2.2's generator"; exit 1; }
+	@for run in $(LP_BENCH_RUNS); do \
+	    diff -rq $(METAL_SRC)/tests/cases/$$run $(LP_SRC)/tests/cases/$$run \
+	        || { echo "FAIL: the copy's case $$run differs from 2.2's"; exit 1; }; \
+	done; echo "lp-src: the bench's $(words $(LP_BENCH_RUNS)) runs have 2.2's cases"
 	python3 scripts/metal_design.py --design $(METAL_DESIGN) --from-src $(METAL_SRC) --src $(LP_SRC) \
 	    $(addprefix --new ,$(LP_NEW_FILES)) --out $@
 
