@@ -52,6 +52,7 @@ sdc = ["flow/constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
+vars = { SHIFT_OUTPUT_NS = "30.0" }
 
 [[mode]]
 name = "mbist"
@@ -110,6 +111,28 @@ output_ns = [0.0, 10.0]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [5.0, 10.0]
+
+# The tester strobes the outputs from 10 ns after the rising edge of the 40 ns shift cycle, so those launched on that
+# edge settle within 10 ns of it. tdo and res_clk change on the falling edge and are strobed from 30 ns.
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 30.0]
+
+[[timing.port]]
+name = "ring_*_out"
+modes = ["shift"]
+output_ns = [0.0, 30.0]
+
+[[timing.port]]
+name = "res_data*"
+modes = ["shift"]
+output_ns = [0.0, 30.0]
+
+[[timing.port]]
+name = "res_frame"
+modes = ["shift"]
+output_ns = [0.0, 30.0]
 
 # scan shift at 25 MHz: the tester drives and strobes every port against core_clk
 [[timing.port]]

@@ -20,13 +20,25 @@ set_input_delay -clock core_clk -max 10.0 [get_ports {scan_in[*] scan_en}]
 set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
 # The tester changes the chain inputs from 5 ns after the rising edge, which leaves them 5 ns of hold.
 set_input_delay -clock core_clk -min 5.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # other ports, held or strobed by the tester on core_clk
 set functional_inputs [get_ports {adc_clk adc_i[*] adc_q[*] time_mark ring_clk ring_sync_in ring_data_in tck tms tdi trst_n}]
-set functional_outputs [get_ports {ring_sync_out ring_data_out res_clk res_data[*] res_frame tdo}]
 set_input_delay -clock core_clk -max 10.0 $functional_inputs
 set_input_delay -clock core_clk -min 0.0 $functional_inputs
-set_output_delay -clock core_clk -max 10.0 $functional_outputs
-set_output_delay -clock core_clk -min 0.0 $functional_outputs
+
+# The tester strobes the outputs from 10 ns after the rising edge, so those launched on it must settle within
+# 10 ns, an output delay of 30 ns. SHIFT_OUTPUT_NS gives that delay; the levels before release 3.0 were signed
+# off with 10 ns and keep it.
+if {[info exists ::env(SHIFT_OUTPUT_NS)]} {
+  set shift_output_ns $::env(SHIFT_OUTPUT_NS)
+} else {
+  set shift_output_ns 10.0
+}
+set rising_outputs [get_ports {scan_out[*] ring_sync_out ring_data_out res_data[*] res_frame}]
+set_output_delay -clock core_clk -max $shift_output_ns $rising_outputs
+set_output_delay -clock core_clk -min 0.0 $rising_outputs
+
+# tdo and res_clk change on the falling edge, 20 ns into the cycle, and are strobed from 30 ns
+set falling_outputs [get_ports {res_clk tdo}]
+set_output_delay -clock core_clk -max 10.0 $falling_outputs
+set_output_delay -clock core_clk -min 0.0 $falling_outputs

@@ -40,3 +40,8 @@ export MARK_CLOCK_CELLS =
 # stages' reset pins; recovery on those pins has 28 ns to spare in shift mode and 2 ns in func.
 export ROUTED_ECO_DELAYS = u_core.u_tap_reset_sync.stage?_q?_DFF_PN0_:RESET_B
 export ROUTED_ECO_CELL = sg13g2_dlygate4sd3_1
+
+# In shift mode the tester strobes the outputs from 10 ns after the rising edge of core_clk, so the outputs launched
+# on that edge are held to it here, in the repair behind the clock tree, the routed ECO and the hand-off views, as
+# in the level's sign-off configuration.
+export SHIFT_OUTPUT_NS = 30.0
