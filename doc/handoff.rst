@@ -145,8 +145,11 @@ two scan inputs swapped.
 
 The shift constraints assume this tester timing: ``core_clk`` at 25 MHz (40 ns), ``test_mode`` and ``rst_n`` held
 at 1, ``scan_in`` changed between 5 ns and 10 ns after a rising edge (so 5 ns of hold), ``scan_en`` changed up to
-10 ns after a rising edge, and ``scan_out`` and the other outputs strobed from 10 ns after the rising edge. The
-interface page (section Test access) states the same.
+10 ns after a rising edge, ``scan_out`` and the other outputs launched on the rising edge strobed from 10 ns after
+it, and ``tdo`` and ``res_clk``, which change at the falling edge, strobed from 30 ns after the rising edge. The
+interface page (section Test access) states the same. Release 3.0 is signed off against that window (an output
+delay of 30 ns on the outputs launched on the rising edge). Releases 1.0 to 2.2 were signed off with an output
+delay of 10 ns on every output, which lets one settle as late as 30 ns after the edge.
 
 Clock insertion and the time mark
 ---------------------------------

@@ -115,9 +115,10 @@ Clocks and phase
 ----------------
 
 ``rst_n`` is released by the station's timing unit on a ``core_clk`` edge, so all four chips of a station leave
-reset on the same edge. On that edge a 2-bit phase counter starts at 0 and counts every core cycle. The same counter
-divides ``core_clk`` by four for ``res_clk``: ``res_clk`` rises in the cycle after phase 3, so a record nibble
-changes once every four core cycles.
+reset on the same edge. The first ``core_clk`` edge at which the chip samples ``rst_n`` high starts phase 0 (the
+cycle after that edge is phase 0), and the timing unit launches ``time_mark`` on the edges that start phase 0. A
+2-bit phase counter counts every core cycle from there. The same counter divides ``core_clk`` by four for
+``res_clk``: ``res_clk`` rises in the cycle after phase 3, so a record nibble changes once every four core cycles.
 
 ``time_mark`` is sampled only when the phase counter is 3. The timing unit raises it at phase 0 and holds it for four
 cycles, so every chip samples it at the same edge. A mark is the first such sample that is 1 after a sample that was
@@ -426,7 +427,8 @@ where ``AID_GAIN`` is unsigned, the product is signed and the shift arithmetic. 
 
 is the sample's position in 1/64 chip from the start of chip ``c_j`` (0 to 127). Tap t with offset ``o`` from the
 table reads the chip ``floor((position + o) / 64)`` places from ``c_j`` (-1 to +2), which is a bit of the window, and
-gives +1 or -1.
+gives +1 or -1. A write to ``TAP_OFFSET``, ``STROBE_MODE`` or a ``STROBE_PULSE`` register takes effect from the next
+word of a block in flight.
 
 After each word, ``frac`` advances by ``8 * rate``. When the 32-bit sum carries out, the code moves on one chip: the window shifts
 by one (bit 20 takes bit 21), G1 and G2 step once and bit 23 takes the new chip value, ``chip_count`` counts up, and
@@ -541,10 +543,11 @@ fields in the order listed.
      - content
    * - header
      - 16
-     - [15:12] 0x2, [11:8] 0, [7:0] mark number: marks that produced a record since ``rst_n``, from 0
+     - [15:12] 0x2, [11:8] 0, [7:0] mark number: marks whose channels have all been taken since ``rst_n``, from 0.
+       A record cut or discarded by ``CONTROL[1]`` counts
    * - cycle
      - 32
-     - core cycle counter at the mark
+     - core cycle counter in the phase 0 cycle after the sampling edge (a multiple of four)
    * - sample
      - 32
      - synchronized sample count at the mark
@@ -578,9 +581,17 @@ fields in the order listed.
      - 32
      - sample index of the last block started
 
+The fields of a status record are read as the record is sent: the sample and block fields when their first word is
+taken for the port, and the status field's bits when its second word is taken, 16 core cycles later (its first word
+is always 0).
+
 A channel's epoch records leave in the order of its integrations. The order between channels, and between epoch,
 time-mark and status records, is free. A record that is ready leaves as soon as the port is free and never waits for
-a record of another kind to arrive.
+a record of another kind to arrive. The dump forms one epoch record at a time and reads its header, prompt and pairs
+before the record starts, so queued epoch records leave some nibbles apart (about 24 nibbles at 12 taps and 108 at
+20). At 18 taps or more, while the core processes blocks back to back (in test mode, or with ``adc_clk`` above its
+rated rate), an epoch record can pause with ``res_frame`` low and continue later. At the rated clocks every record is
+sent whole.
 
 Sample capture and buffer
 -------------------------
@@ -588,10 +599,12 @@ Sample capture and buffer
 Capture packs eight samples into a word (sample k of the word in bits 8k + 3 to 8k as I and 8k + 7 to 8k + 4 as Q)
 and writes it into a 32-block buffer. A block becomes available to the core once its last word is written. The
 capture side also keeps the 32-bit sample count, which counts every sample captured, written or dropped. The core
-reads it through a synchronizer, so ``SAMPLE_COUNT`` and the mark's sample field lag the pins by one to four samples.
+reads it through a synchronizer, so ``SAMPLE_COUNT`` and the mark's sample field lag the count of samples captured
+by zero to four samples.
 
 If the next block would overwrite a block that the core has not finished, capture drops that block, sets the sticky
-overrun flag and goes on dropping whole blocks until the core has finished every block written. It then writes
+overrun flag (once for a run of drops) and goes on dropping whole blocks until the core has finished every block
+written. It then writes
 again from the next whole block. The core tags each block with the index of its first sample: the previous block's
 index plus 64, or, when the block arrives while the core has no other block waiting, the index taken from the
 synchronized sample count. After an overrun the first block written again therefore gets its true index.
@@ -638,7 +651,9 @@ Resets
      - what it does
    * - ``rst_n`` low
      - resets every domain and every register to its reset value. Capture and datapath are then held in reset by
-       ``CONTROL`` until software clears it. The state and accumulator memories keep their contents
+       ``CONTROL`` until software clears it. The state and accumulator memories keep their contents. A write-back cut
+       by ``rst_n`` can leave a channel's words from two blocks, so software sets every channel up afresh after
+       ``rst_n``
    * - ``CONTROL[0]`` capture reset
      - clears the sample count, the buffer's write count and the drop state. While it is set the core sees no block
        available. When it is released (or the datapath reset is released) the core restarts its read count from the
@@ -717,20 +732,32 @@ An Update-DR of MBIST_CTRL with start set runs March C- on every macro in the ma
 macros are numbered 0 to 5 for the accumulator memories ACC0 to ACC5, 6 for the state memory and 7 and 8 for the
 sample buffer memories SBUF0 and SBUF1. Both ports of each sample buffer memory are tested. March C- makes ten
 accesses to every word, so a run takes at least 2,560 core cycles for each port pass over 256 words (about 5,130
-cycles with both passes). MBIST_STATUS keeps the last run's result until the next run or ``rst_n``. A BIST run overwrites the
-memories' contents, so it is run with the datapath and capture in reset and the channels set up afresh afterwards.
+cycles with both passes). MBIST_STATUS keeps the last run's result until the next run or ``rst_n``. It reads 0 after
+``rst_n``, and a run with an empty mask ends with done and pass. An Update-DR with start set while a run is busy
+starts one more run when that run ends. A BIST run overwrites the memories' contents, so it is run with the datapath
+and capture in reset and the channels set up afresh afterwards.
 
 In scan test (``test_mode`` = 1) every clock comes from ``core_clk`` and every synchronized reset follows ``rst_n``
 directly. The scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` is 1, and every clock gate is
 open while ``scan_en`` is 1. Shift runs at 25 MHz (a 40 ns ``core_clk`` cycle). The tester changes ``scan_in`` and
-``scan_en`` between 5 ns and 10 ns after a rising edge of ``core_clk`` (``scan_en`` from 0 ns), and strobes
-``scan_out`` from 10 ns after the rising edge until the next one. With ``test_mode`` at 1 and ``scan_en`` at 0 the chip works as in functional use, with
-these differences:
+``scan_en`` between 5 ns and 10 ns after a rising edge of ``core_clk`` (``scan_en`` from 0 ns). It strobes
+``scan_out`` and every other output that changes on the rising edge from 10 ns after that edge until the next one.
+``tdo`` changes on the falling edge, and ``res_clk`` (then ``core_clk``) falls there, about 20 ns into the cycle, so
+the tester strobes these two from 30 ns after the rising edge until the next one. With ``test_mode`` at 1 and
+``scan_en`` at 0 the chip works as in functional use, with these differences:
 
 * ``adc_clk``, ``ring_clk`` and ``tck`` are not used. Capture takes a sample at every ``core_clk`` edge, so blocks are
-  always waiting, and the ring and the TAP are clocked by ``core_clk`` with their functional latencies.
-* Capture is reset by ``rst_n`` alone. CONTROL bit 0 still keeps blocks from the core, and sample 0 is the one on
-  the pins at the first ``core_clk`` edge after the release.
+  always waiting, and the ring and the TAP are clocked by ``core_clk`` with their functional latencies. A ring
+  command on channel state waits for a free cycle of the state memory's port, which comes only while the sequencer
+  is idle, so software sends such commands with ``CONTROL`` bit 0 or bit 1 set. While blocks run, the command's
+  response leaves before it has been executed (a read returns the command's own data field), and no later ring
+  command is executed until it completes, which can take thousands of core cycles.
+* Capture is reset by ``rst_n`` alone, and sample 0 is the one on the pins at the first ``core_clk`` edge after the
+  release. CONTROL bit 0 still keeps blocks from the core, which skips every block written meanwhile, so capture
+  does not overrun. The first block processed after the release is the one being written then, or the one just
+  finished when the release comes within about four core cycles of its last word.
 * The ring answers a frame whose first bit arrives two cycles after the release, and the TAP leaves Test-Logic-Reset
   at the first ``tck`` (here ``core_clk``) edge after it.
-* ``res_clk`` is ``core_clk``, and a record nibble still changes once every four core cycles.
+* ``res_clk`` is ``core_clk``, and a record nibble changes at the ``core_clk`` edge that starts phase 3, once every
+  four core cycles.
+* At 18 taps or more, an epoch record can pause with ``res_frame`` low and continue later (see Result records).
