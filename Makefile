@@ -321,9 +321,10 @@ ci-flow-compact:
 
 # Release 2.1's sources differ from 1.1's by the version field, so its design file and bench run on their own; the
 # coverage and mutants of the one changed module run in its sign-off.
-# Release 3.0 in CI: its copy's design and bench checks, the gates' hand mutants, the lock-step run beside 2.2 with
-# its failing case, and the level's layout through placement with the floorplan, multicycle and equivalence checks.
-ci-lp: signoff-function-lp gate-mutants lockstep lockstep-bad ci-flow-lp
+# Release 3.0 in CI: its copy's design and bench checks and model tests, the runs of the mended defects with and
+# without the mends, the gates' hand mutants, the lock-step run beside 2.2 with its failing case, and the level's
+# layout through placement with the floorplan, multicycle and equivalence checks.
+ci-lp: signoff-function-lp lp-model-tests lp-defects lp-defects-before gate-mutants lockstep lockstep-bad ci-flow-lp
 
 ci-flow-lp:
 	$(MAKE) lp-src
@@ -480,6 +481,7 @@ include tests/version/version.mk
 include tests/power/power.mk
 include tests/lp/gate_mutants.mk
 include tests/lp/lockstep.mk
+include tests/lp/defects.mk
 include metal/layout.mk
 
 clean-flow:

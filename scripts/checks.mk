@@ -95,7 +95,8 @@ OTHER_CHECKS = insertion insertion-corners $(if $(MARK_INSERTION_slow),insertion
                mark-multicycle mark-multicycle-bad $(if $(SPARE_PITCH),id-read id-read-bad) \
                $(if $(INSERTION_START),insertion-compare insertion-compare-bad) \
                $(if $(SPARE_TAKEN),check-floorplan-taken-bad) $(if $(SLEW_PINS_MAX),slew-margin slew-margin-bad) \
-               $(if $(POWER_REPORT),power-report power-report-bad) $(if $(ROUTED_ECO_DELAYS),routed-eco-bad)
+               $(if $(POWER_REPORT),power-report power-report-bad) $(if $(ROUTED_ECO_DELAYS),routed-eco-bad) \
+               $(if $(LP_DEFECT_CHECKS),lp-defects lp-defects-before)
 checks: $(ANTENNA_CHECKS) $(OTHER_CHECKS)
 
 # The time-mark register's insertion at each corner, where the level's settings name one (MARK_INSERTION_slow, _typ

@@ -45,3 +45,6 @@ export ROUTED_ECO_CELL = sg13g2_dlygate4sd3_1
 # on that edge are held to it here, in the repair behind the clock tree, the routed ECO and the hand-off views, as
 # in the level's sign-off configuration.
 export SHIFT_OUTPUT_NS = 30.0
+
+# the runs of the RTL defects that this level mends, with and without the mends
+LP_DEFECT_CHECKS = 1
