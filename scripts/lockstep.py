@@ -524,7 +524,8 @@ def run_all(arguments):
     wall = time.monotonic() - start
 
     held = read_held(arguments.held)
-    text, short, failures, outputs_differ = report(setup, results, held, out, wall)
+    mended = read_held(arguments.mended) if arguments.mended else {}
+    text, short, failures, outputs_differ = report(setup, results, held, mended, out, wall)
     (out / "report.txt").write_text(text)
     print(short, end="")
 
@@ -541,7 +542,7 @@ def run_all(arguments):
     return 1 if failures else 0
 
 
-def report(setup, results, held, out, wall):
+def report(setup, results, held, mended, out, wall):
     static = [line.split("\t") for line in (out / "registers.tsv").read_text().splitlines()]
     widths = {row[1]: row[2] for row in static if row[0] == "compared"}
     lines = [f"Lock-step comparison of {setup['new']} (new) with {setup['ref']} (reference)",
@@ -602,10 +603,21 @@ def report(setup, results, held, out, wall):
         lines.append(f"  {unnamed} of the listed registers name no assertion yet ({HELD_PLACEHOLDER})")
     held_lines = [f"  {register}: held, {held[register]}" for register in sorted(expected & found)]
     held_at = len(lines)
+
+    # registers whose sequence a mend of 3.0 changed: their outputs are compared, their values are not
+    changed = set(mended)
+    if mended:
+        lines += [f"  mended: {len(changed)} listed, {len(changed & found)} differed"]
+        held_lines += [f"  {register}: sequence changed by {mended[register]}" for register in sorted(changed & found)]
+    for register in sorted(changed - found):
+        why = "is not a compared register" if register not in widths else "never differed"
+        lines.append(f"  {register}: listed as mended but {why}")
+        failures.append(f"mended register {register} {why}")
+    expected |= changed
     for register in sorted(found - expected):
         lines.append(f"  {register}: differs but is not in the held list")
         failures.append(f"register {register} differs but is not in the held list")
-    for register in sorted(expected - found):
+    for register in sorted(set(held) - found):
         why = "is not a compared register" if register not in widths else "never differed"
         lines.append(f"  {register}: listed as held but {why}")
         failures.append(f"held register {register} {why}")
@@ -652,6 +664,7 @@ def main():
     check = commands.add_parser("run", help="run the built lock-step bench and write report.txt")
     check.add_argument("--out", type=pathlib.Path, required=True)
     check.add_argument("--held", type=pathlib.Path, required=True, help="registers that may differ")
+    check.add_argument("--mended", type=pathlib.Path, help="registers whose sequence a mend changed, with the patch")
     check.add_argument("--jobs", type=int, default=4)
     check.add_argument("--expect-output-difference", action="store_true",
                        help="pass only when every run compared to the end and some output differed")

@@ -4,6 +4,7 @@ LOCKSTEP_REF ?= build/compact_eco1/design.json
 LOCKSTEP_NEW ?= build/lp/design.json
 LOCKSTEP_OUT ?= build/lockstep
 LOCKSTEP_HELD ?= tests/lp/held_registers.txt
+LOCKSTEP_MENDED ?= tests/lp/mended_registers.txt
 LOCKSTEP_BAD_EDIT ?= accum_strip.sv=tests/cases/lockstep/entry_gate_off.sed
 
 # the sample buffer's two-port memory as sign-off simulates it, the other macros by the kit's models
@@ -25,7 +26,11 @@ endef
 lockstep: $(LIBERTY_CELL_MODELS) $(LOCKSTEP_REF) $(LOCKSTEP_NEW)
 	@mkdir -p $(LOCKSTEP_OUT)
 	$(call lockstep_build,$(LOCKSTEP_OUT),)
-	python3 scripts/lockstep.py run --out $(LOCKSTEP_OUT) --held $(LOCKSTEP_HELD) --jobs $(THREADS)
+	python3 scripts/lockstep.py run --out $(LOCKSTEP_OUT) --held $(LOCKSTEP_HELD) --mended $(LOCKSTEP_MENDED) \
+	    --jobs $(THREADS)
+	@for patch in $$(awk '!/^#/ && NF {print $$2}' $(LOCKSTEP_MENDED) | sort -u); do \
+	    test -f $$patch || { echo "FAIL: the mended list names $$patch, which is no patch of 3.0"; exit 1; }; \
+	done; echo "lockstep: every mended register names a patch of 3.0"
 	@for label in $$(awk '!/^#/ && NF {sub(/.*\./, "", $$2); print $$2}' $(LOCKSTEP_HELD) | sort -u); do \
 	    grep -q "^ *$$label : assert property" $(LP_SRC)/rtl/*.sv \
 	        || { echo "FAIL: the held list names $$label, which is no assertion of the RTL"; exit 1; }; \
