@@ -18,6 +18,11 @@ ID_VERSION_BAD = 02
 export ROUTED_SLEW_LIMIT = 1.8
 SLEW_PINS_MAX = 0
 
+# The mend of the time-mark capture holds a second record store (1,396 flops), about 115,000 um2 of cells on the
+# fixed outline, so placement utilization is 69.7% where the gated design without it was at 65.3%.
+CHECK_UTILIZATION_MIN = 68.0
+CHECK_UTILIZATION_MAX = 71.0
+
 # spare cells: each cluster's two flops behind a clock gate of their own, held shut by a tielo with a tiehi
 # beside it, and the floorplan check's faulty cases for the gate besides release 2.1's
 export SPARE_CLOCK_GATE = 1
@@ -35,15 +40,9 @@ export SLEW_MARGIN = 30
 # 1.284 and 0.866 ns at slow, typical and fast on the run without one), and 2.1's added buf_2 made it 0.151 ns late.
 export MARK_CLOCK_CELLS =
 
-# On that layout the TAP's reset synchronizer missed removal from trst_n in shift mode at the fast corner by
-# 0.021 ns, a mode that the routed repair round does not read. The routed ECO puts one delay cell ahead of both
-# stages' reset pins; recovery on those pins has 28 ns to spare in shift mode and 2 ns in func.
-export ROUTED_ECO_DELAYS = u_core.u_tap_reset_sync.stage?_q?_DFF_PN0_:RESET_B
-export ROUTED_ECO_CELL = sg13g2_dlygate4sd3_1
-
 # In shift mode the tester strobes the outputs from 10 ns after the rising edge of core_clk, so the outputs launched
-# on that edge are held to it here, in the repair behind the clock tree, the routed ECO and the hand-off views, as
-# in the level's sign-off configuration.
+# on that edge are held to it in the repair behind the clock tree and in the hand-off views, as in the level's
+# sign-off configuration.
 export SHIFT_OUTPUT_NS = 30.0
 
 # the runs of the RTL defects that this level mends, with and without the mends
