@@ -324,7 +324,7 @@ ci-flow-compact:
 # Release 3.0 in CI: its copy's design and bench checks and model tests, the runs of the mended defects with and
 # without the mends, the gates' hand mutants, the lock-step run beside 2.2 with its failing case, and the level's
 # layout through placement with the floorplan, multicycle and equivalence checks.
-ci-lp: signoff-function-lp lp-model-tests lp-defects lp-defects-before gate-mutants lockstep lockstep-bad ci-flow-lp
+ci-lp: signoff-function-lp lp-model-tests lp-defects lp-defects-before mend-mutants gate-mutants lockstep lockstep-bad ci-flow-lp
 
 ci-flow-lp:
 	$(MAKE) lp-src

@@ -490,10 +490,11 @@ The plan of release 3.0, power recovery on the compact die by clock gating, was 
      - The sign-off draw on the 3.0 sources (26 of 30, 18 of 20; survivors below); ``make gate-mutants`` (44 of 44
        caught, in CI); CI's time on a clean clone.
 
-The sign-off draw on the 3.0 sources, run before the first layout and again in the level's recorded run, catches
-26 of 30 and 18 of 20. Its survivors are 2.2's 17, 19 and 30 (mark count bit 26, the ``scan_en`` pad, flag_word's
-OR bit 10), 2.2's survivor 8 as number 9 (a clock gate's test pin held at 1, here the flags gate's), and two in the
-control draw:
+The sign-off draw on the 3.0 sources with the five mends, in the level's recorded run, catches 26 of 30 and 18 of
+20. Its survivors are 2.2's 19 and 30 (the ``scan_en`` pad, flag_word's OR bit 10), 2.2's survivor 8 as number 9 (a
+clock gate's test pin held at 1, here the flags gate's), number 22 in the aiding product of the gain mend, and two
+in the control draw. The draw on the 3.0 sources before the mends also caught 26 of 30 and 18 of 20, with 2.2's
+survivor 17 (mark count bit 26) where the mended draw has 22.
 
 .. list-table::
    :header-rows: 1
@@ -508,6 +509,12 @@ control draw:
        simulates the mutated design as Yosys writes it, without the RTL's assertions, so ``gate_follows_enable``
        cannot answer it there. The same change on every gate's test pin is caught by that assertion in the
        project's own hand mutants (``make gate-mutants``, G43).
+   * - 22 (all)
+     - Bit 0 of one upper digit of ``AID_GAIN`` (bit 4, 8 or 12) held at 0 in the aiding product's OR chain.
+     - The runs that aid a channel all set ``AID_GAIN`` to 0xD4C7, and only bit 12 of the three is 1 there. The
+       ring and register runs write other gains with no channel running. The gain mend's own run,
+       ``aid_gain_write``, alternates 0x7FFF and 0x8000 and catches the change on each of the three digits
+       (``make mend-mutants``).
    * - 103 (control)
      - Strip 0 collar's command issue inverted.
      - The collar then sends no command to its macro during the march and commands while idle, which the macro

@@ -96,7 +96,7 @@ OTHER_CHECKS = insertion insertion-corners $(if $(MARK_INSERTION_slow),insertion
                $(if $(INSERTION_START),insertion-compare insertion-compare-bad) \
                $(if $(SPARE_TAKEN),check-floorplan-taken-bad) $(if $(SLEW_PINS_MAX),slew-margin slew-margin-bad) \
                $(if $(POWER_REPORT),power-report power-report-bad) $(if $(ROUTED_ECO_DELAYS),routed-eco-bad) \
-               $(if $(LP_DEFECT_CHECKS),lp-defects lp-defects-before)
+               $(if $(LP_DEFECT_CHECKS),lp-defects lp-defects-before mend-mutants)
 checks: $(ANTENNA_CHECKS) $(OTHER_CHECKS)
 
 # The time-mark register's insertion at each corner, where the level's settings name one (MARK_INSERTION_slow, _typ

@@ -204,6 +204,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models for the build")
     parser.add_argument("--verilator", required=True, help="Verilator command and options, without jobs")
     parser.add_argument("--start", default="", help="plusargs that go ahead of each run's own")
+    parser.add_argument("--more-runs", nargs="*", default=[], help="runs of the bench beyond the design file's")
     parser.add_argument("--jobs", type=int, default=4, help="mutants built and run at once")
     parser.add_argument("--build-threads", type=int, default=2, help="threads of each mutant's build")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for one run")
@@ -216,6 +217,8 @@ def main():
         if not any(pathlib.Path(name).parent.resolve() == args.rtl.resolve() for name in design["files"]):
             raise TableError(f"no RTL file of {args.design} lies in {args.rtl}")
         runs = bench_runs(design["bench"])
+        for name in args.more_runs:
+            runs[name] = [f"+test={name}"]
         for mutant in mutants:
             unknown = [name for name in mutant["runs"] if name not in runs]
             if unknown:

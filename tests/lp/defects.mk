@@ -54,3 +54,16 @@ lp-defects-before: $(LP_DESIGN) $(LIBERTY_CELL_MODELS) $(LP_DEFECT_TABLE)
 	        echo "lp-defects-before: $$run fails without the mend: $$(grep -m1 -F -- "$$symptom" $$log)"; \
 	    else tail -5 $$log; echo "FAIL: $$run did not fail with \"$$symptom\" without the mend"; status=1; fi; \
 	done < $(LP_DEFECT_TABLE); exit $$status
+
+# Hand mutants of the mends that the sign-off draw left alive, each caught by the runs that its entry names
+MEND_MUTANTS ?= $(LP)/mend_mutants
+MEND_MUTANT_TABLE ?= tests/cases/mend_mutants.txt
+
+.PHONY: mend-mutants
+
+mend-mutants: $(LP_DESIGN)
+	@$(metal_cell_models)
+	python3 scripts/floor_mutants.py --table $(MEND_MUTANT_TABLE) --out $(MEND_MUTANTS) --design $(LP_DESIGN) \
+	    --rtl $(LP_SRC)/rtl --models $(METAL_CELL_MODELS) $(SRAM_MODELS) --verilator "$(VERILATE)" \
+	    --start "$(FLOOR_MUTANT_START)" --jobs $(GATE_MUTANT_JOBS) --build-threads $(FLOOR_BUILD_THREADS) \
+	    --more-runs $(LP_DEFECT_RUNS)
