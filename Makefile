@@ -182,7 +182,8 @@ $(FINAL)/sealring.gds: $(RESULTS)/6_final.def
 	    || { cat $(FINAL)/sealring.log; exit 1; }
 
 $(FINAL)/$(TOP).gds: $(RESULTS)/6_final.gds $(FINAL)/sealring.gds flow/finish/fill.py
-	@$(call timed,fill,klayout -b -r flow/finish/fill.py -rd input=$< -rd seal=$(FINAL)/sealring.gds -rd feol=$(FEOL_FILL) -rd output=$@ \
+	@$(call timed,fill,klayout -b -r flow/finish/fill.py -rd input=$< -rd seal=$(FINAL)/sealring.gds -rd feol=$(FEOL_FILL) \
+	    $(if $(FILL_METAL_MARGIN),-rd metal_margin=$(FILL_METAL_MARGIN)) -rd output=$@ \
 	    > $(FINAL)/fill.log 2>&1 || { tail -20 $(FINAL)/fill.log; exit 1; })
 	tail -1 $(FINAL)/fill.log
 

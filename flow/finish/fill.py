@@ -172,6 +172,8 @@ def free_of(name, margin):
 # thin everywhere and are filled so all over. On Metal3 to Metal5 the pad ring's band is dense already, and
 # there 2 um squares 1.2 um apart keep each layer under the 60% limit over the die. Metal4 and Metal5 have
 # the most room over the macros and take only the larger squares, further apart, in the core.
+# metal_margin keeps fill that far from the layer's wires and pins, 0.45 um unless the level sets it.
+metal_margin = float(globals().get("metal_margin", "0.45"))
 upright = {"Metal1": False, "Metal2": True, "Metal3": False, "Metal4": True, "Metal5": False}
 core_region = db.Region(core)
 trans = shapes("TRANS").sized(um(1.0))
@@ -179,7 +181,7 @@ for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
     blocked = shapes(name, NOFILL) + shapes("NoMetFiller") + trans + pad_ring
     if name != "Metal5":
         blocked += macros
-    free = (free_of(name, 0.45) & inside) - blocked
+    free = (free_of(name, metal_margin) & inside) - blocked
     target = layer(name, FILLER)
     bar = (1.0, 4.6) if upright[name] else (4.6, 1.0)
     dense = ((4.6, 4.6, 0.45), (2.0, 2.0, 0.45), (*bar, 0.45), (1.0, 1.0, 0.45))
