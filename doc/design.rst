@@ -880,17 +880,20 @@ Release 3.0: power recovery on the compact die
 
 Release 2.2 draws 62.32 mW on the workload at typical, and half of it is the clock pins of registers on the ungated
 core clock, which load every cycle whether or not they take data. Release 3.0 is a base-layer revision of the
-compact die that clocks each of those register groups only in the cycles in which it takes data. The function,
-registers, records, ports and ``ID`` (0x03) are 2.2's, on the same outline, pads and pad order. It is the level
-``corr_chip_compact_lp``, laid out anew on 2.1's floorplan, and the four levels before it are rebuilt unchanged.
+compact die that clocks each of those register groups only in the cycles in which it takes data, and it mends five
+defects that every earlier release takes from 1.0's RTL. The registers, records, ports and ``ID`` (0x03) are 2.2's,
+on the same outline, pads and pad order. It is the level ``corr_chip_compact_lp``, laid out anew on 2.1's floorplan,
+and the four levels before it are rebuilt unchanged.
 
 Sources
 ~~~~~~~
 
-The copy in ``build/lp/src`` (``make lp-src``) is 2.2's whole copy, RTL, bench, model, model tests and cases, with
-the patches in ``lp/`` applied to the RTL alone. A patch that names a file outside ``rtl/`` stops the build, so the
-bench, model, cases and memory model that judge the level are 2.2's. The copy has its own design file and its own
-synthesis in ``build/compact_lp/synth``. The floor register of 2.2 is an ordinary register of the RTL here, so the
+The copy in ``build/lp/src`` (``make lp-src``) is 2.2's copy of the RTL, bench, model and model tests with the
+patches in ``lp/``. ``lp/bench.patch`` adds the bench runs, model rule and model test of the mends and may touch
+nothing else, and every other patch touches the RTL alone. The copy's generator writes the cases, and eleven of the
+bench's 12 runs must get exactly 2.2's. ``time_mark`` makes its second mark one block earlier, while the first is
+still being taken, because 2.2's run expected the drop that the mark mend removes. The copy has its own design file
+and its own synthesis in ``build/compact_lp/synth``. The floor register of 2.2 is an ordinary register of the RTL here, so the
 flow makes it a scan flop and 2.2's scan gap closes.
 
 Gating by group
@@ -974,26 +977,73 @@ since a macro's output holds between reads. The other gated registers hold where
 reads. A gate near the root sees its clock early, so the enables come from registers or from a compare of
 registered state, and their setup at the gates is among the paths that sign-off times.
 
+Mends
+~~~~~
+
+Each mend is a patch of its own (``lp/mend_*.patch``), and each has a bench run that fails on the RTL without it
+(``make lp-defects lp-defects-before``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - cause
+     - mend
+     - run
+   * - a channel set up afresh while its last record waits overwrites that record
+     - the first block after an enable took its bank from word 3 as stored, and only the bank flip looked at the
+       channel's pending dump
+     - a first block takes the other bank while the dump has yet to read the channel's handed bank (the dump's
+       ``pending_bank_q`` is brought to the channel state unit). No register is added
+     - ``rebank_pending``
+   * - an ``AID_GAIN`` write meeting a block mixes the gain's digits
+     - the aiding product read one 4-bit digit of the live register in each of four steps
+     - the upper three digits are copied when the low digit is used, 12 flops on the product gate
+     - ``aid_gain_write``
+   * - ``CONTROL[1]`` during a write-back leaves words from two blocks
+     - the datapath reset cleared the write-back's valid flag and word count
+     - a write-back that has begun runs to its last word, and none begins while the reset is set
+     - ``reset_writeback``
+   * - a disable just after the state fetch starts a new integration
+     - the prefetch decided on the slot from the enable, and the entry load five cycles later read ``started_q``,
+       which the disable had cleared
+     - ``started_q`` of a channel is held while its enabled fetch is in flight, so the block joins the running
+       integration
+     - ``disable_at_fetch``
+   * - a mark captured while the previous record leaves is dropped
+     - the capture went back to idle only when the record's last word was handed to the framer, and its one store
+       held that record's words until then
+     - two record stores of 16 entries of 80 bits with their counts, reference and mask: one takes a mark while
+       the other's record is sent, and a mark is accepted once the previous record's second word has been taken
+       (its first nibble is then on the port). 1,396 flops, behind the stores' existing gates, enabled by side
+     - ``mark_while_sending``
+
+The second record store is the one large cost, about 115,000 um2 with its logic, so placement utilization on the
+fixed outline is 69.7%, against 65.3% for the gated design without the mends. The same causes were looked for
+elsewhere. ``AID_CENTER`` is taken in one cycle, and ``TAP_OFFSET`` and the strobe registers are read whole for each
+word, as the interface page states. The status record frees its request when it starts, so a request while it is
+sent is queued. A write-back cut by ``rst_n`` can still leave words from two blocks, which the interface page tells
+software to set up afresh.
+
 Time mark and the routed ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At 2.1 the clock-tree stage put one ``buf_2`` ahead of the time-mark register's clock pin, so that it latches the
-mark at 1.1's instant. The gated tree of 3.0 reaches that register's leaf later, and with the buffer the register
-was clocked 0.151 ns (slow) and 0.116 ns (typical) after 1.1's instant, outside the 0.1 ns rule. Release 3.0 adds no
-cell there (``MARK_CLOCK_CELLS`` empty in the level's settings): the register's clock arrives at 2.012, 1.284 and
-0.866 ns at slow, typical and fast, against 1.1's 2.008, 1.250 and 0.809 ns.
+mark at 1.1's instant. The gated tree of 3.0 reaches that register's leaf later, and with the buffer the first 3.0
+layout clocked it 0.151 ns (slow) and 0.116 ns (typical) after 1.1's instant, outside the 0.1 ns rule. Release 3.0
+adds no cell there (``MARK_CLOCK_CELLS`` empty in the level's settings): the register's clock arrives at 1.996,
+1.261 and 0.835 ns at slow, typical and fast, against 1.1's 2.008, 1.250 and 0.809 ns.
 
-That layout missed removal from ``trst_n`` into the TAP's reset synchronizer in shift mode at the fast corner by
-0.021 ns. In test mode the synchronizer is clocked by ``core_clk`` through its whole tree and the TAP clock mux
-(0.82 ns at fast), while the tester may change ``trst_n`` at the clock edge. The repair behind the clock tree pads
-that path in shift mode, but the routed repair round reads the functional mode alone, and the routed wires took the
-last 0.02 ns. A scripted ECO stage on the routed database (``flow/eco/routed_delay.tcl``, run for a level that
-lists ``ROUTED_ECO_DELAYS``) puts one ``sg13g2_dlygate4sd3_1`` ahead of both stages' reset pins, legalizes it with
-every other cell locked, routes the touched nets again and puts the fill back. On the router's extraction the pins'
-worst removal slack at fast went from 0.000 to +0.247 ns. Their recovery has 28 ns to spare in shift mode and 2 ns in
-the functional mode, and the cell only delays an asynchronous reset by a few tenths of a nanosecond. The stage stops
-before it changes the layout on a pattern that matches no register or on pins that lie on more than one net
-(``make routed-eco-bad``).
+The 3.0 layout before the mends, without that buffer, missed removal from ``trst_n`` into the TAP's reset
+synchronizer in shift mode at the fast corner by 0.021 ns. In test mode the synchronizer is clocked by
+``core_clk`` through its whole tree and the TAP clock mux, while the tester may change ``trst_n`` at the clock
+edge, and the routed repair round reads the functional mode alone. A scripted ECO stage on the routed database
+(``flow/eco/routed_delay.tcl``, run for a level that lists ``ROUTED_ECO_DELAYS``) mended it there with one
+``sg13g2_dlygate4sd3_1`` ahead of both stages' reset pins, legalized with every other cell locked, the touched nets
+routed again and the fill put back. It stops before it changes the layout on a pattern that matches no register or
+on pins that lie on more than one net (``make routed-eco-bad``). The mended layout has +0.339 ns there before any
+ECO on the router's extraction and +0.336 ns in sign-off, so the level lists no delays and the stage takes no part in
+its build or in CI. It runs at commit 4d3bc9c.
 
 Power intent and its checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1014,5 +1064,7 @@ The RTL states the power intent in assertions that the locked bench runs:
 ``make lockstep`` runs the 3.0 RTL beside 2.2's under the bench's 12 runs and compares every output in every cycle
 and every register of the same name at every core clock edge. It is a simulation over those runs, not a proof. The
 outputs agree in every run, and 182 registers hold where 2.2 loaded a value. They must equal the list in
-``tests/lp/held_registers.txt``, and each entry names the assertion above that covers it. ``make gate-mutants``
+``tests/lp/held_registers.txt``, and each entry names the assertion above that covers it. Four registers of the
+time-mark capture's sending sequence differ between records because the mark mend changed that sequence. They are
+listed with the mend in ``tests/lp/mended_registers.txt``. ``make gate-mutants``
 holds each new gate's enable and test enable at 1 and each enable at 0 (43 mutants), and each is caught.

@@ -456,9 +456,10 @@ metal", rows ``corr_chip_compact_eco1`` of ``runs/signoff.csv``). Every figure n
 Release 3.0, the gated compact die
 ----------------------------------
 
-Release 3.0 is a base-layer revision of the compact die at the level ``corr_chip_compact_lp``: 2.2's function,
-registers, records, ports and ``ID`` (0x03) on the same outline, pads and pad order, laid out anew with clock gates
-on the register groups that idle. A package or board made for 2.x takes it unchanged. ``make signoff`` builds it
+Release 3.0 is a base-layer revision of the compact die at the level ``corr_chip_compact_lp``: 2.2's registers,
+records, ports and ``ID`` (0x03) on the same outline, pads and pad order, laid out anew with clock gates on the
+register groups that idle and with the five defects of section "Defects of releases 1.0 to 2.2" mended. A package or
+board made for 2.x takes it unchanged. ``make signoff`` builds it
 after 2.2 and collects its views in ``build/handoff-compact_lp``, with ``spare_cells.txt``.
 
 Spare cells and their clock gates
@@ -478,8 +479,8 @@ and only where a flop of that cluster is listed as taken.
 Figures
 ~~~~~~~
 
-From the release run at 4ea522a, routed DEF 1da7a0a6 (run records "Release 3.0: power recovery by clock gating"
-and "Release 1.0 run", section Release 3.0; rows ``corr_chip_compact_lp`` of ``runs/signoff.csv``):
+From the level's recorded run at 6b2df0b and its project checks, routed DEF 87f702df (run record "Release 3.0
+mended: five RTL defects and the shift output window"; rows ``corr_chip_compact_lp`` of ``runs/signoff.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -487,20 +488,63 @@ and "Release 1.0 run", section Release 3.0; rows ``corr_chip_compact_lp`` of ``r
    * - figure
      - release 3.0
    * - workload power at typical (estimate)
-     - 47.12 mW (2.2: 62.32 mW)
+     - 47.47 mW (2.2: 62.32 mW)
    * - setup and hold, every mode and corner
-     - +0.014 ns (recovery, ``rst_n`` into collar 0) and +0.003 ns (shift, ``tms``)
-   * - insertion, worst, slow / typ; time-mark register
-     - 2.464 / 1.532 ns; 2.012 / 1.284 / 0.866 ns at slow / typ / fast, within 0.1 ns of 1.1's
+     - +0.432 ns (an adder-tree path) and +0.117 ns (a state memory input)
+   * - shift outputs launched on the rising edge, output delay 30 ns
+     - +1.601 ns (``res_data[3]``, slow)
+   * - insertion, worst, slow; time-mark register
+     - 2.306 ns; 1.996 / 1.261 / 0.835 ns at slow / typ / fast, within 0.1 ns of 1.1's
    * - drop and current density at 1.25 times
-     - 2.63 / 2.66 mV typical, 2.97 / 3.01 mV fast; 24.7% of the limit
+     - 2.62 / 2.57 mV typical, 2.96 / 2.90 mV fast; 29.5% of the limit
+   * - placement utilization
+     - 69.7% (the second time-mark record store is about 115,000 um2 of cells)
    * - scan chains; BIST; ``ID``
-     - 4,047 and 4,045 flops, 0 mismatches; pass, ACC3 named when stuck; 0x4D43030C
+     - 4,751 and 4,750 flops, 0 mismatches; pass, ACC3 named when stuck; 0x4D43030C
 
-The 3.0 layout has one cell from the routed ECO stage: ``eco_delay_121013``, an ``sg13g2_dlygate4sd3_1``
-ahead of the reset pins of the TAP's reset synchronizer, put in by the routed ECO stage for removal in shift mode
-(design notes, "Time mark and the routed ECO"). A metal-only change of 3.0 keeps it, and its routed-ECO list
-(``ROUTED_ECO_DELAYS``) belongs to the base layers.
+The 3.0 layout has no cell from the routed ECO stage.
+
+Defects of releases 1.0 to 2.2
+------------------------------
+
+Releases 1.0 to 2.2 depart from the interface page in five cases, all in RTL that every release takes from 1.0.
+They stay as built. Release 3.0 mends each at its cause, and the 3.0 bench has a run for each that fails on the RTL
+without the mend (``make lp-defects lp-defects-before``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - input that shows it
+     - what comes out
+     - 3.0 run
+   * - a channel set up afresh while its last record waits overwrites that record
+     - the channel disabled, its four words written with ``first_block`` set and the record's bank, and enabled
+       again, before the dump has read the record
+     - the waiting record keeps its header but carries the new integration's sums
+     - ``rebank_pending``
+   * - an ``AID_GAIN`` write meeting a block gives that block a gain of mixed digits
+     - a write to ``AID_GAIN`` while blocks run with aiding on
+     - the code advances by the rate of a gain made of the new upper digits and the old lower ones, and the error
+       stays in the code phase
+     - ``aid_gain_write``
+   * - ``CONTROL[1]`` during a write-back leaves a channel's words from two blocks
+     - datapath reset set while blocks run
+     - one channel's word 0 from the block just processed and words 1 to 3 from the block before
+     - ``reset_writeback``
+   * - a disable just after a channel's state fetch starts a new integration
+     - a ``CHANNEL_ENABLE`` write that takes effect in the five cycles between the state prefetch and the load of
+       word 3
+     - the block replaces the running bank's accumulators as the first block of a new integration
+     - ``disable_at_fetch``
+   * - a mark captured while the previous mark's record is leaving is dropped
+     - a mark after the previous mark record's first nibble has left, before its last
+     - the mark is dropped and sets the mark dropped flag
+     - ``mark_while_sending``
+
+In shift mode the sign-off of releases 1.0 to 2.2 held the outputs launched on the rising edge to an output delay of
+10 ns, which lets them settle up to 30 ns after the edge, later than the tester's strobe at 10 ns (section Scan).
+Release 3.0 is signed off against the strobe.
 
 Known weaknesses and open items
 -------------------------------
@@ -530,6 +574,7 @@ The README lists them, and at this release they are:
 * The check of a floor write that meets a dump (``+test=max_rate``) was timed to land inside one channel's metric
   steps by trying write times. Should the dump timing move, the run still passes with either outcome, but it no
   longer shows that one record takes one value for all its flags.
-* At release 3.0 the margins are thin: recovery from ``rst_n`` into BIST collar 0 at +0.014 ns (slow corner) and
-  hold of ``tms`` into the TAP state in shift mode at +0.003 ns (fast corner). The lock-step comparison with 2.2 is a
-  simulation over the bench's 12 runs, not a proof.
+* At release 3.0 the lock-step comparison with 2.2 is a simulation over the bench's 12 runs, not a proof. The
+  mends' runs are the project's own and not among the sign-off bench's 12. Placement utilization is 69.7%, above
+  the 64% to 66% that 3.0 was planned at, because of the second time-mark record store, and the metal fill keeps
+  0.30 um from the wires to reach the Metal2 densities.

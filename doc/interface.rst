@@ -178,8 +178,9 @@ of a floor of 0. Releases 2.0 and 2.1 have the function of release 1.1 and read 
 version is set in metal: each of its bits comes from a tie cell, so a later mask revision that changes only metal
 layers can give the chip a new version. Release 2.2 is such a revision. It reads version 0x03 and sends the floor
 decision of each record in bit 15 of the record's flags (see Metrics); nothing else changes. Release 3.0 reads as
-release 2.2 in every register, record and port, version 0x03 included; it differs only inside, in clock gating that
-lowers the power, so station software needs nothing new for it.
+release 2.2 in every register, record and port, version 0x03 included, so station software needs nothing new for
+it. Inside, it adds clock gating that lowers the power, and it mends five defects in which releases 1.0 to 2.2 depart
+from this page. The hand-off notes (section Defects of releases 1.0 to 2.2) list them with the inputs that show them.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +384,11 @@ and 3 from a PRN and a chip index. A chip value of 0 maps to +1 and a value of 1
 Software writes word 3 as 0 except for ``first_block`` = 1 when it sets a channel up. The chip also starts a new
 integration on the first block after a channel is enabled, whatever word 3 says: ``first_block`` is set,
 ``block_count`` and ``epoch_pending`` are cleared, ``start_phase`` and ``start_epoch`` take the code phase and epoch
-count at the start of that block, and ``bank`` is kept. A disabled channel starts no integration and hands nothing to
-the dump. A record handed to the dump before the channel was disabled is still sent.
+count at the start of that block, and ``bank`` is kept unless the dump has yet to read the record of that bank, in
+which case the integration runs in the other bank. A disabled channel starts no integration and hands nothing to
+the dump. A disable that takes effect while the chip fetches the channel's state for a block either leaves that
+block out or processes it as part of the running integration. A record handed to the dump before the channel was
+disabled is still sent.
 
 Signal processing
 -----------------
@@ -660,9 +664,10 @@ Resets
        write count, so no stale or half-written block is read
    * - ``CONTROL[1]`` datapath reset
      - stops the sequencer, channel processing, dumps, metrics, time-mark snapshots and the result framer. Records
-       not yet sent are discarded, and a record in flight ends at once with ``res_frame`` low. Registers and the
-       ring are unaffected, and ring writes to channel state go straight into the memory. When it is released, every
-       enabled channel starts a new integration on the first block processed
+       not yet sent are discarded, and a record in flight ends at once with ``res_frame`` low. A write-back of
+       channel state that has begun is completed, so each channel's four words come from one block boundary.
+       Registers and the ring are unaffected, and ring writes to channel state go straight into the memory. When it
+       is released, every enabled channel starts a new integration on the first block processed
    * - ``trst_n`` low
      - resets the JTAG TAP alone, to Test-Logic-Reset with IDCODE selected
 

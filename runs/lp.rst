@@ -9,7 +9,9 @@ signoff-level LEVEL=corr_chip_compact_lp SIGNOFF_ARGS=--record THREADS=8 SIGNOFF
 time-mark register's match with 1.1 (section Time mark). The released layout (routed DEF 1da7a0a6) has no added
 clock cell at the time-mark register and a routed ECO stage; its figures were recorded again at 4d235e4, and it was
 signed off in the release runs (``runs/release.rst``, section Release 3.0). Figures below name their run; power
-figures are from the first recorded run unless said otherwise, and the release layout's total is 47.12 mW.
+figures are from the first recorded run unless said otherwise, and the release layout's total is 47.12 mW. Release
+3.0 was later mended and laid out once more (run record "Release 3.0 mended: five RTL defects and the shift output
+window"), and that record gives the layout's figures now.
 
 Power
 -----

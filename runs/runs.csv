@@ -52,3 +52,6 @@ lp_slew_1.8,routed repair of 3.0 with the slew held to 1.8 ns and repaired to 70
 lp_record,sign-off of corr_chip_compact_lp (recorded),0.221,0.000,0.018,0,0,969907,SIGNOFF PASS (31) at 67de0fe; power 47.17 mW (2.2: 62.32); routed DEF a132a197; time-mark register 2.159 / 1.366 ns at slow / typ (rule 0.1 ns from 2.008 / 1.250) failed; every other project check passes
 lp_mark_unbuffered,3.0 without the time-mark buffer,,,,,,,mark 2.012 / 1.284 / 0.866 ns within the rule; removal of trst_n in shift missed by 0.021 ns at fast; hold margins 0.2 and 0.17 ns missed setup or recovery into collar 0 by 0.06 ns
 lp_mark_eco,3.0 without the time-mark buffer and with the routed ECO's delay cell on the TAP reset synchronizer,0.014,0.000,0.003,,,968853,sign-off slack and electrical pass on routed DEF 1da7a0a6 (4d235e4); removal trst_n in shift at fast 0.000 -> +0.247 ns on the router's extraction; mark 2.012 / 1.284 / 0.866 ns; figures recorded again; 47.12 mW
+lp_mended,layout of 3.0 with the five mends and the shift outputs at 30 ns (6b2df0b),0.432,0.000,0.117,0,0,1082640,routed DEF 87f702df; utilization 69.7% at placement; no routed ECO (removal +0.339 ns at fast before it); shift outputs +1.601 ns
+lp_mended_record,sign-off of corr_chip_compact_lp (recorded) on the mended layout,0.432,0.000,0.117,0,2,1082640,SIGNOFF FAIL at 6b2df0b: 30 passed; DRC M2.j (Metal2 34.37% of the die) and M2Fil.h (21.4% in one 800 um window); power 47.47 mW; every project check passed
+lp_fill_030,fill 0.30 um from the wires on the mended layout,,,,,,,Metal2 36.38% of the die and 26.9% in the thinnest 800 um window (KLayout); Metal1 47.25%; Metal3 47.53%

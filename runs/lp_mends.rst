@@ -1,0 +1,148 @@
+Release 3.0 mended: five RTL defects and the shift output window
+===============================================================
+
+Release 3.0 took five defects from 1.0's RTL, and its shift-mode constraints let the outputs settle later than
+the tester strobes them. Each defect is mended at its cause in a patch of the 3.0 copy (design notes, section
+"Mends"), each has a bench run that fails without its mend, and the level was laid out once more from synthesis.
+The runs below were made in the working checkout on this machine. Figures name their run.
+
+Defects
+-------
+
+``make lp-defects`` builds the bench on the mended copy and ``make lp-defects-before`` on a copy made without the
+mend patches (bench and model patch kept). Each run is short (0.5 to 3.2 ms of chip time). Without the mends each
+fails with its own symptom, which the check must find in the log::
+
+    rebank_pending      BENCH FAIL at 394.009 us: epoch record 0 of channel 14 does not match
+    aid_gain_write      BENCH FAIL at 401.888 us: mark 1 channel 1: phase d581a5c7 code cf91745a epoch 000b,
+                        expected d581a5c7 cf91745b 000b
+    reset_writeback     BENCH FAIL at 575.700 us: channel 10: state words read back are not the state at the
+                        start of any one block from 9
+    disable_at_fetch    BENCH FAIL at 571.420 us: channel 12: state words read back are not the state at the
+                        start of any one block from 7
+    mark_while_sending  BENCH FAIL at 351.967 us: mark 1, made 40 core cycles after a time-mark record started on
+                        the port, gave no record
+
+With the mends all five end in BENCH PASS. A table that expects a symptom the log does not hold makes the check
+fail. The three channel-state runs were also built with one mend at a time, and each passed only with its own.
+
+* ``rebank_pending`` follows the defect report: all 16 channels hand a one-block integration of bank 0 to the
+  dump, and channel 14 is set up afresh in bank 0 while its record waits. Before the mend word 3 read back bank 0
+  and the record carried the new sums. After it the new integration runs in bank 1 and the record is the handed one.
+  The model takes the same rule, and its new model test fails on the unchanged model.
+* ``aid_gain_write`` runs 16 channels at a carrier offset for which gains 0x7FFF and 0x8000 give the same rate while
+  any mix of their digits is at least 15 away, and alternates the two in 30 ring writes while blocks run. Before the
+  mend six channels' code phases in the next mark record were off.
+* ``reset_writeback`` sets ``CONTROL[1]`` four times while blocks run and reads every channel's words back. Before
+  the mend two of the four left a channel with words from two blocks.
+* ``disable_at_fetch`` disables all channels at six offsets into a block. Before the mend two of them fell in the
+  five-cycle window and started a new integration (``block_count`` 1). After it those blocks join the running
+  integration.
+* ``mark_while_sending`` makes second marks 40 and 8 core cycles after a record's first nibble with 16 channels,
+  and 40, 76 and 92 cycles after it with none, and checks every record in full.
+
+2.2's ``time_mark`` run expected a mark 92 core cycles after the first record's first nibble to be dropped, and
+failed on the mended RTL ("time-mark record 11 with no mark outstanding"). In the 3.0 copy that mark comes one
+block earlier, while the first mark is still being taken, so the run still shows a dropped mark and its flag. The
+other 11 runs keep 2.2's cases, which ``make lp-src`` compares.
+
+Function checks on the mended copy
+----------------------------------
+
+* The sign-off bench's 12 runs: 18 of 18 items in ``make signoff-function-lp``.
+* ``make lockstep`` beside 2.2: outputs equal in all 12 runs, the 182 held registers as listed, and four
+  registers of the mark capture's sending sequence that differ between records, listed with ``lp/mend_mark.patch``.
+  A list that names a register which never differs fails.
+* ``make gate-mutants``: 44 of 44 caught. The copy's model tests: 129 passed.
+* The sign-off draw (recorded run below): 26 of 30 and 18 of 20. The new survivor 22 holds bit 0 of one upper
+  ``AID_GAIN`` digit at 0 in the aiding product. The bench's aiding runs use 0xD4C7, in which only bit 12 of bits 4,
+  8 and 12 is set. ``make mend-mutants`` holds that bit at 0 on each digit in turn, and ``aid_gain_write`` catches
+  all three. A comment-only mutant on the same path is reported as the survivor.
+
+Layout
+------
+
+The flow's layout at ``LEVEL=corr_chip_compact_lp`` ran from synthesis to GDS in about four minutes (routed DEF
+87f702df). Synthesis gave 41,657 cells against 39,820 before the mends.
+
+* Placement utilization is 69.7% (cells 997,138 um2, macros 802,106 um2, core 2,580,168 um2) against 65.3% before,
+  above the 64% to 66% that 3.0 was planned at. The second record store of the mark mend is about 115,000 um2 of
+  it. The accumulator channels are at 64.4%, 64.0% and 65.2% at placement, under 70%. The global route left 1,639
+  gcell edges over the adjusted capacity and none short of real tracks, and the detailed route ended with 0
+  violations.
+* The routed ECO stage of the first 3.0 layout, which put a delay cell ahead of the TAP reset synchronizer, found
+  removal at +0.339 ns at the fast corner before changing anything (router's extraction), so the level no longer
+  runs it. The stage and its failing cases stay in the tree.
+* In shift mode the outputs launched on the rising edge now have an output delay of 30 ns. The worst,
+  ``res_data[3]`` at the slow corner, has +1.601 ns (sign-off's slack check, ``--only
+  slack,electrical,clocks,constrained,sdc``, which passed).
+
+Recorded run and fill
+---------------------
+
+``make signoff-level LEVEL=corr_chip_compact_lp SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_THREADS=10`` at 6b2df0b
+passed 30 checks and failed one, the DRC with the extra rules (2,184 s)::
+
+    fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+    fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+
+Read with KLayout on that GDS, Metal2 covered 34.37% of the die and 21.4% of the thinnest 800 um window (windows
+stepped by 200 um). The fill kept 0.45 um from the wires and so needs a 1.9 um gap, and the mended design's denser
+cells bring more Metal2 wires into the core. The 3.0 level now keeps metal fill 0.30 um from the wires (Metal2's
+spacing is 0.21 um), which gives Metal2 36.38% over the die and 26.9% in the thinnest window, Metal1 47.25% and
+Metal3 47.53%. The recorded figures do not depend on the fill. Every project check of that run passed.
+
+Worst paths of the recorded run::
+
+    func setup, binding corner slow_1p08V_125C
+      u_core.g_wipeoff[5].u_lane.mixed_i[0] -> u_core.g_tree[8].u_tree_i.quad_sum_q[1][8]  slack 0.432 ns
+    func hold, binding corner fast_1p32V_m40C
+      u_core.u_config.command_address_q[0] -> u_core.u_state.u_ram.u_macro  slack 0.117 ns
+
+The gates' enables (``make gate-paths``) have at least 1.332 ns of setup, the worst at strip 2's add gate.
+
+Against the first 3.0 layout
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0 before the mends (routed DEF 1da7a0a6)
+     - 3.0 mended (routed DEF 87f702df)
+   * - workload power at typical (estimate)
+     - 47.12 mW
+     - 47.47 mW (time-mark capture 0.62 mW, 2.2: 0.49)
+   * - synthesized cells; cell area
+     - 39,820; 968,853 um2
+     - 41,657; 1,082,640 um2
+   * - placement utilization
+     - 65.3%
+     - 69.7%
+   * - design clock gates
+     - 77
+     - 80
+   * - wire
+     - 3.582 m
+     - 3.745 m
+   * - setup (OCV), hold, every mode
+     - +0.014 ns / +0.003 ns
+     - +0.432 ns / +0.117 ns
+   * - insertion, worst; time-mark register, slow / typ / fast
+     - 2.464 ns; 2.012 / 1.284 / 0.866 ns
+     - 2.306 ns; 1.996 / 1.261 / 0.835 ns (-0.012 / +0.011 / +0.026 from 1.1's)
+   * - drop at 1.25 times, typical / fast; current density
+     - 2.63 / 2.66 and 2.97 / 3.01 mV; 24.7%
+     - 2.62 / 2.57 and 2.96 / 2.90 mV; 29.5% (a Metal1 cell pin, fast)
+   * - scan chains
+     - 4,047 and 4,045 flops
+     - 4,751 and 4,750 flops, 0 mismatches
+   * - routed ECO cells
+     - 1
+     - none
+   * - shift outputs launched on the rising edge
+     - output delay 10 ns
+     - output delay 30 ns, +1.601 ns
+   * - mutants, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
