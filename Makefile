@@ -183,7 +183,7 @@ $(FINAL)/sealring.gds: $(RESULTS)/6_final.def
 
 $(FINAL)/$(TOP).gds: $(RESULTS)/6_final.gds $(FINAL)/sealring.gds flow/finish/fill.py
 	@$(call timed,fill,klayout -b -r flow/finish/fill.py -rd input=$< -rd seal=$(FINAL)/sealring.gds -rd feol=$(FEOL_FILL) \
-	    $(if $(FILL_METAL_MARGIN),-rd metal_margin=$(FILL_METAL_MARGIN)) -rd output=$@ \
+	    $(if $(FILL_SHAPED),-rd shaped=$(FILL_SHAPED)) -rd output=$@ \
 	    > $(FINAL)/fill.log 2>&1 || { tail -20 $(FINAL)/fill.log; exit 1; })
 	tail -1 $(FINAL)/fill.log
 

@@ -172,8 +172,9 @@ def free_of(name, margin):
 # thin everywhere and are filled so all over. On Metal3 to Metal5 the pad ring's band is dense already, and
 # there 2 um squares 1.2 um apart keep each layer under the 60% limit over the die. Metal4 and Metal5 have
 # the most room over the macros and take only the larger squares, further apart, in the core.
-# metal_margin keeps fill that far from the layer's wires and pins, 0.45 um unless the level sets it.
-metal_margin = float(globals().get("metal_margin", "0.45"))
+# Layers listed in shaped take the free area itself as fill, cut on a grid into pieces of at most 4.6 um and
+# cleared of any part under 1 um wide, where the wires leave too few gaps for whole tiles.
+shaped = [name for name in globals().get("shaped", "").split(",") if name]
 upright = {"Metal1": False, "Metal2": True, "Metal3": False, "Metal4": True, "Metal5": False}
 core_region = db.Region(core)
 trans = shapes("TRANS").sized(um(1.0))
@@ -181,8 +182,21 @@ for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
     blocked = shapes(name, NOFILL) + shapes("NoMetFiller") + trans + pad_ring
     if name != "Metal5":
         blocked += macros
-    free = (free_of(name, metal_margin) & inside) - blocked
+    free = (free_of(name, 0.45) & inside) - blocked
     target = layer(name, FILLER)
+    if name in shaped:
+        grid = db.Region()
+        area = inside.bbox()
+        for x in range(area.left, area.right, um(5.05)):
+            for y in range(area.bottom, area.top, um(5.05)):
+                grid.insert(db.Box(x, y, x + um(4.6), y + um(4.6)))
+        pieces = (free.sized(-um(0.5)).sized(um(0.5)) & grid).sized(-um(0.5)).sized(um(0.5)) & free
+        # A piece that still has a part under 1 um or a notch under 0.42 um is left out.
+        markers = pieces.width_check(um(1.0)).polygons(1) + pieces.space_check(um(0.42)).polygons(1)
+        kept = pieces.not_interacting(markers)
+        top.shapes(target).insert(kept)
+        say(f"{name} fill, shaped: {kept.count()} pieces, {pieces.count() - kept.count()} left out")
+        continue
     bar = (1.0, 4.6) if upright[name] else (4.6, 1.0)
     dense = ((4.6, 4.6, 0.45), (2.0, 2.0, 0.45), (*bar, 0.45), (1.0, 1.0, 0.45))
     if name in ("Metal4", "Metal5"):

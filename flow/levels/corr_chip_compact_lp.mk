@@ -40,10 +40,10 @@ export SLEW_MARGIN = 30
 # 1.261 and 0.835 ns at slow, typical and fast), and 2.1's added buf_2 made it 0.151 ns late on the first 3.0 layout.
 export MARK_CLOCK_CELLS =
 
-# Metal fill stays 0.30 um from the wires, where 0.45 um left Metal2 at 34.4% over the die and 21.4% in one 800 um
-# window (the kit's minimums are 35% and 25%): the denser cells' Metal2 wires leave fewer gaps of 1.9 um. With
-# 0.30 um, still above Metal2's 0.21 um spacing, the die has 36.4% and the thinnest window 26.9%.
-FILL_METAL_MARGIN = 0.30
+# Metal2 fill takes the free area itself, cut into pieces, since tiles 0.45 um from the wires left Metal2 at 34.4%
+# of the die and 21.4% in one 800 um window (the kit's minimums are 35% and 25%): the denser cells' Metal2 wires
+# leave few gaps of 1.9 um. The shaped fill gives 40.9% and 32.0%.
+FILL_SHAPED = Metal2
 
 # In shift mode the tester strobes the outputs from 10 ns after the rising edge of core_clk, so the outputs launched
 # on that edge are held to it in the repair behind the clock tree and in the hand-off views, as in the level's
