@@ -576,5 +576,5 @@ The README lists them, and at this release they are:
   longer shows that one record takes one value for all its flags.
 * At release 3.0 the lock-step comparison with 2.2 is a simulation over the bench's 12 runs, not a proof. The
   mends' runs are the project's own and not among the sign-off bench's 12. Placement utilization is 69.7%, above
-  the 64% to 66% that 3.0 was planned at, because of the second time-mark record store, and the metal fill keeps
-  0.30 um from the wires to reach the Metal2 densities.
+  the 64% to 66% that 3.0 was planned at, because of the second time-mark record store, and Metal2 reaches its
+  minimum densities only with fill shaped from the free area.

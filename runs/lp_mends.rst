@@ -87,10 +87,21 @@ passed 30 checks and failed one, the DRC with the extra rules (2,184 s)::
     fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
 
 Read with KLayout on that GDS, Metal2 covered 34.37% of the die and 21.4% of the thinnest 800 um window (windows
-stepped by 200 um). The fill kept 0.45 um from the wires and so needs a 1.9 um gap, and the mended design's denser
-cells bring more Metal2 wires into the core. The 3.0 level now keeps metal fill 0.30 um from the wires (Metal2's
-spacing is 0.21 um), which gives Metal2 36.38% over the die and 26.9% in the thinnest window, Metal1 47.25% and
-Metal3 47.53%. The recorded figures do not depend on the fill. Every project check of that run passed.
+stepped by 200 um). The fill's tiles keep 0.45 um from the wires and so need a 1.9 um gap, and the mended design's
+denser cells bring more Metal2 wires into the core. Every project check of that run passed, and its recorded
+figures do not depend on the fill.
+
+Two fills followed:
+
+* Tiles 0.30 um from the wires gave Metal2 36.38% and 26.9%, but the DRC of that GDS (``--only drc``, 2,483 s)
+  failed MxFil.c on all five metal layers (Metal2: 142,079 markers), since the kit keeps filler 0.42 um from the
+  layer's own shapes. With 0.42 um the tiles reached only 34.77% over the die.
+* Metal2 fill shaped from the free area (``FILL_SHAPED = Metal2``): the area 0.45 um clear of the wires, cut on a
+  5.05 um grid into pieces of at most 4.6 um, cleared of parts under 1 um, and any piece with a part under 1 um or a
+  notch under 0.42 um left out (2,555 of 105,061). Metal2 is at 40.90% of the die and 32.0% in the thinnest window.
+  Read with KLayout, no Metal2 fill lies within 0.42 um of a wire, is wider than 5 um in its box, narrower than
+  1 um or closer than 0.42 um to another piece, and the other layers keep their tiles (Metal1 47.06%, Metal3
+  46.23%, Metal4 47.23%, Metal5 47.42%).
 
 Worst paths of the recorded run::
 

@@ -395,3 +395,62 @@ The kit's extra DRC rules, left out by the release bars at this size, passed on 
 (``signoff run signoff/corr_chip_compact_lp.toml --only drc`` in that clone, 3 of 3 items, 2,187 s). ``make
 handoff`` wrote the 3.0 views to ``build/handoff-compact_lp``. Nothing was open in ``signoff/pending``.
 
+
+Release 3.0, repaired
+---------------------
+
+Release 3.0 is now commit 1177056, which mends five defects of the first 3.0 (commit 4d3bc9c) and of every release
+before it, holds the shift outputs to the tester's strobe and lays the level out once more (run record "Release 3.0
+mended: five RTL defects and the shift output window"). Its evidence is one run of the 3.0 level from a clean clone.
+
+From a clean clone of 1177056 beside the lock's source, with the 2.2 level's sign-off folder and build folder copied
+in from the working checkout (the power report and the slew margin's failing case read them; the working
+checkout's 2.2 sign-off run of the same day gave SIGNOFF PASS with 33 checks passed on routed DEF a3e10b37), ``make
+lp-src`` and
+``make signoff-level LEVEL=corr_chip_compact_lp THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release`` rebuilt the
+level from synthesis to the sealed GDS (routed DEF 87f702df, the recorded run's), signed it off and ran every
+project check and the hand-off, and ended with exit status 0 in 51 minutes. Verdict lines::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 574 s
+    PASS  drc          3 of 3 items passed, 1071 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          27 of 27 items passed, 1368 s
+    PASS  faults       3 of 3 items passed, 250 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=47.47 setup_slack_ns=0.43244 hold_slack_ns=0.11712 ...
+    SIGNOFF PASS corr_chip_compact_lp: 32 passed; not applicable: frozen, levels
+
+The release bars leave the kit's extra DRC rules out at this size. ``signoff run signoff/corr_chip_compact_lp.toml
+--only drc`` on the GDS that the working checkout built at 1177056 (the same routed DEF, with the shaped Metal2 fill)
+ran them and passed (3 of 3 items, 2,643 s).
+
+Sign-off's equivalence check notes that 116 of its 31,230 compare points rest on 20,000 random cycles rather than a
+proof. The project's checks in that run, all passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - mended defects, with and without the mends
+     - 5 of 5 pass; 5 of 5 fail without the mends, each with its own symptom
+   * - hand mutants of the gain mend
+     - 3 of 3 caught by ``aid_gain_write``
+   * - insertion and time mark, three corners
+     - worst 2.306 ns at slow; mark 1.996 / 1.261 / 0.835 ns (-0.012 / +0.011 / +0.026 from 1.1's); the case 0.2 ns
+       off fails
+   * - grid at 1.25 times 47.47 mW, typical and fast
+     - 2.62 / 2.57 mV and 2.96 / 2.90 mV
+   * - strict antenna deck
+     - 0 markers in 31 rules (1,113 s); its failing cases fail
+   * - slew margin; power report
+     - 0 pins above 2.0 ns; 2.2 62.32 mW and 3.0 47.47 mW, each equal to sign-off's figure
+   * - scan shift, BIST, four-state reset, ``ID``, pad order, time-mark multicycle, floorplan on the routed DEF
+     - pass, each with its failing case where it has one; ``ID`` 0x4D43030C; routed utilization 73.0% (not judged)
+
+A five-level run of ``make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release`` from a clean clone of
+4036901 gave SIGNOFF PASS for ``corr_chip`` (32 passed) and ``corr_chip_eco1`` (33 passed), with the lock check run,
+and was stopped during 2.1's sign-off, when the DRC of that commit's 3.0 fill (tiles 0.30 um from the wires) had
+failed the kit's filler spacing. 1.0 to 2.2 were not run at 1177056, whose changes to shared files (the shift
+constraints' variable, the fill script's shaped layers, the check and mutant scripts) keep those levels' values.

@@ -55,3 +55,5 @@ lp_mark_eco,3.0 without the time-mark buffer and with the routed ECO's delay cel
 lp_mended,layout of 3.0 with the five mends and the shift outputs at 30 ns (6b2df0b),0.432,0.000,0.117,0,0,1082640,routed DEF 87f702df; utilization 69.7% at placement; no routed ECO (removal +0.339 ns at fast before it); shift outputs +1.601 ns
 lp_mended_record,sign-off of corr_chip_compact_lp (recorded) on the mended layout,0.432,0.000,0.117,0,2,1082640,SIGNOFF FAIL at 6b2df0b: 30 passed; DRC M2.j (Metal2 34.37% of the die) and M2Fil.h (21.4% in one 800 um window); power 47.47 mW; every project check passed
 lp_fill_030,fill 0.30 um from the wires on the mended layout,,,,,,,Metal2 36.38% of the die and 26.9% in the thinnest 800 um window (KLayout); Metal1 47.25%; Metal3 47.53%
+lp_fill_042,fill tiles 0.42 um from the wires on the mended layout,,,,,,,Metal2 34.77% of the die (KLayout); short of 35%; 0.30 um failed MxFil.c (filler 0.42 um from metal) on all five metal layers in the DRC of c5ca345's GDS
+lp_fill_shaped,Metal2 fill shaped from the free area on the mended layout (1177056),,,,,,,Metal2 40.90% of the die and 32.0% in the thinnest 800 um window; no fill within 0.42 um of a wire or over 5 um (KLayout)

@@ -14,13 +14,14 @@ revision: the same outline, pads and function, with 54 spare-cell clusters over 
 byte set in metal (it still reads 0x02), shown by a trial to take a metal-only change. Release 2.2 is the first
 metal-only revision of 2.1, the level `corr_chip_compact_eco1`: each epoch record's flags carry the floor decision
 in bit 15, and `ID` reads version 0x03, made with three of 2.1's spare cells and metal alone on 2.1's base layers.
-Release 3.0 (commit 4d3bc9c), the level `corr_chip_compact_lp`, is a base-layer revision of the compact die with
-2.2's function, registers, records, pads and pad order, whose register groups are clock-gated: 47.12 mW of workload
-power against 2.2's 62.32 mW (estimates). **A customer takes release 3.0 for new builds, on the same package and
-board as 2.x; release 2.2 wherever 2.1's base layers are held; and release 1.1 where a package or board is made for
-the 1.x die.** All of them behave alike but for the floor bit, which is 0 whenever the floor is 0, and a station may
-mix 1.1 and 2.x or 3.0 chips on one time mark, since the compact dice latch the mark within 0.1 ns of 1.1 at each
-corner. One run of `make signoff` builds and checks releases 1.0, 1.1, 2.1, 2.2 and 3.0, and release 2.0 is rebuilt
+Release 3.0 (commit 1177056), the level `corr_chip_compact_lp`, is a base-layer revision of the compact die with
+2.2's registers, records, pads and pad order, whose register groups are clock-gated (47.47 mW of workload power
+against 2.2's 62.32 mW, estimates), and which mends five RTL defects that releases 1.0 to 2.2 keep (section Defects
+of releases 1.0 to 2.2). **A customer takes release 3.0 for new builds, on the same package and board as 2.x;
+release 2.2 wherever 2.1's base layers are held; and release 1.1 where a package or board is made for the 1.x
+die.** All of them behave alike but for the floor bit, which is 0 whenever the floor is 0, and the five defects, and
+a station may mix 1.1 and 2.x or 3.0 chips on one time mark, since the compact dice latch the mark within 0.1 ns of
+1.1 at each corner. One run of `make signoff` builds and checks releases 1.0, 1.1, 2.1, 2.2 and 3.0, and release 2.0 is rebuilt
 from its own commit. The Release sections below give each release's commit, run and verdicts, and the
 hand-off notes (`doc/handoff.rst`) describe them all.
 
@@ -180,24 +181,43 @@ The limits are the compact die's (`signoff/corr_chip_compact_eco1.limits.toml`);
 
 ### Release 3.0, the gated compact level `corr_chip_compact_lp`
 
-Figures come from the release run at 4ea522a (routed DEF 1da7a0a6, whose figures were recorded at 4d235e4 in
-`runs/signoff.csv`, rows `corr_chip_compact_lp`) and, for the power report, from its tables read by the report at
-4d3bc9c (section Release 3.0), with the power tables, the gates' enabled fractions, the worst paths and the attempts in
-`runs/lp.rst`. The limits are the compact die's with the power goal (`signoff/corr_chip_compact_lp.limits.toml`).
+Figures come from the level's recorded run at 6b2df0b (routed DEF 87f702df, `runs/signoff.csv`, rows
+`corr_chip_compact_lp`) and its project checks, with the mends, their runs, the layout and the fill in
+`runs/lp_mends.rst`; the power tables by unit and class, the gates' enabled fractions and the gating attempts of the
+first 3.0 layout are in `runs/lp.rst`. That run failed only its DRC, on Metal2 density, which the shaped Metal2 fill of 1177056
+mends (section Release 3.0). The limits are the compact die's
+with the power goal (`signoff/corr_chip_compact_lp.limits.toml`).
 
 | target | limit | 2.2 | 3.0 | run |
 | --- | --- | --- | --- | --- |
-| workload power at typical | at most 54.0 mW | 62.32 mW | 47.12 mW (clock tree 7.87, gates 0.34, registers 20.05, logic 9.61, macros 7.35, pads 1.90) | sign-off power; `make power-report` |
-| bench and gate simulation; lock-step beside 2.2 | pass; outputs equal | 12 of 12 | 12 of 12 on RTL and both netlists; outputs equal in 12 runs, 182 held registers each with its assertion | sign-off bench, gatesim; `make lockstep` |
-| mutants, all and control; gate mutants | 85% and 70%; all | 26 of 30, 19 of 20 | 26 of 30, 18 of 20; 44 of 44 | sign-off mutants; `make gate-mutants` |
+| workload power at typical | at most 54.0 mW | 62.32 mW | 47.47 mW (clock tree 7.85, gates 0.35, registers 20.30, logic 9.73, macros 7.35, pads 1.89) | sign-off power; `make power-report` |
+| the five defects of 1.0 to 2.2 | each run fails without its mend and passes with it | fail | 5 of 5 fail on the copy without the mends, 5 of 5 pass | `make lp-defects lp-defects-before` |
+| bench and gate simulation; lock-step beside 2.2 | pass; outputs equal | 12 of 12 | 12 of 12 on RTL and both netlists; outputs equal in 12 runs, 182 held registers each with its assertion, 4 registers changed by the mark mend | sign-off bench, gatesim; `make lockstep` |
+| mutants, all and control; hand mutants | 85% and 70%; all | 26 of 30, 19 of 20 | 26 of 30, 18 of 20; 44 of 44 gate mutants, 3 of 3 on the draw's survivor in the gain mend | sign-off mutants; `make gate-mutants mend-mutants` |
 | equivalence of both netlists with the 3.0 RTL | proved | proved | proved | sign-off equiv and rtl |
-| setup with 5% OCV, hold, every mode and corner | 0 | +0.395 / +0.132 ns | +0.014 ns (recovery, `rst_n` into collar 0) / +0.003 ns (shift, `tms`); gate enables at least +1.40 ns | sign-off slack; `make gate-paths` |
-| insertion, worst; time-mark register, slow / typ / fast | 3.5 ns; 1.1's within 0.1 ns | 2.207 ns; 1.978 / 1.252 / 0.834 ns | 2.464 ns; 2.012 / 1.284 / 0.866 ns (+0.004 / +0.034 / +0.057), with no added clock cell | `make insertion insertion-corners` |
-| drop and current density at 1.25 times | 24.0 / 26.4 mV; 70% | 3.70 / 3.79, 4.19 / 4.29 mV; 39.0% | 2.63 / 2.66, 2.97 / 3.01 mV; 24.7% | `make grid-report grid-report-fast` |
+| setup with 5% OCV, hold, every mode and corner | 0 | +0.395 / +0.132 ns | +0.432 ns (an adder-tree path) / +0.117 ns (into the state memory); gate enables at least +1.33 ns | sign-off slack; `make gate-paths` |
+| shift outputs launched on the rising edge, strobed 10 ns after it | output delay 30 ns | 10 ns (not the strobe) | +1.601 ns at 30 ns (`res_data[3]`, slow) | sign-off slack |
+| insertion, worst; time-mark register, slow / typ / fast | 3.5 ns; 1.1's within 0.1 ns | 2.207 ns; 1.978 / 1.252 / 0.834 ns | 2.306 ns; 1.996 / 1.261 / 0.835 ns (-0.012 / +0.011 / +0.026), with no added clock cell | `make insertion insertion-corners` |
+| drop and current density at 1.25 times | 24.0 / 26.4 mV; 70% | 3.70 / 3.79, 4.19 / 4.29 mV; 39.0% | 2.62 / 2.57, 2.96 / 2.90 mV; 29.5% | `make grid-report grid-report-fast` |
 | pins above 2.0 ns of slew on the routed wires | 0 | 26 | 0 | `make slew-margin` |
-| utilization at placement; die | 64% to 66%; 5,410,300 um2 | 65.2% | 65.3%; 5,410,276 um2 | `make check-floorplan`; sign-off goals |
-| DRC with the extra rules, LVS, strict antenna deck | clean, 0 | 0, clean, 0 | 0 (with the extra rules, 2,187 s), clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
-| scan chains; BIST; four-state reset; `ID` | 0 mismatches; pass; 0 unknown; 0x03 | 4,041 and 4,040; pass; 0; 0x03 | 4,047 and 4,045, 0 mismatches, the floor register in one; pass (ACC3 named when stuck); 0; 0x4D43030C | `make scan-shift bist-netlist bist-stuck xcheck id-read` |
+| utilization at placement; die | 3.0's plan 64% to 66%, now 68% to 71%; 5,410,300 um2 | 65.2% | 69.7% (65.3% before the mends; the second time-mark record store is about 115,000 um2); 5,410,276 um2 | `make check-floorplan`; sign-off goals |
+| Metal2 density, die and 800 um windows | 35% and 25% | met | 40.90% and 32.0% (Metal2 fill shaped from the free area) | KLayout on the GDS; sign-off drc |
+| DRC with the extra rules, LVS, strict antenna deck | clean, 0 | 0, clean, 0 | 0 with the extra rules (`--only drc` on the GDS of 1177056, 2,643 s), clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
+| scan chains; BIST; four-state reset; `ID` | 0 mismatches; pass; 0 unknown; 0x03 | 4,041 and 4,040; pass; 0; 0x03 | 4,751 and 4,750, 0 mismatches; pass (ACC3 named when stuck); 0; 0x4D43030C | `make scan-shift bist-netlist bist-stuck xcheck id-read` |
+
+### Defects of releases 1.0 to 2.2
+
+Releases 1.0 to 2.2 stay as built, and each has these defects, all in RTL that it takes from 1.0. Release 3.0 mends
+them (design notes, section Mends; hand-off notes, section Defects of releases 1.0 to 2.2).
+
+| defect | input that shows it | what comes out | 3.0 run |
+| --- | --- | --- | --- |
+| a channel set up afresh while its last record waits overwrites that record | the channel disabled, set up with `first_block` in the record's bank and enabled again before the dump has read the record | the record keeps its header and carries the new integration's sums | `rebank_pending` |
+| an `AID_GAIN` write meeting a block mixes the gain's digits | a write to `AID_GAIN` while blocks run with aiding on | the block's code advances at the rate of a gain made of new upper and old lower digits, and the error stays in the code phase | `aid_gain_write` |
+| `CONTROL[1]` during a write-back leaves words from two blocks | the datapath reset set while blocks run | one channel's word 0 from the last block and words 1 to 3 from the one before | `reset_writeback` |
+| a disable just after the state fetch starts a new integration | a `CHANNEL_ENABLE` write that lands between a channel's state prefetch and the load of its word 3 | the block replaces the running bank's accumulators as a first block | `disable_at_fetch` |
+| a mark while the previous mark's record leaves is dropped | a mark after that record's first nibble and before its last | the mark is dropped and sets the mark dropped flag | `mark_while_sending` |
+| shift-mode outputs signed off against a later strobe | the tester strobing at 10 ns after the rising edge | sign-off held the outputs launched on the rising edge to 30 ns after it, not 10 ns | sign-off slack of 3.0's shift mode |
 
 ## Status
 
@@ -271,18 +291,30 @@ enables, the synchronous reset in each, `scan_en` on every test enable and the B
 register's enable; the stop assertions and the clocked-when-read assertions, the lock-step run beside 2.2 with its
 held registers, and 44 hand mutants of the gates; the sign-off draw on the first 3.0 RTL; spare clock gates with
 tie pairs and their floorplan checks; the layout on 2.1's floorplan with the slew margin mended; the time-mark
-register within 0.1 ns of 1.1's at all three corners, with no added clock cell, and the scripted routed ECO stage
-(`flow/eco/routed_delay.tcl`) that mends the removal miss in shift mode that this layout left, with its failing
-cases; the level's sign-off configuration, its recorded figures and the release runs (section Release 3.0 below);
-the design notes' Release 3.0 section, the review rows G1 to G5, the hand-off notes' spare gates and the interface
-page's note; CI with the 3.0 copy's design and bench checks, the gate mutants, the lock-step run and the level
-through placement.
+register within 0.1 ns of 1.1's at all three corners, with no added clock cell; the level's sign-off configuration,
+its recorded figures and the release run (section Release 3.0 below); the design notes' Release 3.0 section, the
+review rows G1 to G5, the hand-off notes' spare gates and the interface page's note; CI with the 3.0 copy's design
+and bench checks, the gate mutants, the lock-step run and the level through placement.
 
-Open, release 3.0: no single run of `make signoff` at the release commit 4d3bc9c has covered all five levels. The
-five-level release run was made at 4ea522a, where the power report lacked the rule for the routed ECO's cell; the 3.0
-level was then signed off again from a clean clone of 4d3bc9c, its three checks that read 2.2's results ran with
-those results copied in from the five-level run, and the earlier levels, which do not run that report, were not run
-again (section Release 3.0).
+Also closed, release 3.0: the five defects of releases 1.0 to 2.2, each mended at its cause in a patch of the 3.0
+copy (`lp/mend_*.patch`), with a run of the 3.0 bench (`lp/bench.patch`, with the model's bank rule and its model
+test) that fails on the copy without the mends and passes with them (`make lp-defects lp-defects-before`, in CI and
+the level's checks); `time_mark`'s second mark moved so that it is dropped at every release; the lock-step run's
+registers changed by the mark mend, listed with their patch; the hand mutants of the draw's survivor in the gain
+mend (`make mend-mutants`); the shift-mode outputs launched on the rising edge held to the tester's strobe (output
+delay 30 ns in the constraints and the level's sign-off configuration, met by +1.601 ns), with `tdo` and `res_clk`
+given their own window in the interface page and the hand-off notes; the layout laid out once more, with the routed
+ECO stage no longer needed (it stays in the tree, out of the build and CI, and runs at commit 4d3bc9c); the shaped Metal2
+fill for Metal2 density; the interface page's bank rule, write-back through `CONTROL[1]` and
+disable at the fetch; the design notes' Mends section, the review's survivor 22 and the hand-off notes' defects of
+1.0 to 2.2; the run record `runs/lp_mends.rst`. The interface page also states test mode's limits (channel state
+over the ring, records at 18 taps or more) and thirteen points made exact; for two of them it says what the RTL
+does where that differs from the first wording (a ring command on channel state in test mode waits for an idle
+sequencer, and a status record's status bits are read at the field's second word).
+
+Open, release 3.0: no single run of `make signoff` has covered all five levels at the release commit 1177056. The
+3.0 level was signed off from a clean clone of it with the 2.2 level's results copied in. The five levels were last
+signed off together at 4ea522a (with the first 3.0), and 1.0 and 1.1 again at 4036901 (section Release 3.0).
 
 Nothing is open in `signoff/pending`.
 
@@ -335,12 +367,23 @@ Known weaknesses:
 - At 3.0 the lock-step comparison with 2.2 is a simulation over the bench's 12 runs, not a proof, and its held
   registers rest on the RTL assertions that name them. The sign-off draw simulates the design as Yosys writes it,
   without the RTL's assertions, so its survivors 9 (a clock gate's test pin) and 103 (a collar's issue) are caught
-  only by the project's own hand mutants.
-- At 3.0 the margins are thin: recovery from `rst_n` into BIST collar 0 is +0.014 ns at the slow corner and the
-  shift-mode hold of `tms` into the TAP state +0.003 ns at the fast corner (the first recorded layout had +0.221 and
-  +0.018 ns); the routed repair round reads the functional mode alone, and the routed ECO stage mends only the pins
-  that the level lists. The datapath's window keeps one
-  cycle before and one after the slot steps it needs; a window three cycles shorter fails `tree_words_clocked`.
+  only by the project's own hand mutants, and survivor 22 (an upper `AID_GAIN` digit's bit 0 in the aiding product)
+  only by the gain mend's own run, which is not among the sign-off bench's 12.
+- At 3.0 the routed repair round reads the functional mode alone. The datapath's window keeps one cycle before and
+  one after the slot steps it needs; a window three cycles shorter fails `tree_words_clocked`.
+- At 3.0 the mark mend holds a second record store, 1,396 flops and about 115,000 um2, so placement utilization is
+  69.7%, above the 64% to 66% that 3.0 was planned at, and the current density at fast is 29.5% of the limit
+  (24.7% before the mends). Metal2 reaches its minimum densities (35% of the die, 25% of any 800 um window) only
+  with fill shaped from the free area (40.90% and 32.0%); tiles gave 34.37% and 21.4%.
+- The mends' runs check what the defect reports describe, not every cycle: `disable_at_fetch` reaches the five-cycle
+  window at two of its six offsets, and `mark_while_sending` makes second marks at five delays. A ring write merged
+  into word 3 of a running block can still point it at a bank that the dump holds, which the interface page does not
+  let software do, and a write-back cut by `rst_n` can still leave words from two blocks, which the page tells
+  software to answer by setting every channel up afresh. Where a disable during the state fetch meets an epoch in the
+  same block, the chip processes the block and hands nothing to the dump, while the model would flip the bank and
+  hand the record over; `disable_at_fetch` keeps its epochs away from the disables, so no run shows it.
+- Releases 1.0 to 2.2 keep the five defects and were signed off with an output delay of 10 ns on the shift-mode
+  outputs (section Defects of releases 1.0 to 2.2).
 - At 3.0 the version pairs' placement script puts a partner beside its tie without looking at the other ties
   that are not yet fixed; on one trial placement two ties overlapped. The recorded layout has all eight pairs
   1.92 um apart.
@@ -455,32 +498,24 @@ anything made for 2.0 or 2.1; it is made on 2.1's base layers.
 
 ## Release 3.0
 
-Release 3.0 is commit 4d3bc9c, signed off in two runs, each from a clean clone and an empty build folder (run record
-"Release 1.0 run", section Release 3.0, `runs/release.rst`):
+Release 3.0 is commit 1177056, the repaired 3.0. It replaces the first 3.0 (commit 4d3bc9c), which had the five
+defects of releases 1.0 to 2.2 and is not to be built. From a clean clone of 1177056, with the 2.2 level's sign-off
+and build folders copied in for the checks that read them, `make lp-src` and `make signoff-level
+LEVEL=corr_chip_compact_lp THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release` rebuilt the level (routed DEF
+87f702df, the recorded run's), gave SIGNOFF PASS with 32 checks passed (the lock check among them; frozen and
+levels not applicable), and every project check passed, the runs of the mended defects with and without the mends
+among them (run record "Release 1.0 run", section Release 3.0, repaired, `runs/release.rst`). The release bars leave
+the kit's extra DRC rules out at this size; they passed on the GDS of the same layout that the working checkout built at 1177056 (`signoff run
+signoff/corr_chip_compact_lp.toml --only drc`, 2,643 s). The earlier levels were not run again at 1177056: a
+five-level run at 4036901 signed off 1.0 and 1.1 and was stopped during 2.1 when the DRC of that commit's 3.0 fill
+had failed.
 
-- At 4ea522a, `make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` signed off the five levels in turn
-  in 153 minutes: `corr_chip` SIGNOFF PASS (31 checks passed), `corr_chip_eco1` SIGNOFF PASS (32),
-  `corr_chip_compact` SIGNOFF PASS (31), `corr_chip_compact_eco1` SIGNOFF PASS (32) and `corr_chip_compact_lp`
-  SIGNOFF PASS (31), with the routed DEFs of 1.0, 1.1, 2.1 and 2.2 equal to their release runs' (0ab3ba4e, aa96b195,
-  9b227f4a, a3e10b37) and 3.0's 1da7a0a6. Every project check of the first four levels passed, and at 3.0 every one
-  but the power report, which stopped on the routed ECO's delay cell, an instance that none of its rules placed.
-  The lock check was not applicable in the clone; run alone in the working checkout it passed at all five levels.
-- 4d3bc9c adds that rule alone. From a clean clone of it, `make lp-src` and `make signoff-level
-  LEVEL=corr_chip_compact_lp SIGNOFF_ARGS=--release` (same threads) gave SIGNOFF PASS (31 checks passed) in 39
-  minutes on the same routed DEF, 1da7a0a6, and every project check passed but three that read the 2.2 level's
-  results, which a clone with one level lacks (the power report and its failing case read 2.2's power table, the
-  slew margin's failing case 2.1's routed wires as 2.2 keeps them). With 2.2's sign-off folder and routed layout
-  copied in from the five-level run (DEF a3e10b37), those three passed: 2.2 62.32 mW and 3.0 47.12 mW, each equal
-  to sign-off's figure.
-- The kit's extra DRC rules, which the release bars leave out at this size, passed on the five-level run's 3.0 GDS
-  (`--only drc`, 2,187 s).
-
-Release 3.0 draws 47.12 mW of workload power at typical against 2.2's 62.32 mW and the goal of 54.0 mW (estimates
-from activity without cell delays), with setup +0.014 ns, hold +0.003 ns, insertion at most 2.464 ns and the
-time-mark register at 2.012 / 1.284 / 0.866 ns. Closed at this release: everything listed under Status for 3.0.
-Open: one run of `make signoff` over all five levels at the release commit (section Status); nothing in
-`signoff/pending`; the known weaknesses listed above. A customer takes release 3.0 for new builds, on the same
-package and board as 2.x; release 2.2 wherever 2.1's base layers are held; release 1.1 for the 1.x package.
+Release 3.0 draws 47.47 mW of workload power at typical against 2.2's 62.32 mW and the goal of 54.0 mW (estimates
+from activity without cell delays), with setup +0.432 ns, hold +0.117 ns, the shift outputs +1.601 ns inside the
+tester's strobe, insertion at most 2.306 ns and the time-mark register at 1.996 / 1.261 / 0.835 ns. Closed at this
+release: everything listed under Status for 3.0. Open: a five-level run of `make signoff` at the release commit; nothing in `signoff/pending`; the known
+weaknesses listed above. A customer takes release 3.0 for new builds, on the same package and board as 2.x; release
+2.2 wherever 2.1's base layers are held; release 1.1 for the 1.x package.
 
 ## Building and testing
 
@@ -502,9 +537,11 @@ ci-flow LEVEL=corr_chip_compact`). For release 2.2 it makes the 2.2 copy of the 
 the sign-off command's design and bench checks on it, the copy's model tests, the seven hand-made mutants of the
 floor bit with a table that must fail, and the unit bench of the flag word at 12 and 17 taps (`make ci-metal`). For
 release 3.0 it makes the 3.0 copy (`make lp-src`) and runs the sign-off command's design and bench checks on it, the
-44 hand mutants of the clock gates (`make gate-mutants`), the lock-step run beside 2.2 and its failing case (`make
-lockstep lockstep-bad`), and the 3.0 level through placement with its floorplan, spare-gate, multicycle and
-equivalence checks (`make ci-lp`). A clean clone of 02f1bf9 took 25 minutes with an empty HOME.
+copy's model tests, the runs of the five mended defects on the copy and on a copy without the mends (`make
+lp-defects lp-defects-before`), the hand mutants of the gain mend and of the clock gates (`make mend-mutants
+gate-mutants`), the lock-step run beside 2.2 and its failing case (`make lockstep lockstep-bad`), and the 3.0 level
+through placement with its floorplan, spare-gate, multicycle and equivalence checks (`make ci-lp`). A clean clone of 4036901 took 32 minutes with an empty HOME, on a machine that was running a release run
+beside it (25 minutes for 02f1bf9 alone).
 
 Each level has a settings file in `flow/levels` (build folder, sources, core side, macro places, grid pitch,
 placement density, port trees, clock cells, routed hold rounds, fill unit, floorplan-check bounds), and the shared
@@ -514,9 +551,8 @@ metal-eco` the release 2.2 layout on 2.1's routed database in `build/compact_eco
 LEVEL=corr_chip_compact_lp` the release 3.0 layout in `build/compact_lp`. `make signoff` rebuilds all five from a
 clean checkout and signs off each level in turn, 1.0 (`corr_chip`), the ECO (`corr_chip_eco1`), the compact die
 (`corr_chip_compact`), its metal-only revision (`corr_chip_compact_eco1`) and the gated compact die
-(`corr_chip_compact_lp`, with the power report against 2.2, the slew margin and the routed ECO's failing lists among its checks): the sign-off command with the
-strict antenna deck
-beside it, then the project's own checks (the floorplan check on the routed design, insertion delay at three
+(`corr_chip_compact_lp`, with the power report against 2.2, the slew margin and the runs of the mended defects
+among its checks): the sign-off command with the strict antenna deck beside it, then the project's own checks (the floorplan check on the routed design, insertion delay at three
 corners with the time-mark match where the level names one, IR drop and current density at 1.25 times peak at the
 typical and fast corners, scan shift through both chains, the four-state reset simulation, BIST on the final
 netlist, the pad order against release 1.0's table, the time-mark multicycle in every stage and, at the compact
@@ -555,12 +591,12 @@ Verilator, Python 3 with numpy and pytest, and the ihp-sg13g2 kit.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the Python reference model |
 | `tb/` | the top testbench and the generator of its cases |
-| `tests/` | unit benches, model tests, cases, the project's own check benches, and the simulation model of the sample buffer's memory used at the 2.2 and 3.0 levels; `tests/lp/` and `tests/power/` the lock-step run, the gate mutants and the power report of release 3.0 |
-| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/levels/` the settings of each level; `flow/eco/` the release 1.1 ECO stage, release 2.1's trial, release 2.2's metal-only stage and release 3.0's routed ECO stage; `flow/place/` the port trees, spare clusters and version pairs |
+| `tests/` | unit benches, model tests, cases, the project's own check benches, and the simulation model of the sample buffer's memory used at the 2.2 and 3.0 levels; `tests/lp/` and `tests/power/` the lock-step run, the gate and mend mutants, the runs of the mended defects and the power report of release 3.0 |
+| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/levels/` the settings of each level; `flow/eco/` the release 1.1 ECO stage, release 2.1's trial, release 2.2's metal-only stage and the routed ECO stage that the first 3.0 layout used (at commit 4d3bc9c; no level runs it now); `flow/place/` the port trees, spare clusters and version pairs |
 | `eco/` | release 1.1: the RTL, model, bench and case changes as patches, the patch netlist's RTL and the make rules of the ECO |
 | `mask/` | release 2.1: the version-field patch on 1.1's patched sources, and the make rules of its copy, the trial metal-only change and the spare picture |
 | `metal/` | release 2.2: the RTL, model, bench and case patches on 2.1's copy, the change list, and the make rules of the copy and the metal-only layout stage |
-| `lp/` | release 3.0: the RTL patches on 2.2's copy, and the make rules of the copy, its design file, its function checks and the gates picture |
+| `lp/` | release 3.0: the RTL patches on 2.2's copy (clock gating, and the five mends in `mend_*.patch`), the bench patch with the mends' runs, and the make rules of the copy, its design file, its function checks and the gates picture |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configurations of the five levels and of 2.1's trial, the locked limits and the pending list |
