@@ -308,9 +308,9 @@ ECO stage no longer needed (it stays in the tree, out of the build and CI, and r
 fill for Metal2 density; the interface page's bank rule, write-back through `CONTROL[1]` and
 disable at the fetch; the design notes' Mends section, the review's survivor 22 and the hand-off notes' defects of
 1.0 to 2.2; the run record `runs/lp_mends.rst`. The interface page also states test mode's limits (channel state
-over the ring, records at 18 taps or more) and thirteen points made exact; for two of them it says what the RTL
-does where that differs from the first wording (a ring command on channel state in test mode waits for an idle
-sequencer, and a status record's status bits are read at the field's second word).
+over the ring, records at 18 taps or more) and thirteen points made exact, each read against the RTL, among them
+that a ring command on channel state in test mode waits for an idle sequencer and that a status record's status
+bits are read at the field's second word.
 
 Open, release 3.0: no single run of `make signoff` has covered all five levels at the release commit 1177056. The
 3.0 level was signed off from a clean clone of it with the 2.2 level's results copied in. The five levels were last
