@@ -540,8 +540,7 @@ release 3.0 it makes the 3.0 copy (`make lp-src`) and runs the sign-off command'
 copy's model tests, the runs of the five mended defects on the copy and on a copy without the mends (`make
 lp-defects lp-defects-before`), the hand mutants of the gain mend and of the clock gates (`make mend-mutants
 gate-mutants`), the lock-step run beside 2.2 and its failing case (`make lockstep lockstep-bad`), and the 3.0 level
-through placement with its floorplan, spare-gate, multicycle and equivalence checks (`make ci-lp`). A clean clone of 4036901 took 32 minutes with an empty HOME, on a machine that was running a release run
-beside it (25 minutes for 02f1bf9 alone).
+through placement with its floorplan, spare-gate, multicycle and equivalence checks (`make ci-lp`). A clean clone of 9849751 took 35 minutes with an empty HOME.
 
 Each level has a settings file in `flow/levels` (build folder, sources, core side, macro places, grid pitch,
 placement density, port trees, clock cells, routed hold rounds, fill unit, floorplan-check bounds), and the shared
