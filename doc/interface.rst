@@ -752,11 +752,13 @@ the tester strobes these two from 30 ns after the rising edge until the next one
 ``scan_en`` at 0 the chip works as in functional use, with these differences:
 
 * ``adc_clk``, ``ring_clk`` and ``tck`` are not used. Capture takes a sample at every ``core_clk`` edge, so blocks are
-  always waiting, and the ring and the TAP are clocked by ``core_clk`` with their functional latencies. A ring
-  command on channel state waits for a free cycle of the state memory's port, which comes only while the sequencer
-  is idle, so software sends such commands with ``CONTROL`` bit 0 or bit 1 set. While blocks run, the command's
-  response leaves before it has been executed (a read returns the command's own data field), and no later ring
-  command is executed until it completes, which can take thousands of core cycles.
+  always waiting, and the ring and the TAP are clocked by ``core_clk`` with their functional latencies. A ring command
+  on channel state waits for a free cycle of the state memory's port, which comes only while the sequencer is idle, so
+  software sends such commands with ``CONTROL`` bit 1 set, or with bit 0 set once the block in flight has ended and
+  written back its last channel, 133 core cycles after the write that sets bit 0 takes effect (the third ring frame
+  after that write). While blocks run, the command's response leaves before it has been executed (a read returns the
+  command's own data field), and no later ring command is executed until it completes, which can take thousands of
+  core cycles.
 * Capture is reset by ``rst_n`` alone, and sample 0 is the one on the pins at the first ``core_clk`` edge after the
   release. CONTROL bit 0 still keeps blocks from the core, which skips every block written meanwhile, so capture
   does not overrun. The first block processed after the release is the one being written then, or the one just
