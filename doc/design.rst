@@ -1061,6 +1061,19 @@ The RTL states the power intent in assertions that the locked bench runs:
 * ``collars_running`` asserts that the collars are clocked through BIST, and each collar that every command for a
   port of its macro reaches the pins.
 
+Their ``disable iff`` on ``rst_n`` covers only attempts made while ``rst_n`` is low, and ``$past`` returns the values
+sampled at earlier edges whatever ``rst_n`` was then. ``tree_words_clocked`` takes its antecedent from nine edges back
+and its consequent from four, so it requires ``rst_n`` high at each of the nine edges it reads: a history that spans a
+reset would pair a slot start from before it with ``datapath_run`` at its reset value, while the reset has cleared the
+slot pipeline. The other assertions cannot fail on such a history. ``write_data_loaded`` and ``slot_state_clocked``
+read up to three and nine edges back from an antecedent in the current cycle, a strip write or a code store, which
+needs a slot started after the release and so comes only once a ring write has cleared ``CONTROL``, far more than nine
+edges later. The rest read at most one edge back, which at the first edge after a release holds the reset values that
+the registers still have then. The guard reads ``rst_n`` at ``core_clk`` edges, so a pulse that falls and rises
+between two edges is not seen; under the interface page's release rule such a pulse lies within the 4 ns after an
+edge. The bench run ``reset_pulse`` (in ``make lp-defects``) pulses ``rst_n`` for a few core cycles at eight points of
+a slot while blocks run.
+
 ``make lockstep`` runs the 3.0 RTL beside 2.2's under the bench's 12 runs and compares every output in every cycle
 and every register of the same name at every core clock edge. It is a simulation over those runs, not a proof. The
 outputs agree in every run, and 182 registers hold where 2.2 loaded a value. They must equal the list in

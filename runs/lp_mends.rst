@@ -157,3 +157,36 @@ Against the first 3.0 layout
    * - mutants, all and control
      - 26 of 30, 18 of 20
      - 26 of 30, 18 of 20
+
+Assertion history across rst_n
+------------------------------
+
+``tree_words_clocked`` stopped a simulation at the first ``core_clk`` edge after a short ``rst_n`` pulse in
+mid-traffic: its attempt there is not disabled, and its ``$past`` terms paired a slot start from before the pulse
+with ``datapath_run`` at its reset value during it. ``lp/mend_tree_history.patch`` requires ``rst_n`` high at each of
+the nine edges that the property reads (design notes, section Power intent and its checks, which also gives why the
+other assertions that read ``$past`` cannot fail this way). The runs below were made in the working checkout.
+
+* ``reset_pulse`` (``lp/bench.patch``) brings up 16 channels, starts capture and pulls ``rst_n`` low 28 samples into
+  block 6, then releases it at the next phase-0 edge after 10 ns, eight times at delays 0 to 51 ns (about one core
+  cycle apart), setting the chip up afresh after each release; it then runs to 15 epoch records and checks them.
+  It takes 3.3 s of wall time for 2.9 ms of chip time.
+* On a copy of the 3.0 sources with the five mends but without this one, it stops at the first pulse
+  (``[309770000] %Error: corr_core.sv:609: Assertion failed in corr_chip_tb.dut.u_core.tree_words_clocked``). Run
+  with the simulator's error limit raised so that it goes on, 6 of the 8 pulses fail the assertion, from one to
+  four edges each, and no other assertion fails.
+* With the mend it ends in BENCH PASS. ``make lp-defects`` passes all six runs, and ``make lp-defects-before``
+  finds each run's symptom on the copy without the mend patches, ``reset_pulse`` by the assertion's message. That
+  check now counts a run as failed when it prints BENCH FAIL or exits nonzero, and never when it prints BENCH PASS.
+* Synthesis of the mended sources (``make synth LEVEL=corr_chip_compact_lp THREADS=8``) wrote a netlist that is byte
+  for byte the signed-off one (MD5 16d23b87), and the layout from it to GDS gave routed DEF 87f702df again.
+* The sign-off checks that read the RTL, ``signoff run signoff/corr_chip_compact_lp.toml --only
+  design,bench,coverage,mutants,gatesim,rtl,equiv -j 6``, all passed (6 min 52 s)::
+
+      PASS  design       14 of 14 items passed
+      PASS  bench        18 of 18 items passed
+      PASS  equiv        6 of 6 items passed
+      PASS  coverage     3 of 3 items passed
+      PASS  gatesim      24 of 24 items passed
+      PASS  rtl          7 of 7 items passed
+      PASS  mutants      2 of 2 items passed   (26 of 30, 18 of 20; survivors 9, 19, 22, 30, 103, 110)

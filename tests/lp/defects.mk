@@ -1,5 +1,6 @@
 # Runs of the defects that release 3.0 mends: on the mended copy each must pass, and on a copy made without the
-# mend patches each must fail with its own symptom (tests/lp/defect_runs.txt gives both).
+# mend patches each must fail with its own symptom (tests/lp/defect_runs.txt gives both). A run fails when it
+# prints BENCH FAIL or stops with a nonzero exit, as a failed assertion stops it, and never prints BENCH PASS.
 
 LP_DEFECT_TABLE = tests/lp/defect_runs.txt
 LP_DEFECT_RUNS = $(shell awk '!/^\#/ && NF {print $$1}' $(LP_DEFECT_TABLE))
@@ -50,7 +51,9 @@ lp-defects-before: $(LP_DESIGN) $(LIBERTY_CELL_MODELS) $(LP_DEFECT_TABLE)
 	    case "$$run" in ''|\#*) continue;; esac; \
 	    log=$(LP_DEFECTS)/before/$$run.log; \
 	    $(LP_DEFECTS)/before/obj/Vcorr_chip_tb +test=$$run +cases=$(LP_BEFORE_SRC)/tests/cases > $$log 2>&1; \
-	    if grep -q "^BENCH FAIL" $$log && grep -qF -- "$$symptom" $$log; then \
+	    code=$$?; \
+	    if ! grep -qx "BENCH PASS" $$log && { grep -q "^BENCH FAIL" $$log || [ $$code -ne 0 ]; } \
+	        && grep -qF -- "$$symptom" $$log; then \
 	        echo "lp-defects-before: $$run fails without the mend: $$(grep -m1 -F -- "$$symptom" $$log)"; \
 	    else tail -5 $$log; echo "FAIL: $$run did not fail with \"$$symptom\" without the mend"; status=1; fi; \
 	done < $(LP_DEFECT_TABLE); exit $$status

@@ -192,6 +192,7 @@ with the power goal (`signoff/corr_chip_compact_lp.limits.toml`).
 | --- | --- | --- | --- | --- |
 | workload power at typical | at most 54.0 mW | 62.32 mW | 47.47 mW (clock tree 7.85, gates 0.35, registers 20.30, logic 9.73, macros 7.35, pads 1.89) | sign-off power; `make power-report` |
 | the five defects of 1.0 to 2.2 | each run fails without its mend and passes with it | fail | 5 of 5 fail on the copy without the mends, 5 of 5 pass | `make lp-defects lp-defects-before` |
+| `rst_n` pulsed for a few core cycles while blocks run, every assertion on | passes | not run | `reset_pulse` passes; without the assertion's history guard `tree_words_clocked` stops it at the first pulse; synthesis unchanged byte for byte, routed DEF 87f702df again | `make lp-defects lp-defects-before`; `runs/lp_mends.rst` |
 | bench and gate simulation; lock-step beside 2.2 | pass; outputs equal | 12 of 12 | 12 of 12 on RTL and both netlists; outputs equal in 12 runs, 182 held registers each with its assertion, 4 registers changed by the mark mend | sign-off bench, gatesim; `make lockstep` |
 | mutants, all and control; hand mutants | 85% and 70%; all | 26 of 30, 19 of 20 | 26 of 30, 18 of 20; 44 of 44 gate mutants, 3 of 3 on the draw's survivor in the gain mend | sign-off mutants; `make gate-mutants mend-mutants` |
 | equivalence of both netlists with the 3.0 RTL | proved | proved | proved | sign-off equiv and rtl |
@@ -307,10 +308,11 @@ given their own window in the interface page and the hand-off notes; the layout 
 ECO stage no longer needed (it stays in the tree, out of the build and CI, and runs at commit 4d3bc9c); the shaped Metal2
 fill for Metal2 density; the interface page's bank rule, write-back through `CONTROL[1]` and
 disable at the fetch; the design notes' Mends section, the review's survivor 22 and the hand-off notes' defects of
-1.0 to 2.2; the run record `runs/lp_mends.rst`. The interface page also states test mode's limits (channel state
+1.0 to 2.2; the run record `runs/lp_mends.rst`. `tree_words_clocked` judged only where `rst_n` was high at each edge it reads (`lp/mend_tree_history.patch`, netlist unchanged), with the bench run `reset_pulse` that fails without it. The interface page also states test mode's limits (channel state
 over the ring, records at 18 taps or more) and thirteen points made exact, each read against the RTL, among them
-that a ring command on channel state in test mode waits for an idle sequencer and that a status record's status
-bits are read at the field's second word.
+that a ring command on channel state in test mode waits for an idle sequencer, which with `CONTROL` bit 0 alone
+comes 133 core cycles after the write that sets it, and that a status record's status bits are read at the field's
+second word.
 
 Open, release 3.0: no single run of `make signoff` has covered all five levels at the release commit 1177056. The
 3.0 level was signed off from a clean clone of it with the 2.2 level's results copied in. The five levels were last
@@ -382,6 +384,9 @@ Known weaknesses:
   software to answer by setting every channel up afresh. Where a disable during the state fetch meets an epoch in the
   same block, the chip processes the block and hands nothing to the dump, while the model would flip the bank and
   hand the record over; `disable_at_fetch` keeps its epochs away from the disables, so no run shows it.
+- At 3.0 `tree_words_clocked` reads `rst_n` at `core_clk` edges, so an `rst_n` pulse that falls and rises between
+  two edges (under the release rule, within the 4 ns after one) is not seen, and the assertion could stop a
+  simulation after it. `reset_pulse` pulses `rst_n` at eight points of one slot, not at every cycle of a block.
 - Releases 1.0 to 2.2 keep the five defects and were signed off with an output delay of 10 ns on the shift-mode
   outputs (section Defects of releases 1.0 to 2.2).
 - At 3.0 the version pairs' placement script puts a partner beside its tie without looking at the other ties
@@ -537,8 +542,8 @@ ci-flow LEVEL=corr_chip_compact`). For release 2.2 it makes the 2.2 copy of the 
 the sign-off command's design and bench checks on it, the copy's model tests, the seven hand-made mutants of the
 floor bit with a table that must fail, and the unit bench of the flag word at 12 and 17 taps (`make ci-metal`). For
 release 3.0 it makes the 3.0 copy (`make lp-src`) and runs the sign-off command's design and bench checks on it, the
-copy's model tests, the runs of the five mended defects on the copy and on a copy without the mends (`make
-lp-defects lp-defects-before`), the hand mutants of the gain mend and of the clock gates (`make mend-mutants
+copy's model tests, the runs of the five mended defects and of `rst_n` pulses in mid-traffic on the copy and on a
+copy without the mends (`make lp-defects lp-defects-before`), the hand mutants of the gain mend and of the clock gates (`make mend-mutants
 gate-mutants`), the lock-step run beside 2.2 and its failing case (`make lockstep lockstep-bad`), and the 3.0 level
 through placement with its floorplan, spare-gate, multicycle and equivalence checks (`make ci-lp`). A clean clone of 9849751 took 35 minutes with an empty HOME.
 
