@@ -454,3 +454,25 @@ A five-level run of ``make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--r
 and was stopped during 2.1's sign-off, when the DRC of that commit's 3.0 fill (tiles 0.30 um from the wires) had
 failed the kit's filler spacing. 1.0 to 2.2 were not run at 1177056, whose changes to shared files (the shift
 constraints' variable, the fill script's shaped layers, the check and mutant scripts) keep those levels' values.
+
+
+Release 3.0 at 534d870
+----------------------
+
+Release 3.0 is now commit 534d870: 1177056 with the history guard of ``tree_words_clocked`` and the bench run
+``reset_pulse`` (run record "Release 3.0 mended", section Assertion history across rst_n). The netlist and layout
+are 1177056's. From a clean clone of 534d870 beside the lock's source, with an empty build folder and an empty
+HOME, ``make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release`` ran all five levels in 191 minutes,
+partly beside two short runs in the working checkout. Verdict lines::
+
+    SIGNOFF PASS corr_chip: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS corr_chip_eco1: 33 passed; not applicable: levels
+    SIGNOFF PASS corr_chip_compact: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS corr_chip_compact_eco1: 33 passed; not applicable: levels
+    SIGNOFF PASS corr_chip_compact_lp: 32 passed; not applicable: frozen, levels
+
+The log holds no failed project check and no make error. Routed DEFs: 1.0 0ab3ba4e, 2.1 9b227f4a, 3.0 87f702df, each
+its earlier runs'. The kit's extra DRC rules, which the release bars leave out at this size, passed on the 3.0 GDS
+of 1177056 (2,643 s). That GDS, rebuilt from a clone of 1177056, and this run's 3.0 GDS compare equal in KLayout's
+layout comparison (431 cells each; the same comparison against 2.2's GDS reports a difference), so the extra rules
+were not run again.

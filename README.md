@@ -14,7 +14,7 @@ revision: the same outline, pads and function, with 54 spare-cell clusters over 
 byte set in metal (it still reads 0x02), shown by a trial to take a metal-only change. Release 2.2 is the first
 metal-only revision of 2.1, the level `corr_chip_compact_eco1`: each epoch record's flags carry the floor decision
 in bit 15, and `ID` reads version 0x03, made with three of 2.1's spare cells and metal alone on 2.1's base layers.
-Release 3.0 (commit 1177056), the level `corr_chip_compact_lp`, is a base-layer revision of the compact die with
+Release 3.0 (commit 534d870), the level `corr_chip_compact_lp`, is a base-layer revision of the compact die with
 2.2's registers, records, pads and pad order, whose register groups are clock-gated (47.47 mW of workload power
 against 2.2's 62.32 mW, estimates), and which mends five RTL defects that releases 1.0 to 2.2 keep (section Defects
 of releases 1.0 to 2.2). **A customer takes release 3.0 for new builds, on the same package and board as 2.x;
@@ -314,9 +314,9 @@ that a ring command on channel state in test mode waits for an idle sequencer, w
 comes 133 core cycles after the write that sets it, and that a status record's status bits are read at the field's
 second word.
 
-Open, release 3.0: no single run of `make signoff` has covered all five levels at the release commit 1177056. The
-3.0 level was signed off from a clean clone of it with the 2.2 level's results copied in. The five levels were last
-signed off together at 4ea522a (with the first 3.0), and 1.0 and 1.1 again at 4036901 (section Release 3.0).
+Also closed, release 3.0: one run of `make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` from a clean
+clone of 534d870 signed off all five levels in turn (191 minutes; run record `runs/release.rst`, section Release
+3.0 at 534d870).
 
 Nothing is open in `signoff/pending`.
 
@@ -503,22 +503,19 @@ anything made for 2.0 or 2.1; it is made on 2.1's base layers.
 
 ## Release 3.0
 
-Release 3.0 is commit 1177056, the repaired 3.0. It replaces the first 3.0 (commit 4d3bc9c), which had the five
-defects of releases 1.0 to 2.2 and is not to be built. From a clean clone of 1177056, with the 2.2 level's sign-off
-and build folders copied in for the checks that read them, `make lp-src` and `make signoff-level
-LEVEL=corr_chip_compact_lp THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release` rebuilt the level (routed DEF
-87f702df, the recorded run's), gave SIGNOFF PASS with 32 checks passed (the lock check among them; frozen and
-levels not applicable), and every project check passed, the runs of the mended defects with and without the mends
-among them (run record "Release 1.0 run", section Release 3.0, repaired, `runs/release.rst`). The release bars leave
-the kit's extra DRC rules out at this size; they passed on the GDS of the same layout that the working checkout built at 1177056 (`signoff run
-signoff/corr_chip_compact_lp.toml --only drc`, 2,643 s). The earlier levels were not run again at 1177056: a
-five-level run at 4036901 signed off 1.0 and 1.1 and was stopped during 2.1 when the DRC of that commit's 3.0 fill
-had failed.
+Release 3.0 is commit 534d870. It replaces the first 3.0 (commit 4d3bc9c), which had the five defects of releases
+1.0 to 2.2 and is not to be built, and 1177056, whose RTL assertion `tree_words_clocked` could stop a simulation
+after a short `rst_n` pulse (same netlist and layout). From a clean clone of 534d870 beside the lock's source, `make
+signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` ran all five levels in 191 minutes: SIGNOFF PASS at
+1.0 (32), 1.1 (33), 2.1 (32), 2.2 (33) and 3.0 (32), the lock check among them, and every project check passed.
+Routed DEFs: 1.0 0ab3ba4e, 2.1 9b227f4a, 3.0 87f702df. The release bars leave the kit's extra DRC rules out at this
+size; they passed on the 3.0 GDS of 1177056 (2,643 s), and the 3.0 GDS of this run has the same geometry as that
+one (KLayout's layout comparison of the two files, run record `runs/release.rst`).
 
 Release 3.0 draws 47.47 mW of workload power at typical against 2.2's 62.32 mW and the goal of 54.0 mW (estimates
 from activity without cell delays), with setup +0.432 ns, hold +0.117 ns, the shift outputs +1.601 ns inside the
 tester's strobe, insertion at most 2.306 ns and the time-mark register at 1.996 / 1.261 / 0.835 ns. Closed at this
-release: everything listed under Status for 3.0. Open: a five-level run of `make signoff` at the release commit; nothing in `signoff/pending`; the known
+release: everything listed under Status for 3.0. Open: nothing in `signoff/pending`; the known
 weaknesses listed above. A customer takes release 3.0 for new builds, on the same package and board as 2.x; release
 2.2 wherever 2.1's base layers are held; release 1.1 for the 1.x package.
 
