@@ -1061,18 +1061,41 @@ The RTL states the power intent in assertions that the locked bench runs:
 * ``collars_running`` asserts that the collars are clocked through BIST, and each collar that every command for a
   port of its macro reaches the pins.
 
-Their ``disable iff`` on ``rst_n`` covers only attempts made while ``rst_n`` is low, and ``$past`` returns the values
-sampled at earlier edges whatever ``rst_n`` was then. ``tree_words_clocked`` takes its antecedent from nine edges back
-and its consequent from four, so it requires ``rst_n`` high at each of the nine edges it reads: a history that spans a
-reset would pair a slot start from before it with ``datapath_run`` at its reset value, while the reset has cleared the
-slot pipeline. The other assertions cannot fail on such a history. ``write_data_loaded`` and ``slot_state_clocked``
-read up to three and nine edges back from an antecedent in the current cycle, a strip write or a code store, which
-needs a slot started after the release and so comes only once a ring write has cleared ``CONTROL``, far more than nine
-edges later. The rest read at most one edge back, which at the first edge after a release holds the reset values that
-the registers still have then. The guard reads ``rst_n`` at ``core_clk`` edges, so a pulse that falls and rises
-between two edges is not seen; under the interface page's release rule such a pulse lies within the 4 ns after an
-edge. The bench run ``reset_pulse`` (in ``make lp-defects``) pulses ``rst_n`` for a few core cycles at eight points of
-a slot while blocks run.
+Their ``disable iff`` on ``rst_n`` covers only attempts at edges that sample ``rst_n`` low, and ``$past`` returns the
+values sampled at earlier edges whatever ``rst_n`` did between them. That includes a low period that falls and rises
+between two edges, which the interface page's release rule allows within the 4 ns after an edge: it clears every
+register with an asynchronous reset, and no edge samples it. Two assertions read a history that such a reset can
+interrupt, and each judges only a history that no reset interrupts, by a register that ``rst_n`` clears
+asynchronously:
+
+* ``tree_words_clocked`` takes its antecedent from nine edges back and its consequent from four. Across a reset it
+  would pair a slot start from before it with ``datapath_run`` at its reset value, while the reset has cleared the
+  slot pipeline. It requires ``history_edges_q`` at nine, a count of the edges since ``rst_n`` was last low that
+  stops at nine. Only the assertion reads the count, and synthesis gives the same netlist with it as without.
+* ``mark_sample_phase`` compares ``mark_sample_q`` with its value one edge back. Across a reset the register is at
+  its reset value while ``$past`` still holds a mark sampled before. It requires the cycle counter's ``running_q``,
+  which ``rst_n`` clears and the first edge after the release sets.
+
+The other assertions that read ``$past`` hold across a reset, whether or not an edge samples ``rst_n`` low:
+
+* ``rst_n`` sets ``CONTROL`` to 0x3, so ``datapath_reset`` is high from the reset until a ring write clears it, far
+  more than nine edges later. ``read_stopped``, ``pin_stopped`` and ``port_b_stopped`` require it low in the
+  current cycle.
+* The code NCO's ``datapath_stopped`` reads its antecedent, with ``datapath_reset`` low, one edge back. At the first
+  edge after a reset that history may come from before it, and the consequent then finds ``datapath_run_q`` at its
+  reset value 0; from the next edge on, the antecedent reads ``datapath_reset`` high.
+* ``march_stopped`` asks, with no request accepted in the current cycle, for ``bist_enable_q`` low, which the reset
+  clears and only an accepted request sets.
+* ``write_data_loaded``, ``slot_state_clocked``, ``record_fields_loaded``, ``magnitude_steps_loaded`` and
+  ``command_bus_loaded`` read back from an antecedent in the current cycle: a strip write, a code store, the dump's
+  record step, a metric step or a command on the bus. The reset clears each of these, and each returns only through
+  steps taken after the release, at least as many edges after it as the assertion reads back. The first four need
+  ``datapath_reset`` low again; the fifth needs a BIST request accepted at least one edge before.
+
+The bench run ``reset_pulse`` (in ``make lp-defects``) holds ``rst_n`` low for a few core cycles at eight points of a
+slot while blocks run. ``reset_between_edges`` pulses it between two edges, low for 1.6 to 3.5 ns and released
+2.44 to 3.9 ns after the edge before: one and two cycles after a time mark was sampled, with no channel enabled and
+with 16, and at eight successive cycles of a slot.
 
 ``make lockstep`` runs the 3.0 RTL beside 2.2's under the bench's 12 runs and compares every output in every cycle
 and every register of the same name at every core clock edge. It is a simulation over those runs, not a proof. The

@@ -478,8 +478,9 @@ The plan of release 3.0, power recovery on the compact die by clock gating, was 
        The power goal is set from the corrected estimate.
      - The bench's 12 runs; ``make lockstep`` with every held register listed and covered by
        ``tree_words_clocked``, ``slot_state_clocked`` or ``write_data_loaded``; a window three cycles short fails
-       ``tree_words_clocked``; ``reset_pulse`` in ``make lp-defects`` pulses ``rst_n`` while blocks run, with
-       every assertion on.
+       ``tree_words_clocked``; ``reset_pulse`` in ``make lp-defects`` pulses ``rst_n`` while blocks run, and
+       ``reset_between_edges`` between two ``core_clk`` edges while blocks run and after a time mark, with every
+       assertion on.
    * - G5
      - The 2.2 draw meets its bar exactly, and each new gate adds enable mutants that only add loads, which the
        command's proof may leave undecided. CI had little room for a fifth level.

@@ -163,9 +163,9 @@ Assertion history across rst_n
 
 ``tree_words_clocked`` stopped a simulation at the first ``core_clk`` edge after a short ``rst_n`` pulse in
 mid-traffic: its attempt there is not disabled, and its ``$past`` terms paired a slot start from before the pulse
-with ``datapath_run`` at its reset value during it. ``lp/mend_tree_history.patch`` requires ``rst_n`` high at each of
-the nine edges that the property reads (design notes, section Power intent and its checks, which also gives why the
-other assertions that read ``$past`` cannot fail this way). The runs below were made in the working checkout.
+with ``datapath_run`` at its reset value during it. At 534d870 ``lp/mend_tree_history.patch`` required ``rst_n``
+high at each of the nine edges that the property reads; the next section replaces that guard. The runs below were
+made in the working checkout at 534d870's sources.
 
 * ``reset_pulse`` (``lp/bench.patch``) brings up 16 channels, starts capture and pulls ``rst_n`` low 28 samples into
   block 6, then releases it at the next phase-0 edge after 10 ns, eight times at delays 0 to 51 ns (about one core
@@ -190,3 +190,51 @@ other assertions that read ``$past`` cannot fail this way). The runs below were 
       PASS  gatesim      24 of 24 items passed
       PASS  rtl          7 of 7 items passed
       PASS  mutants      2 of 2 items passed   (26 of 30, 18 of 20; survivors 9, 19, 22, 30, 103, 110)
+
+rst_n between two core_clk edges
+--------------------------------
+
+At 534d870 the guard of ``tree_words_clocked`` sampled ``rst_n`` at ``core_clk`` edges, and ``mark_sample_phase``
+had none. A low period that falls and rises between two edges, which the interface page's release rule allows
+within the 4 ns after an edge, clears every register with an asynchronous reset while no edge samples it, so both
+properties paired values sampled before it with register values after it. The mends read the history from
+registers that ``rst_n`` clears at once: ``lp/mend_tree_history.patch`` now requires ``history_edges_q``, a count
+to nine of the edges since ``rst_n`` was last low, at nine, and ``lp/mend_mark_history.patch`` requires the cycle
+counter's ``running_q``. The design notes (section Power intent and its checks) give why the other assertions that
+read ``$past`` hold across such a reset. The runs below were made in the working checkout.
+
+* ``reset_between_edges`` (``lp/bench.patch``, seed 5113) sets the chip up with 16 channels, starts capture and
+  pulses ``rst_n`` low between two edges, 1.6 to 3.5 ns low and released 2.44 to 3.9 ns after the edge before. It
+  does so four times one and two cycles after the chip has sampled a time mark, with no channel enabled and with 16,
+  and eight times at eight successive core cycles 28 samples into block 6, setting the chip up afresh after each
+  pulse. It then runs to 15 epoch records and a time mark, and checks them. It takes 8.7 s of wall time for 4.1 ms
+  of chip time. A new bench operation makes the pulse and fails a run whose pulse is shorter than 1.5 ns or released
+  later than 4 ns after the edge.
+* On a copy of 534d870's 3.0 sources with this bench, it stops at the first pulse
+  (``[313872000] %Error: time_mark_capture.sv:108: Assertion failed in
+  corr_chip_tb.dut.u_core.u_mark.mark_sample_phase``). With the simulator's error limit raised, each of the four
+  pulses after a mark fails ``mark_sample_phase`` once, and the two with 16 channels also fail
+  ``tree_words_clocked`` at three and two edges. Each of the eight pulses in block 6 fails ``tree_words_clocked``
+  at one to four edges. No other assertion fails, and the run then ends in BENCH PASS, with 15 epoch records, one
+  time-mark record and 2,015 ring frames checked against the model: the chip works, and only the assertions were
+  wrong.
+* With the mends it ends in BENCH PASS. ``make lp-defects`` passes all seven runs, and ``make lp-defects-before``
+  finds each run's symptom on the copy without the mend patches, ``reset_between_edges`` by
+  ``mark_sample_phase``'s message, which on that copy is the assertion of releases 1.0 to 2.2.
+* Synthesis of the mended sources (``make synth LEVEL=corr_chip_compact_lp THREADS=8``) wrote a netlist that is byte
+  for byte the signed-off one (MD5 16d23b87): the count has no load outside the assertion. The layout was not run
+  again, since its input is the same.
+* The sign-off checks that read the RTL, ``signoff run signoff/corr_chip_compact_lp.toml --only
+  design,bench,coverage,mutants,gatesim,rtl,equiv -j 6``, all passed (7 min 20 s)::
+
+      PASS  design       14 of 14 items passed
+      PASS  equiv        6 of 6 items passed
+      PASS  coverage     3 of 3 items passed
+      PASS  bench        18 of 18 items passed
+      PASS  gatesim      24 of 24 items passed
+      PASS  rtl          7 of 7 items passed
+      PASS  mutants      2 of 2 items passed   (26 of 30, 18 of 20; survivors 9, 19, 22, 30, 103, 110)
+
+  The draw holds no mutant of the count.
+* ``make lp-model-tests`` (129 passed), ``mend-mutants`` (3 of 3), ``gate-mutants`` (44 of 44), ``lockstep`` (outputs
+  equal in the 12 runs, 182 held and 4 mended registers as listed) and ``lockstep-bad`` passed.

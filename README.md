@@ -192,7 +192,7 @@ with the power goal (`signoff/corr_chip_compact_lp.limits.toml`).
 | --- | --- | --- | --- | --- |
 | workload power at typical | at most 54.0 mW | 62.32 mW | 47.47 mW (clock tree 7.85, gates 0.35, registers 20.30, logic 9.73, macros 7.35, pads 1.89) | sign-off power; `make power-report` |
 | the five defects of 1.0 to 2.2 | each run fails without its mend and passes with it | fail | 5 of 5 fail on the copy without the mends, 5 of 5 pass | `make lp-defects lp-defects-before` |
-| `rst_n` pulsed for a few core cycles while blocks run, every assertion on | passes | not run | `reset_pulse` passes; without the assertion's history guard `tree_words_clocked` stops it at the first pulse; synthesis unchanged byte for byte, routed DEF 87f702df again | `make lp-defects lp-defects-before`; `runs/lp_mends.rst` |
+| `rst_n` pulsed while blocks run, for a few core cycles and between two `core_clk` edges, and between two edges after a time mark, every assertion on | passes | not run | `reset_pulse` and `reset_between_edges` pass; without the history guards `tree_words_clocked` stops the first and `mark_sample_phase` the second at the first pulse; synthesis unchanged byte for byte (16d23b87), so the layout is the signed-off one | `make lp-defects lp-defects-before`; `runs/lp_mends.rst` |
 | bench and gate simulation; lock-step beside 2.2 | pass; outputs equal | 12 of 12 | 12 of 12 on RTL and both netlists; outputs equal in 12 runs, 182 held registers each with its assertion, 4 registers changed by the mark mend | sign-off bench, gatesim; `make lockstep` |
 | mutants, all and control; hand mutants | 85% and 70%; all | 26 of 30, 19 of 20 | 26 of 30, 18 of 20; 44 of 44 gate mutants, 3 of 3 on the draw's survivor in the gain mend | sign-off mutants; `make gate-mutants mend-mutants` |
 | equivalence of both netlists with the 3.0 RTL | proved | proved | proved | sign-off equiv and rtl |
@@ -308,7 +308,7 @@ given their own window in the interface page and the hand-off notes; the layout 
 ECO stage no longer needed (it stays in the tree, out of the build and CI, and runs at commit 4d3bc9c); the shaped Metal2
 fill for Metal2 density; the interface page's bank rule, write-back through `CONTROL[1]` and
 disable at the fetch; the design notes' Mends section, the review's survivor 22 and the hand-off notes' defects of
-1.0 to 2.2; the run record `runs/lp_mends.rst`. `tree_words_clocked` judged only where `rst_n` was high at each edge it reads (`lp/mend_tree_history.patch`, netlist unchanged), with the bench run `reset_pulse` that fails without it. The interface page also states test mode's limits (channel state
+1.0 to 2.2; the run record `runs/lp_mends.rst`. `tree_words_clocked` and `mark_sample_phase` judged only over a history that no `rst_n` low period interrupts, read from registers that `rst_n` clears at once (`lp/mend_tree_history.patch`, `lp/mend_mark_history.patch`, netlist unchanged), with the bench runs `reset_pulse` and `reset_between_edges`, which fail without them; the other assertions that read `$past` were read for the same fault and hold (design notes, section Power intent and its checks). The interface page also states test mode's limits (channel state
 over the ring, records at 18 taps or more) and thirteen points made exact, each read against the RTL, among them
 that a ring command on channel state in test mode waits for an idle sequencer, which with `CONTROL` bit 0 alone
 comes 133 core cycles after the write that sets it, and that a status record's status bits are read at the field's
@@ -384,11 +384,14 @@ Known weaknesses:
   software to answer by setting every channel up afresh. Where a disable during the state fetch meets an epoch in the
   same block, the chip processes the block and hands nothing to the dump, while the model would flip the bank and
   hand the record over; `disable_at_fetch` keeps its epochs away from the disables, so no run shows it.
-- At 3.0 `tree_words_clocked` reads `rst_n` at `core_clk` edges, so an `rst_n` pulse that falls and rises between
-  two edges (under the release rule, within the 4 ns after one) is not seen, and the assertion could stop a
-  simulation after it. `reset_pulse` pulses `rst_n` at eight points of one slot, not at every cycle of a block.
+- At 3.0 the runs that pulse `rst_n` reach some points, not every cycle: `reset_pulse` eight points of one slot,
+  `reset_between_edges` eight successive cycles of one slot and the first two cycles after a time mark is sampled.
+  The reading of the other `$past` assertions for a history across a reset is an argument in the design notes, not
+  a proof.
 - Releases 1.0 to 2.2 keep the five defects and were signed off with an output delay of 10 ns on the shift-mode
-  outputs (section Defects of releases 1.0 to 2.2).
+  outputs (section Defects of releases 1.0 to 2.2). Their RTL assertion `mark_sample_phase` can stop a simulation
+  after an `rst_n` pulse that falls and rises between two `core_clk` edges within a cycle or two after a time mark
+  was sampled; the chip is not at fault, only the assertion.
 - At 3.0 the version pairs' placement script puts a partner beside its tie without looking at the other ties
   that are not yet fixed; on one trial placement two ties overlapped. The recorded layout has all eight pairs
   1.92 um apart.
