@@ -476,3 +476,27 @@ its earlier runs'. The kit's extra DRC rules, which the release bars leave out a
 of 1177056 (2,643 s). That GDS, rebuilt from a clone of 1177056, and this run's 3.0 GDS compare equal in KLayout's
 layout comparison (431 cells each; the same comparison against 2.2's GDS reports a difference), so the extra rules
 were not run again.
+
+
+Release 3.0 at 93661e9
+----------------------
+
+Release 3.0 is now commit 93661e9: 534d870 with the history guards of ``tree_words_clocked`` and
+``mark_sample_phase`` read from registers that ``rst_n`` clears at once, and the bench run ``reset_between_edges``
+(run record "Release 3.0 mended", section rst_n between two core_clk edges). The netlist and layout are 534d870's.
+From a clean clone of 93661e9 beside the lock's source, with an empty build folder and an empty HOME, ``make signoff
+THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release`` ran all five levels in 181 minutes. Verdict lines::
+
+    SIGNOFF PASS corr_chip: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS corr_chip_eco1: 33 passed; not applicable: levels
+    SIGNOFF PASS corr_chip_compact: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS corr_chip_compact_eco1: 33 passed; not applicable: levels
+    SIGNOFF PASS corr_chip_compact_lp: 32 passed; not applicable: frozen, levels
+
+The run ended with status 0, and its log holds no failed project check and no make error; the FAIL lines in it are
+the failing cases' expected verdicts. The level's checks include ``lp-defects`` (seven runs pass) and
+``lp-defects-before`` (each fails without the mends, ``reset_between_edges`` in ``mark_sample_phase``). 3.0's
+synthesized netlist is 16d23b87 again. Routed DEFs: 1.0 0ab3ba4e, 2.1 9b227f4a, 3.0 87f702df, each its earlier
+runs'. The kit's extra DRC rules, which the release bars leave out at this size, passed on the 3.0 GDS of 1177056
+(2,643 s); that GDS and this run's 3.0 GDS compare equal in KLayout's layout comparison (431 cells each; the same
+comparison against 2.2's GDS reports a difference), so the extra rules were not run again.

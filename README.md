@@ -14,7 +14,7 @@ revision: the same outline, pads and function, with 54 spare-cell clusters over 
 byte set in metal (it still reads 0x02), shown by a trial to take a metal-only change. Release 2.2 is the first
 metal-only revision of 2.1, the level `corr_chip_compact_eco1`: each epoch record's flags carry the floor decision
 in bit 15, and `ID` reads version 0x03, made with three of 2.1's spare cells and metal alone on 2.1's base layers.
-Release 3.0 (commit 534d870), the level `corr_chip_compact_lp`, is a base-layer revision of the compact die with
+Release 3.0 (commit 93661e9), the level `corr_chip_compact_lp`, is a base-layer revision of the compact die with
 2.2's registers, records, pads and pad order, whose register groups are clock-gated (47.47 mW of workload power
 against 2.2's 62.32 mW, estimates), and which mends five RTL defects that releases 1.0 to 2.2 keep (section Defects
 of releases 1.0 to 2.2). **A customer takes release 3.0 for new builds, on the same package and board as 2.x;
@@ -315,8 +315,8 @@ comes 133 core cycles after the write that sets it, and that a status record's s
 second word.
 
 Also closed, release 3.0: one run of `make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` from a clean
-clone of 534d870 signed off all five levels in turn (191 minutes; run record `runs/release.rst`, section Release
-3.0 at 534d870).
+clone of 93661e9 signed off all five levels in turn (181 minutes; run record `runs/release.rst`, section Release
+3.0 at 93661e9).
 
 Nothing is open in `signoff/pending`.
 
@@ -506,10 +506,11 @@ anything made for 2.0 or 2.1; it is made on 2.1's base layers.
 
 ## Release 3.0
 
-Release 3.0 is commit 534d870. It replaces the first 3.0 (commit 4d3bc9c), which had the five defects of releases
-1.0 to 2.2 and is not to be built, and 1177056, whose RTL assertion `tree_words_clocked` could stop a simulation
-after a short `rst_n` pulse (same netlist and layout). From a clean clone of 534d870 beside the lock's source, `make
-signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` ran all five levels in 191 minutes: SIGNOFF PASS at
+Release 3.0 is commit 93661e9. It replaces the first 3.0 (commit 4d3bc9c), which had the five defects of releases
+1.0 to 2.2 and is not to be built, and 1177056 and 534d870, with the same netlist and layout as 93661e9, whose RTL
+assertions `tree_words_clocked` and `mark_sample_phase` could stop a simulation after a short `rst_n` pulse. From a
+clean clone of 93661e9 beside the lock's source, `make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` ran
+all five levels in 181 minutes: SIGNOFF PASS at
 1.0 (32), 1.1 (33), 2.1 (32), 2.2 (33) and 3.0 (32), the lock check among them, and every project check passed.
 Routed DEFs: 1.0 0ab3ba4e, 2.1 9b227f4a, 3.0 87f702df. The release bars leave the kit's extra DRC rules out at this
 size; they passed on the 3.0 GDS of 1177056 (2,643 s), and the 3.0 GDS of this run has the same geometry as that
