@@ -298,7 +298,7 @@ METAL_LEVEL = $(TOP)_compact_eco1
 LP_LEVEL = $(TOP)_compact_lp
 
 ci: signoff-function model-tests unit-tests ci-flow signoff-function-eco eco-floor-mutants ci-flow-eco \
-    signoff-function-compact ci-flow-compact ci-metal ci-lp
+    signoff-function-compact ci-flow-compact ci-metal ci-lp wide-space-bad
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \

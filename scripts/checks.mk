@@ -86,6 +86,7 @@ need_netlist = test -n "$(1)" && test -f "$(1)" || { echo "FAIL: no netlist; run
 need_rtl = test -n "$(1)" && ls $(1) > /dev/null || { echo "FAIL: no RTL of $(LEVEL); for an ECO level, run make eco-src"; exit 1; }
 
 .PHONY: routed-eco-bad insertion-mark-bad insertion-compare insertion-compare-bad slew-margin slew-margin-bad
+.PHONY: wide-space wide-space-bad
 .PHONY: checks antenna-strict antenna-strict-bad antenna-strict-clean insertion insertion-corners grid-report \
         grid-report-bad power-fast grid-report-fast scan-shift scan-shift-broken xcheck bist-netlist bist-stuck
 
@@ -96,7 +97,7 @@ OTHER_CHECKS = insertion insertion-corners $(if $(MARK_INSERTION_slow),insertion
                $(if $(INSERTION_START),insertion-compare insertion-compare-bad) \
                $(if $(SPARE_TAKEN),check-floorplan-taken-bad) $(if $(SLEW_PINS_MAX),slew-margin slew-margin-bad) \
                $(if $(POWER_REPORT),power-report power-report-bad) $(if $(ROUTED_ECO_DELAYS),routed-eco-bad) \
-               $(if $(LP_DEFECT_CHECKS),lp-defects lp-defects-before mend-mutants)
+               $(if $(LP_DEFECT_CHECKS),lp-defects lp-defects-before mend-mutants) wide-space wide-space-bad
 checks: $(ANTENNA_CHECKS) $(OTHER_CHECKS)
 
 # The time-mark register's insertion at each corner, where the level's settings name one (MARK_INSERTION_slow, _typ
@@ -298,6 +299,35 @@ antenna-strict:
 	test $$status -eq 0 || { tail -20 $(ANTENNA)/antenna.log; echo "FAIL: the antenna deck ended with status $$status (124 is the time-out)"; exit 1; }; \
 	! grep "^ERROR" $(ANTENNA)/antenna.log || { echo "FAIL: the antenna deck reported an error"; exit 1; }
 	python3 scripts/antenna_report.py --top $(ANTENNA_TOP) $(ANTENNA)/antenna.lyrdb
+
+# TopMetal2 space beside wide lines on the sealed, filled GDS: the kit's rule TM2.bR, read without the shielding
+# that keeps the kit's deck from seeing a gap between two wide lines (scripts/wide_space.py), with the kit's values.
+KIT_RULE_VALUES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+WIDE_SPACE_GDS ?= $(LEVEL_GDS)
+WIDE_SPACE_REPORT ?= $(CHECKS)/wide_space.rpt
+WIDE_SPACE_CASES = $(CHECKS)/wide_space_cases
+
+wide-space:
+	mkdir -p $(dir $(WIDE_SPACE_REPORT))
+	test -f "$(WIDE_SPACE_GDS)" || { echo "FAIL: $(WIDE_SPACE_GDS) is missing"; exit 1; }
+	klayout -b -r scripts/wide_space.py -rd gds=$(abspath $(WIDE_SPACE_GDS)) -rd rules=$(KIT_RULE_VALUES) \
+	    -rd report=$(abspath $(WIDE_SPACE_REPORT))
+
+# The cases of tests/cases/wide_space/lines.py: the bad one must fail with its two gaps, the clean one pass.
+wide-space-bad:
+	mkdir -p $(WIDE_SPACE_CASES)
+	@for case in bad clean; do \
+	    klayout -b -r tests/cases/wide_space/lines.py -rd case=$$case -rd output=$(WIDE_SPACE_CASES)/$$case.gds \
+	        > $(WIDE_SPACE_CASES)/$$case.gds.log 2>&1 || { cat $(WIDE_SPACE_CASES)/$$case.gds.log; exit 1; }; \
+	    $(MAKE) --no-print-directory wide-space WIDE_SPACE_GDS=$(WIDE_SPACE_CASES)/$$case.gds \
+	        WIDE_SPACE_REPORT=$(WIDE_SPACE_CASES)/$$case.rpt > $(WIDE_SPACE_CASES)/$$case.log 2>&1; \
+	done; true
+	@! grep -q "^wide-space: 0 gaps" $(WIDE_SPACE_CASES)/bad.log && grep -q "^FAIL: 2 TopMetal2 gaps" $(WIDE_SPACE_CASES)/bad.log \
+	    && grep -q "centre (100.00, 12.00)" $(WIDE_SPACE_CASES)/bad.log && grep -q "centre (100.00, 62.00)" $(WIDE_SPACE_CASES)/bad.log \
+	    || { cat $(WIDE_SPACE_CASES)/bad.log; echo "FAIL: the wide-space step did not report the bad case's two gaps"; exit 1; }
+	@grep -q "^wide-space: 0 gaps" $(WIDE_SPACE_CASES)/clean.log && ! grep -q "^FAIL" $(WIDE_SPACE_CASES)/clean.log \
+	    || { cat $(WIDE_SPACE_CASES)/clean.log; echo "FAIL: the wide-space step did not pass the clean case"; exit 1; }
+	@echo "wide-space-bad: the bad case failed with its 2 gaps, the clean case passed"
 
 # One gate on 150 um of Metal1 and 150 um of Metal2, drawn by tests/cases/antenna/gate_wire.py. With no diode, or
 # with one that only Metal3 joins, the step must fail on its markers. With the diode on the Metal1 it must pass.
