@@ -1,5 +1,6 @@
-# Release 2.2 layout: the change list of metal/ on release 2.1's routed database, in metal alone. The rules run at
-# LEVEL=corr_chip_compact, whose results are 2.1's; `make metal-eco` calls them so.
+# Release 2.2 layout: the change list of metal/ on release 2.1's routed database, and the inner ring's TopMetal2
+# sides moved, in metal alone. The rules run at LEVEL=corr_chip_compact, whose results are 2.1's; `make metal-eco`
+# calls them so.
 
 METAL_CHANGES = metal/changes.txt
 METAL_LAYOUT = $(METAL)/layout
@@ -33,7 +34,14 @@ $(METAL_LAYOUT)/spliced.def: $(METAL_LAYOUT)/routed_changes.def scripts/splice_n
 	python3 scripts/splice_nets.py --into $(METAL_LAYOUT)/patched.def --routed $< \
 	    --nets $(METAL_LAYOUT)/changed_nets.txt --out $@
 
-$(METAL_LAYOUT)/routed.odb: $(METAL_LAYOUT)/spliced.def flow/eco/metal_db.tcl
+# The inner ring's TopMetal2 sides move 1 um toward the core, so that the two rings stand 5 um apart, the kit's
+# space beside a TopMetal2 line wider than 5 um (TM2.bR); the ring's vias, port shapes and pad straps follow.
+$(METAL_LAYOUT)/ringed.def: $(METAL_LAYOUT)/spliced.def scripts/ring_space.py
+	python3 scripts/ring_space.py --def $< --out $@ --net VSS --move 1.0 | tee $(METAL_LAYOUT)/ring.log
+	grep -q "52 TopVia2 arrays moved, 4 pad straps lengthened, 2 port shapes moved" $(METAL_LAYOUT)/ring.log \
+	    || { echo "FAIL: the ring step moved other shapes than the ring holds"; exit 1; }
+
+$(METAL_LAYOUT)/routed.odb: $(METAL_LAYOUT)/ringed.def flow/eco/metal_db.tcl
 	$(METAL_ENV) $(call layout_script,flow/eco/metal_db.tcl,$(METAL_LAYOUT)/db.log)
 
 # The flow's final report and stream take it as the fill stage of a variant of their own, with 2.1's constraints.

@@ -16,7 +16,7 @@ gds = "build/compact_eco1/final/corr_chip.gds"
 [frozen]
 start = "build/compact/results/ihp-sg13g2/corr_chip/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "a metal-only change on the routed release 2.1 database: spare cells of 2.1 take the floor bit and version bit 0 moves to its partner tie, in metal and vias alone"
+reason = "a metal-only change on the routed release 2.1 database: spare cells of 2.1 take the floor bit, version bit 0 moves to its partner tie, and the inner supply ring's TopMetal2 sides move 1 um toward the core, in metal and vias alone"
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -218,10 +218,11 @@ figure = "cells_resized"
 max = 0
 
 # The change list moves pins on ten nets. One of them, the old net of version bit 0's partner tie, has a single pin
-# and no wire before or after, so nine are rerouted.
+# and no wire before or after, so nine are rerouted. VSS is the tenth: its ring's two TopMetal2 sides move 1 um
+# toward the core, 5 um from the VDD ring, the kit's space beside a TopMetal2 line wider than 5 um (TM2.bR).
 [[goal]]
 figure = "nets_rerouted"
-max = 9
+max = 10
 
 # Planted faults of release 1.0, made on the metal-only layout's DEF and netlist, which the project's hand-off checks
 # must catch. The ECO's files have no rule at this level, so no check rebuilds them in the copy. A copy of a project

@@ -1,9 +1,10 @@
-# Release 2.2: the spliced DEF as the database that the flow's final report and stream take
+# Release 2.2: the spliced DEF, with the ring's TopMetal2 sides moved, as the database that the flow's final report
+# and stream take
 
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
-read_def $::env(METAL_OUT)/spliced.def
+read_def $::env(METAL_OUT)/ringed.def
 source $::env(PROJECT_DIR)/flow/floorplan/layers.tcl
 source $::env(PROJECT_DIR)/flow/route/layers.tcl
 
