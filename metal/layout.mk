@@ -9,7 +9,7 @@ METAL_LAYOUT_MAKE = $(subst WORK_HOME=$(abspath $(BUILD)),WORK_HOME=$(abspath $(
 METAL_ENV = METAL_OUT=$(METAL_LAYOUT) PROJECT_DIR=$(CURDIR) LEFS="$(TECH_LEF) $(LAYOUT_LEFS)" \
     MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2
 
-.PHONY: metal-eco metal-layout metal-picture metal-paths
+.PHONY: metal-eco metal-layout metal-picture metal-paths ring-picture
 
 metal-eco:
 	$(MAKE) metal-src metal-synth metal-layout LEVEL=$(COMPACT_LEVEL)
@@ -90,6 +90,16 @@ metal-paths:
 	    > $(METAL_LAYOUT)/paths_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
 	    || { tail -20 $(METAL_LAYOUT)/paths_$(word 1,$(subst :, ,$(corner))).log; exit 1; }; \
 	    head -1 $(METAL_LAYOUT)/paths_$(word 1,$(subst :, ,$(corner))).rpt;)
+
+# The core ring's south side beside a VSS pad strap, on 2.1's GDS and 2.2's, for the run record: the VSS ring (upper
+# band) 4 um and then 5 um from the VDD ring (lower band).
+RING_WINDOW = 1090,325,1150,365
+
+ring-picture:
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/ring_picture.py --gds $(COMPACT_BUILD)/final/$(TOP).gds \
+	    --window $(RING_WINDOW) --png runs/corr_chip_compact_ring.png
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/ring_picture.py --gds $(METAL)/final/$(TOP).gds \
+	    --window $(RING_WINDOW) --png runs/corr_chip_compact_eco1_ring.png
 
 # pictures of the 2.2 layout for the run records: the taken spares red and the version bit's pair blue, over the
 # die and around the change
