@@ -252,6 +252,10 @@ TopMetal1 (vertical) and TopMetal2 (horizontal) straps about 10 um wide at about
 followpins joined to TopMetal1 by via stacks, and Metal5 straps across every macro on its VDD!, VDDARRAY! and VSS!
 stripes, joined up to TopMetal1.
 
+The ring's two nets stand 4 um apart. On its TopMetal2 sides, south and north, that is under the kit's 5 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR), which the kit's deck does not report (section
+Supply ring space of Release 2.2). Releases 1.0, 1.1, 2.1 and 3.0 keep the 4 um; release 2.2 moves its VSS sides.
+
 The IR and current maps of the first routed layout set the rest. The drop at 1.25 times the measured peak was 2.6 mV
 on VDD and 3.3 mV on VSS, mostly on the way from the pads through the ring and the top mesh; the stacks from the
 Metal1 rails to TopMetal1 carried under 3% of their vias' limit, while at 10 um wide each took about 20 vertical
@@ -842,12 +846,32 @@ changed nets would reroute many more. The layout stage (``make metal-eco``) ther
    violation and mended it with a jumper, a layer change, and the check after detailed routing found none. No
    diode is added, since a diode is a base-layer cell.
 3. The changed nets' wires are spliced back into the patched DEF (``scripts/splice_nets.py``), which checks that
-   they join the same pins and that nothing else was routed, and the database is read from it for the flow's final
-   report and stream.
+   they join the same pins and that nothing else was routed.
+#. The inner ring's TopMetal2 sides move 1 um toward the core (``scripts/ring_space.py``, section Supply ring
+   space below), and the database is read from that DEF for the flow's final report and stream.
 
-The routed DEF differs from 2.1's in those ten nets alone, and nine of them have wires (the partner's old net has
-one pin). The seal ring is 2.1's, and the fill step copies 2.1's Activ and GatPoly fill and draws the metal fill
+The routed DEF differs from 2.1's in those ten nets and in the VSS ring's TopMetal2 sides; nine of the ten nets
+have wires (the partner's old net has one pin). The seal ring is 2.1's, and the fill step copies 2.1's Activ and GatPoly fill and draws the metal fill
 again on the changed metal (``feol_from``). The fillers and every spare not taken stand as 2.1 has them.
+
+Supply ring space
+~~~~~~~~~~~~~~~~~
+
+The core ring is two rings of 10 um, VDD outside and VSS inside, 4 um apart (section Power grid). Its south and
+north sides are TopMetal2, and there the two rings run side by side for 1,634 um. The kit asks 5 um of space beside
+a TopMetal2 line wider than 5 um where the run is longer than 50 um (rule TM2.bR), so 2.1's ring breaks that rule
+twice, once on each side. The kit's deck does not report it: it checks the rule as a separation between TopMetal2
+and its own wide part, and the wide line's edge, present in both, shields the gap between two wide lines. The
+project's step ``make wide-space`` (``scripts/wide_space.py``) runs the same separation without shielding, with the
+kit's rule values, on each level's sealed GDS, and fails on the drawn case of two wide lines 4 um apart.
+
+Release 2.2 moves the VSS ring's two TopMetal2 sides 1 um toward the core, in metal alone: south from 348.88 to
+349.88 um at its outer edge, north from 1,983.38 to 1,982.38 um. With them move VSS's 52 TopVia2 arrays on those
+sides (ring corners, TopMetal1 stripes and pad straps), which keep their 25 cuts, and VSS's two port shapes there;
+VSS's four TopMetal1 pad straps on the south and north edges grow by 1 um to the sides' new far edge. The sides stay
+10 um wide, and the nearest TopMetal2 stripes inside them are 18 um (south) and 9.5 um (north) away. VDD's ring and every other supply shape stay as 2.1 has them. The
+space is then 5.0 um, and ``make wide-space`` finds no gap on the 2.2 GDS. Releases 1.0, 1.1, 2.1 and 3.0 keep
+the 4 um gaps (README, Status).
 
 Timing, clock and test
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -870,10 +894,11 @@ What changed against 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Flags bit 15 and ``ID`` version 0x03, in three spare cells and one tie partner.
-* No cell added, moved, removed or resized; nine nets rerouted, 1.58 mm of new wire (0.68 mm more in all).
+* No cell added, moved, removed or resized; nine nets rerouted, 1.58 mm of new wire (0.68 mm more in all), and
+  VSS, whose ring's TopMetal2 sides move 1 um toward the core, the tenth net that sign-off counts as rerouted.
 * The sign-off configuration of the level simulates the sample buffer's two-port memory with the project's model,
   which flags both ports reaching one word on the same edge (design review, section Surviving mutants).
-* Everything else, the clock tree, the grid and the base layers included, is 2.1's.
+* Everything else, the clock tree, the rest of the grid and the base layers included, is 2.1's.
 
 Release 3.0: power recovery on the compact die
 ----------------------------------------------

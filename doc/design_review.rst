@@ -329,8 +329,9 @@ requirements, the 2.1 RTL, the make rules, the run record and the sign-off comma
      - Every other net is held as special wiring in a scratch session from the 2.1 DEF, only the changed nets are
        routed, and their wires are spliced back. The goal is the change list's nets. The slew item is dropped; its
        margin stays listed for a base-layer revision.
-     - Sign-off's frozen run (cells added, moved, removed and resized 0, nine nets rerouted against the goal of
-       nine); the insertion at three corners compared sink by sink with 2.1's (``make insertion-compare``).
+     - Sign-off's frozen run (cells added, moved, removed and resized 0; nine signal nets rerouted, and VSS for the
+       ring step of F6, against the goal of ten); the insertion at three corners compared sink by sink with 2.1's
+       (``make insertion-compare``).
    * - F4
      - 2.1's copy holds the RTL alone, and 1.1's cases come from the patched generator. A 2.2 patch with bench,
        model or case hunks cannot apply to it, so making the 2.2 copy stops.
@@ -346,6 +347,17 @@ requirements, the 2.1 RTL, the make rules, the run record and the sign-off comma
      - low
      - Being an ECO is a setting of each level (``LEVEL_ECO``).
      - Every project check at ``corr_chip_compact_eco1`` on the ECO's DEF and netlist in the level's recorded run.
+   * - F6
+     - The VDD and VSS rings stand 4 um apart, and on their TopMetal2 sides they run side by side for 1,634 um: two
+       gaps under the kit's 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR).
+       The kit's deck, and so the sign-off command's DRC, does not report them, since the wide line's own edge
+       shields the gap.
+     - serious
+     - 2.2's metal-only change moves the VSS ring's TopMetal2 sides 1 um toward the core, with their TopVia2 arrays
+       and port shapes, and lengthens its TopMetal1 pad straps to them. The project checks the rule without
+       shielding at every level. Releases 1.0, 1.1, 2.1 and 3.0 keep the gaps, listed as known misses.
+     - ``make wide-space`` among each level's checks (0 gaps at 2.2, 2 at the other levels) and ``make
+       wide-space-bad`` (in CI): a drawn pair of wide lines 4 um apart must fail and a clean one pass.
 
 Surviving mutants
 -----------------

@@ -78,7 +78,10 @@ Six VDD and six VSS pads feed the core: one pair mid-edge on each side, a second
 quarter) and a second on the south edge beside the clock pad. Three IOVDD and IOVSS pairs, on the west, east and
 north edges, feed the pad ring, whose IO rails run all the way round. As built, the core grid is:
 
-* a core ring of 10 um on TopMetal1 and TopMetal2 for each net, 4 um from the core and 4 um apart;
+* a core ring of 10 um on TopMetal1 and TopMetal2 for each net, 4 um from the core and 4 um apart, VDD outside;
+  on the ring's TopMetal2 sides (south and north) the 4 um is under the kit's 5 um beside a line wider than 5 um
+  (TM2.bR), a known miss of releases 1.0, 1.1, 2.1 and 3.0; release 2.2 has its VSS sides 1 um nearer the core,
+  5 um from VDD's;
 * a 20 um strap from each core supply pad's pin to the ring, with TopVia2 arrays where it crosses the ring on the
   other layer;
 * a top mesh of 10 um straps at 75 um pitch for each net, TopMetal1 vertical and TopMetal2 horizontal, with a
@@ -382,7 +385,8 @@ Release 2.2, the floor bit in metal
 
 Release 2.2 is a metal-only revision of 2.1 at the level ``corr_chip_compact_eco1``: the same base layers, outline,
 pads, pad places and cells, with the floor bit in the records' flags and ``ID`` version 0x03 (interface page,
-section Metrics). A package or board made for 2.0 or 2.1 takes it unchanged, and it is the die for new builds.
+section Metrics), and the VSS ring's TopMetal2 sides 1 um nearer the core, 5 um from the VDD ring (section Supply
+grid). A package or board made for 2.0 or 2.1 takes it unchanged, and it is the die for new builds.
 ``make signoff`` builds it after 2.1 and collects its views in ``build/handoff-compact_eco1``, with
 ``spare_cells.txt`` (2.1's list) and ``spare_cells_taken.txt`` (the cells that 2.2 uses).
 
@@ -422,7 +426,9 @@ The steps, as ``make metal-eco`` runs them for 2.2:
    that lose inputs included (``flow/eco/metal_apply.tcl``).
 #. In a scratch session from that DEF, hold every other net as special wiring and route the changed nets alone
    (``flow/eco/metal_route.tcl``). Mend an antenna violation by a layer change, never by a diode.
-#. Splice the new wires into the patched DEF, read it as the database, and write DEF, netlist and stream through
+#. Splice the new wires into the patched DEF, move the VSS ring's TopMetal2 sides 1 um toward the core with their
+   vias, port shapes and pad strap ends (``scripts/ring_space.py``; a change made from 2.2's database has them
+   moved already and leaves this step out), read it as the database, and write DEF, netlist and stream through
    the flow's final report and GDS steps. Copy the base-layer fill of the signed-off GDS and draw the metal fill
    again; the seal ring stays.
 #. Run the sign-off command with its frozen check against the signed-off routed DEF (ports, pins, pin order,
@@ -433,8 +439,9 @@ The steps, as ``make metal-eco`` runs them for 2.2:
 Figures
 ~~~~~~~
 
-From the level's recorded run at commit cc3647e, routed DEF a3e10b37 (run record "Release 2.2: the floor bit in
-metal", rows ``corr_chip_compact_eco1`` of ``runs/signoff.csv``). Every figure not listed is 2.1's.
+From the level's recorded run within the release run at commit 423d573, routed DEF f4784133 (run record "Release
+2.2: the floor bit in metal", rows ``corr_chip_compact_eco1`` of ``runs/signoff.csv``). Every figure not listed is
+2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -443,13 +450,15 @@ metal", rows ``corr_chip_compact_eco1`` of ``runs/signoff.csv``). Every figure n
      - release 2.2
    * - frozen against the 2.1 routed DEF
      - ports, pins, pin order, outline, placement, base layers and clock tree unchanged; no cell added, moved,
-       removed or resized; 9 nets rerouted
+       removed or resized; 10 nets rerouted (the change list's nine and VSS)
+   * - TopMetal2 space between the VDD and VSS rings
+     - 5.0 um (2.1: 4.0 um); no gap under the kit's 5 um beside a wide line (``make wide-space``)
    * - setup and hold, every mode and corner
      - +0.395 ns and +0.132 ns; through the new cells +2.998 ns (slow) and +0.168 ns (fast)
    * - insertion, worst flop and time-mark register, slow / typ / fast
      - 2.207 / 1.391 / 0.936 ns and 1.978 / 1.252 / 0.834 ns, as 2.1; 106 sinks up to 12.5 ps later at slow
    * - workload power, drop and current density
-     - 62.32 mW (estimate); 3.70 / 3.79 mV typical, 4.19 / 4.29 mV fast; 39.0% of the limit
+     - 62.32 mW (estimate); 3.70 / 3.79 mV typical, 4.19 / 4.29 mV fast; 39.0% of the limit, pads 34.9%
    * - scan chains; BIST; ``ID``
      - 2.1's, 0 mismatches, the floor register in none; pass, ACC3 named when stuck; 0x4D43030C
 

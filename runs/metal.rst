@@ -6,7 +6,10 @@ routed 2.1 database (DEF 9b227f4a) with three spare cells of cluster 29 and vers
 alone. The design notes (section "Release 2.2") give the design. The layout is ``make metal-eco`` (about three
 minutes: the change, the scratch routing, the final report, the stream and the fill), and the level's recorded run is
 ``make signoff-level LEVEL=corr_chip_compact_eco1 SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_THREADS=10`` on the layout
-at commit cc3647e (routed DEF a3e10b37), rows ``corr_chip_compact_eco1`` of ``runs/signoff.csv``.
+at commit cc3647e (routed DEF a3e10b37), rows ``corr_chip_compact_eco1`` of ``runs/signoff.csv``. Commit 423d573
+added the ring's move (section Supply ring space); the level's recorded run within the release run at 423d573, on
+that layout (routed DEF f4784133), wrote the same rows again, and the tables below give its figures where they
+differ.
 
 Change list
 -----------
@@ -123,7 +126,10 @@ checks on each and ``make insertion-compare``:
      - the same cells; 3 spares used (``dfrbp_1``, ``mux2_1``, ``or2_1`` of cluster 29), version bit 0 on its partner
    * - nets rerouted
      -
-     - 9 of the change list's 10
+     - 9 of the change list's 10, and VSS from 423d573 on (10 in all)
+   * - TopMetal2 space between the VDD and VSS rings, south and north
+     - 4.000 um over 1,634.08 um (two gaps under the kit's 5 um)
+     - 5.0 um from 423d573 on (``make wide-space``: 0 gaps)
    * - wire, Metal2 / Metal3 / Metal4 / Metal5 / TopMetal1 (mm)
      - 730.99 / 1,054.44 / 704.19 / 820.41 / 128.64
      - 730.91 / 1,054.12 / 704.34 / 821.14 / 128.85
@@ -150,10 +156,10 @@ checks on each and ``make insertion-compare``:
      - the same
    * - current density at 1.25 times, typical (worst, pads)
      - 39.0%, 34.8% of the limit
-     - the same
+     - the same; at 423d573 39.0% and 34.9% (pads at fast 39.5%, 2.1: 39.4%), drop unchanged
    * - DRC with density and the extra rules; LVS; strict antenna deck
      - 0; clean; 0 markers
-     - 0; clean; 0 markers in 31 rules
+     - 0; clean; 0 markers in 31 rules (at 423d573: 0 in 2,086 s, clean, 0 markers)
    * - scan chains
      - 4,041 and 4,040 flops, 0 mismatches
      - the same chains, 0 mismatches; the floor register in none
@@ -163,6 +169,64 @@ checks on each and ``make insertion-compare``:
    * - mutants of the sign-off draw, all and control
      - 26 of 30, 19 of 20 (kit memory models)
      - 26 of 30, 19 of 20 (own model of the sample buffer's memory)
+
+Supply ring space
+-----------------
+
+The kit's rule TM2.bR asks 5 um of space beside a TopMetal2 line wider than 5 um where two lines run side by side
+for more than 50 um. The core ring's VDD and VSS rings are 10 um wide and 4 um apart, and on their TopMetal2 sides
+(south and north) they run together for 1,634 um. ``make wide-space`` (``scripts/wide_space.py``: the rule's
+separation without shielding, with the kit's rule values) on 2.1's GDS, and as it stood on 2.2's before the move::
+
+    TopMetal2 shapes 127, of them wider than 5 um 120
+    gap 4.000 um over 1634.08 um at (346.000, 344.880) to (1980.080, 348.880), centre (1163.04, 346.88)
+    gap 4.000 um over 1634.08 um at (346.000, 1983.380) to (1980.080, 1987.380), centre (1163.04, 1985.38)
+    wide-space: 2 gaps
+    FAIL: 2 TopMetal2 gaps under 5 um beside a wide line
+
+The same two gaps are on the GDS of 1.0 and 1.1 (1,844.32 um long, centres (1268.16, 346.88) and
+(1268.16, 2197.06)) and of 3.0 (as 2.1's), all from the floorplan's ring settings, which those releases keep.
+
+The kit's deck (``run_drc.py --table topmetal2``, about a minute) passes 2.1's GDS and 2.2's before the move. It
+checks the rule as a separation between TopMetal2 and its wide part, and a wide line's edge, which is in both, shields
+the gap between two wide lines. On the step's drawn bad case (``tests/cases/wide_space/lines.py``: two 10 um lines
+4 um apart over 200 um, and a 10 um line beside a 2 um one 4 um away) the kit's deck reports one TM2.bR marker, the
+pair with the narrow line::
+
+    TM2.bR edge-pair: (200,64;0,64)/(0,60;200,60)
+
+and the project's step both::
+
+    gap 4.000 um over 200.00 um at (0.000, 10.000) to (200.000, 14.000), centre (100.00, 12.00)
+    gap 4.000 um over 200.00 um at (0.000, 60.000) to (200.000, 64.000), centre (100.00, 62.00)
+    wide-space: 2 gaps
+
+The layout stage now moves the VSS ring's two TopMetal2 sides 1 um toward the core on the spliced DEF
+(``scripts/ring_space.py``)::
+
+    ring_space: VSS TopMetal2 ring sides moved 1.0 um toward the core (y 353880 -> 354880, 1978380 -> 1977380);
+    52 TopVia2 arrays moved, 4 pad straps lengthened, 2 port shapes moved
+
+The 52 arrays are the four ring corners, 44 TopMetal1 stripe crossings and the four pad straps' arrays; each keeps
+its 5 by 5 cuts. The four VSS pad straps on TopMetal1 (south at x 838 to 858 and 1,108 to 1,128 um, north at 1,108
+to 1,128 and 1,701 to 1,721 um) grow by 1 um to the sides' new far edge. On the new GDS::
+
+    TopMetal2 shapes 127, of them wider than 5 um 120
+    wide-space: 0 gaps
+
+The kit's tables for TopMetal1, TopMetal2, TopVia1 and TopVia2 (``run_drc.py``, 41 s) found no violation on it,
+and a scratch run of the sign-off command's frozen and goals checks on the new DEF found ports, pins, pin order,
+outline, placement, base layers and clock tree unchanged, cells added, moved, removed and resized 0, and 10 nets
+rerouted: the nine of the change list and VSS. The goal on rerouted nets is now 10.
+
+The deck's other rules of that form, the wide-line spaces M1.e and M1.f (Metal1) and Mn.e and Mn.f (Metal2 to
+Metal5), were read once in the same way with a scratch script on the GDS of 1.0, 1.1, 2.1, 2.2 (after the move)
+and 3.0, shielded and not: every count was 0 both ways. That reading is not among the level's checks.
+
+``runs/corr_chip_compact_ring.png`` (2.1) and ``runs/corr_chip_compact_eco1_ring.png`` (2.2) show the ring's south
+side beside the pad strap at x 1,108 to 1,128 um, a window from (1,090, 325) to (1,150, 365) um (``make
+ring-picture``): TopMetal1 blue, TopMetal2 orange, TopVia2 cuts black, the VSS ring the upper band and the VDD ring
+the lower.
 
 Picture
 -------

@@ -13,7 +13,9 @@ die, 15.9% less area than 1.x's 2,536 um. Release 2.1 replaces 2.0 at that level
 revision: the same outline, pads and function, with 54 spare-cell clusters over the cell area and the `ID` version
 byte set in metal (it still reads 0x02), shown by a trial to take a metal-only change. Release 2.2 is the first
 metal-only revision of 2.1, the level `corr_chip_compact_eco1`: each epoch record's flags carry the floor decision
-in bit 15, and `ID` reads version 0x03, made with three of 2.1's spare cells and metal alone on 2.1's base layers.
+in bit 15, and `ID` reads version 0x03, made with three of 2.1's spare cells and metal alone on 2.1's base layers,
+with the inner supply ring's TopMetal2 sides 1 um nearer the core, so that the two rings keep the kit's 5 um
+(rule TM2.bR), which the other releases miss (section Status, Known misses).
 Release 3.0 (commit 93661e9), the level `corr_chip_compact_lp`, is a base-layer revision of the compact die with
 2.2's registers, records, pads and pad order, whose register groups are clock-gated (47.47 mW of workload power
 against 2.2's 62.32 mW, estimates), and which mends five RTL defects that releases 1.0 to 2.2 keep (section Defects
@@ -160,23 +162,25 @@ at f9f9160, which rebuilt its recorded layout.
 
 ### Release 2.2, the metal-only level `corr_chip_compact_eco1`
 
-Figures come from the level's recorded run at commit cc3647e, routed DEF a3e10b37 (`runs/signoff.csv`, rows
-`corr_chip_compact_eco1`), with the layout stage, the worst paths and the insertion comparison in `runs/metal.rst`.
-The limits are the compact die's (`signoff/corr_chip_compact_eco1.limits.toml`); rows not listed are 2.1's.
+Figures come from the level's recorded run within the release run at commit 423d573, routed DEF f4784133 (`runs/signoff.csv`,
+rows `corr_chip_compact_eco1`, written again with the values of the first recorded run at cc3647e), with the layout
+stage, the ring's move, the worst paths and the insertion comparison in `runs/metal.rst`. The limits are the compact
+die's (`signoff/corr_chip_compact_eco1.limits.toml`); rows not listed are 2.1's.
 
 | target | limit | 2.1 | 2.2 | run |
 | --- | --- | --- | --- | --- |
 | frozen against the 2.1 routed DEF: ports, pins, pin order, outline, placement, base layers, clock tree | unchanged, no exception | | unchanged | sign-off frozen |
-| cells added, moved, removed, resized; nets rerouted | 0, 0, 0, 0; at most the change list's 9 routed nets | | 0, 0, 0, 0; 9 | sign-off goals |
+| cells added, moved, removed, resized; nets rerouted | 0, 0, 0, 0; at most the change list's 9 routed nets and VSS | | 0, 0, 0, 0; 10 | sign-off goals |
+| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (kit rule TM2.bR) | 5 um | 4.000 um in 2 gaps of 1,634.08 um between the VDD and VSS rings | 5.0 um; 0 gaps, the VSS ring's TopMetal2 sides 1 um nearer the core | `make wide-space` |
 | spares taken | from the nearest cluster | none | 3 of cluster 29 (`dfrbp_1`, `mux2_1`, `or2_1`), 969 left; every spare counted on the routed DEF and the taken ones named | `make check-floorplan-routed LEVEL=corr_chip_compact_eco1` |
 | equivalence with the 2.2 sources and their synthesis | proved | proved (2.1's) | proved | sign-off equiv and rtl |
 | bench and gate simulation, floor bit in every record | pass | 12 of 12 | 12 of 12 on RTL and both netlists; seven hand-made floor-bit mutants caught; the bit absent at 17 taps | sign-off bench, gatesim; `make ci-metal` |
 | mutants, all and control | 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20, with the sample buffer's memory modelled with a port-collision check | sign-off mutants |
 | setup with 5% OCV, hold, every mode and corner | 0 | +0.395 / +0.132 ns | +0.395 / +0.132 ns; through the new cells +2.998 ns (slow) and +0.168 ns (fast) | sign-off slack; `make metal-paths` |
 | insertion, worst flop and time-mark register, slow / typ / fast | 3.5 ns; 1.1's within 0.1 ns | 2.207 / 1.391 / 0.936; 1.978 / 1.252 / 0.834 ns | the same; 106 sinks up to 12.5 / 7.4 / 4.1 ps later (coupling on one leaf net) | `make insertion insertion-corners insertion-compare` |
-| power, drop, current density at 1.25 times | as 2.1 | 62.32 mW; 3.70 / 3.79 and 4.19 / 4.29 mV; 39.0% | the same (estimates) | sign-off power; `make grid-report grid-report-fast` |
+| power, drop, current density at 1.25 times | as 2.1 | 62.32 mW; 3.70 / 3.79 and 4.19 / 4.29 mV; 39.0%, pads 34.8% | the same; pads 34.9% (estimates) | sign-off power; `make grid-report grid-report-fast` |
 | wire, vias | | 3,438.68 mm, 392,123 | 3,439.36 mm, 392,196 | sign-off routing |
-| DRC with the extra rules, LVS, strict antenna deck | clean, 0 | 0, clean, 0 | 0 (2,303 s), clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
+| DRC with the extra rules, LVS, strict antenna deck | clean, 0 | 0, clean, 0 | 0 (2,086 s), clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
 | scan chains; BIST; four-state reset; `ID` | 0 mismatches; pass; 0 unknown; 0x03 | 2.1's chains; pass; 0; 0x02 | 2.1's chains, 0 mismatches, the floor register in none; pass (ACC3 named when stuck); 0; 0x4D43030C (a read expecting 0x02 fails) | `make scan-shift bist-netlist bist-stuck xcheck id-read id-read-bad` |
 
 ### Release 3.0, the gated compact level `corr_chip_compact_lp`
@@ -320,7 +324,25 @@ clone of 93661e9 signed off all five levels in turn (181 minutes; run record `ru
 
 Nothing is open in `signoff/pending`.
 
+Known misses:
+
+- `corr_chip:drc:rule/TM2.bR`, `corr_chip_eco1:drc:rule/TM2.bR`, `corr_chip_compact:drc:rule/TM2.bR` and
+  `corr_chip_compact_lp:drc:rule/TM2.bR` (releases 1.0, 1.1, 2.1 and 3.0): the core ring's VDD and VSS rings are 4 um
+  apart, and on their TopMetal2 sides (south and north) that is under the kit's 5 um beside a TopMetal2 line wider
+  than 5 um over a run of more than 50 um. Each of these GDS has two such gaps of 4.000 um, over 1,844.32 um at 1.x
+  (centres (1268.16, 346.88) and (1268.16, 2197.06) um) and over 1,634.08 um on the compact dice (centres
+  (1163.04, 346.88) and (1163.04, 1985.38) um). `make wide-space` fails on each of these levels in `make signoff`,
+  so that target ends with a failure while these stand. The sign-off command's DRC, which runs the kit's deck, does
+  not report them (run record "Release 2.2: the floor bit in metal", section Supply ring space). Release 2.2 meets the
+  rule: its metal-only change moves the VSS ring's TopMetal2 sides 1 um toward the core.
+
 Known weaknesses:
+
+- The sign-off command's DRC runs the kit's deck, whose TM2.bR check does not see a gap between two TopMetal2 lines
+  that are both wider than 5 um, since the wide line's own edge shields it. The project's `make wide-space` checks
+  that rule without shielding at every level, and only that rule. The deck's other rules of that form, M1.e, M1.f
+  and Mn.e, Mn.f on Metal2 to Metal5, were read the same way once on the GDS of all five levels (a scratch script,
+  not among the checks) and gave no pair that the deck's shielded check did not; they are not checked again.
 
 - Five mutants survive the sign-off draw at every release (the same draw and verdicts at 1.1 and 2.0): the BIST
   command echo on SBUF1, bit 26 of the mark's cycle count, the `scan_en` pad and a clock gate's test enable stuck at
@@ -546,13 +568,16 @@ release 3.0 it makes the 3.0 copy (`make lp-src`) and runs the sign-off command'
 copy's model tests, the runs of the five mended defects and of `rst_n` pulses in mid-traffic on the copy and on a
 copy without the mends (`make lp-defects lp-defects-before`), the hand mutants of the gain mend and of the clock gates (`make mend-mutants
 gate-mutants`), the lock-step run beside 2.2 and its failing case (`make lockstep lockstep-bad`), and the 3.0 level
-through placement with its floorplan, spare-gate, multicycle and equivalence checks (`make ci-lp`). A clean clone of 9849751 took 35 minutes with an empty HOME.
+through placement with its floorplan, spare-gate, multicycle and equivalence checks (`make ci-lp`). Last, the
+TopMetal2 wide-line space step runs on its drawn bad case, which must fail with its two gaps, and its clean case
+(`make wide-space-bad`). A clean clone of 9849751 took 35 minutes with an empty HOME.
 
 Each level has a settings file in `flow/levels` (build folder, sources, core side, macro places, grid pitch,
 placement density, port trees, clock cells, routed hold rounds, fill unit, floorplan-check bounds), and the shared
 scripts default to release 1.x's values. `make gds` builds the routed, filled and sealed 1.0 layout, `make eco` the
 release 1.1 layout on it, `make gds LEVEL=corr_chip_compact` the release 2.1 layout in `build/compact`, and `make
-metal-eco` the release 2.2 layout on 2.1's routed database in `build/compact_eco1`, and `make gds
+metal-eco` the release 2.2 layout on 2.1's routed database in `build/compact_eco1`, with the VSS ring's TopMetal2
+sides moved 1 um toward the core, and `make gds
 LEVEL=corr_chip_compact_lp` the release 3.0 layout in `build/compact_lp`. `make signoff` rebuilds all five from a
 clean checkout and signs off each level in turn, 1.0 (`corr_chip`), the ECO (`corr_chip_eco1`), the compact die
 (`corr_chip_compact`), its metal-only revision (`corr_chip_compact_eco1`) and the gated compact die
@@ -562,8 +587,10 @@ corners with the time-mark match where the level names one, IR drop and current 
 typical and fast corners, scan shift through both chains, the four-state reset simulation, BIST on the final
 netlist, the pad order against release 1.0's table, the time-mark multicycle in every stage and, at the compact
 level, the spare cells and version pairs on the routed DEF and the `ID` read on the final netlist, and at the
-metal-only level the taken spares and every sink's insertion against 2.1's, each with a case that must fail) and the
-hand-off views, in `build/handoff`, `build/handoff-eco1`, `build/handoff-compact` and `build/handoff-compact_eco1`.
+metal-only level the taken spares and every sink's insertion against 2.1's, and at every level the TopMetal2 space
+beside wide lines, the kit's rule TM2.bR read without shielding (`make wide-space`), each with a case that must
+fail; `make wide-space` fails at 1.0, 1.1, 2.1 and 3.0, whose rings keep the 4 um gaps of the Known misses, so
+`make signoff` ends with a failure while they stand) and the hand-off views, in `build/handoff`, `build/handoff-eco1`, `build/handoff-compact` and `build/handoff-compact_eco1`.
 Each check takes `LEVEL=corr_chip_eco1`, `LEVEL=corr_chip_compact` or `LEVEL=corr_chip_compact_eco1` (a level's
 settings say whether it is an ECO, `LEVEL_ECO`), and `make signoff-level LEVEL=...` signs off one level again.
 `make eco-prove` proves the 1.0 synthesized netlist with the patch spliced in equal to the patched RTL, `make
@@ -571,7 +598,8 @@ eco-paths` reports the worst paths through the new cells, and `make eco-picture`
 marked. `make version-trial` runs release 2.1's trial metal-only change on the routed compact layout (version bit 0
 to its partner), its frozen and routing checks and the `ID` reads, and `make spare-picture` draws the compact layout
 with its spare cells and version pairs marked; neither is part of `make signoff`. `make metal-paths` reports the worst
-paths through release 2.2's taken spares, and `make metal-picture` draws them.
+paths through release 2.2's taken spares, and `make metal-picture` draws them; `make ring-picture` draws the ring's
+south side at 2.1 and 2.2.
 
 `make antenna-strict` runs the kit's KLayout antenna deck, edited in the build folder so that a diode protects a
 gate only from the metal level that joins the two, and `make antenna-strict-bad` passes only when that step fails
