@@ -500,3 +500,54 @@ synthesized netlist is 16d23b87 again. Routed DEFs: 1.0 0ab3ba4e, 2.1 9b227f4a, 
 runs'. The kit's extra DRC rules, which the release bars leave out at this size, passed on the 3.0 GDS of 1177056
 (2,643 s); that GDS and this run's 3.0 GDS compare equal in KLayout's layout comparison (431 cells each; the same
 comparison against 2.2's GDS reports a difference), so the extra rules were not run again.
+
+Release run at 423d573: release 2.2 with the ring moved
+------------------------------------------------------
+
+Release 2.2 is now commit 423d573: its metal-only change also moves the VSS ring's TopMetal2 sides 1 um toward the
+core (run record "Release 2.2: the floor bit in metal", section Supply ring space), and every level runs the
+TopMetal2 wide-line space step (``make wide-space``) among its checks. From a clean clone of 423d573 beside the lock's
+source, with an empty build folder and an empty HOME, ``make signoff THREADS=8 SIGNOFF_THREADS=10
+SIGNOFF_ARGS=--release METAL_SIGNOFF_ARGS=--record`` ran all five levels in 185 minutes (11,126 s), 2.2 as its
+recorded run, without the release bars and with the kit's extra DRC rules. Verdict lines::
+
+    SIGNOFF PASS corr_chip: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS corr_chip_eco1: 33 passed; not applicable: levels
+    SIGNOFF PASS corr_chip_compact: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS corr_chip_compact_eco1: 32 passed; not applicable: levels, record
+    SIGNOFF PASS corr_chip_compact_lp: 32 passed; not applicable: frozen, levels
+
+2.2's recorded run (excerpt)::
+
+    PASS  frozen       7 of 7 items passed, 241 s
+    PASS  lvs          27 of 27 items passed, 971 s
+    PASS  drc          3 of 3 items passed, 2086 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... wire_length_um=3.4394e+06 power_mw=62.321 period_ns=7.405 setup_slack_ns=0.39547 hold_slack_ns=0.13231 ...
+
+It wrote the level's rows of ``runs/signoff.csv`` with the values that they held, so the file did not change; its
+goals measured 10 rerouted nets (at most 10). The run ended with make's status 2: the project's ``wide-space`` step
+failed at 1.0, 1.1, 2.1 and 3.0, as it must while their rings keep the two 4 um gaps (README, Known misses)::
+
+    wide-space: 2 gaps
+    FAIL: 2 TopMetal2 gaps under 5 um beside a wide line
+
+and passed at 2.2::
+
+    wide-space: 0 gaps
+
+The log holds no other failed project check and no other make error; ``wide-space-bad`` passed at every level, and
+the other FAIL lines are the failing cases' expected verdicts. Routed DEFs: 1.0 0ab3ba4e, 1.1 aa96b195, 2.1 9b227f4a
+and 3.0 87f702df, each its earlier runs'; 2.2 f4784133, new with the ring's move. In the same build folder, ``make
+signoff-level LEVEL=corr_chip_compact_eco1 THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release`` then signed 2.2
+off with the release bars::
+
+    PASS  frozen       7 of 7 items passed, 196 s
+    PASS  drc          3 of 3 items passed, 842 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS corr_chip_compact_eco1: 33 passed; not applicable: levels
+
+That step took 28 minutes (1,677 s) and ended with status 0: every project check of the level passed again,
+``wide-space`` with 0 gaps among them, and the hand-off views were written.

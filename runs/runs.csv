@@ -57,3 +57,5 @@ lp_mended_record,sign-off of corr_chip_compact_lp (recorded) on the mended layou
 lp_fill_030,fill 0.30 um from the wires on the mended layout,,,,,,,Metal2 36.38% of the die and 26.9% in the thinnest 800 um window (KLayout); Metal1 47.25%; Metal3 47.53%
 lp_fill_042,fill tiles 0.42 um from the wires on the mended layout,,,,,,,Metal2 34.77% of the die (KLayout); short of 35%; 0.30 um failed MxFil.c (filler 0.42 um from metal) on all five metal layers in the DRC of c5ca345's GDS
 lp_fill_shaped,Metal2 fill shaped from the free area on the mended layout (1177056),,,,,,,Metal2 40.90% of the die and 32.0% in the thinnest 800 um window; no fill within 0.42 um of a wire or over 5 um (KLayout)
+metal_ring,ring step of the 2.2 metal-only change (VSS ring's TopMetal2 sides 1 um toward the core),,,,,0,,52 TopVia2 arrays and 2 port shapes moved; 4 pad straps lengthened 1 um; make wide-space 0 gaps (2.1 and 2.2 before: 2 gaps of 4.000 um over 1634.08 um); kit tables TopMetal1/2 and TopVia1/2 clean; routed DEF f4784133
+release_423d573,sign-off of five levels (release bars; 2.2 recorded with the extra DRC rules),0.395,0.000,0.132,0,0 (Pad.fR not counted),949210,clean clone of 423d573: SIGNOFF PASS at corr_chip (32) corr_chip_eco1 (33) corr_chip_compact (32) corr_chip_compact_eco1 (32 recorded; DRC with extra rules 2086 s; 10 nets rerouted) corr_chip_compact_lp (32); make wide-space fails at 1.0 1.1 2.1 3.0 (2 ring gaps each) and passes at 2.2; 185 min; then corr_chip_compact_eco1 with the release bars SIGNOFF PASS (33)

@@ -23,8 +23,9 @@ of releases 1.0 to 2.2). **A customer takes release 3.0 for new builds, on the s
 release 2.2 wherever 2.1's base layers are held; and release 1.1 where a package or board is made for the 1.x
 die.** All of them behave alike but for the floor bit, which is 0 whenever the floor is 0, and the five defects, and
 a station may mix 1.1 and 2.x or 3.0 chips on one time mark, since the compact dice latch the mark within 0.1 ns of
-1.1 at each corner. One run of `make signoff` builds and checks releases 1.0, 1.1, 2.1, 2.2 and 3.0, and release 2.0 is rebuilt
-from its own commit. The Release sections below give each release's commit, run and verdicts, and the
+1.1 at each corner. One run of `make signoff` builds and checks releases 1.0, 1.1, 2.1, 2.2 and 3.0, and ends with a
+failure while 1.0, 1.1, 2.1 and 3.0 keep the ring gaps listed under Known misses; release 2.0 is rebuilt from its
+own commit. The Release sections below give each release's commit, run and verdicts, and the
 hand-off notes (`doc/handoff.rst`) describe them all.
 
 <img src="runs/corr_chip_routed.png" width="300" alt="routed corr_chip"> <img src="runs/corr_chip_eco1.png" width="300" alt="release 1.1 ECO, new cells in red"> <img src="runs/corr_chip_compact_spares.png" width="300" alt="release 2.1, spare cells in red, version pairs in blue"> <img src="runs/corr_chip_compact_eco1.png" width="300" alt="release 2.2, taken spares in red, version bit 0 in blue">
@@ -322,6 +323,16 @@ Also closed, release 3.0: one run of `make signoff THREADS=8 SIGNOFF_THREADS=10 
 clone of 93661e9 signed off all five levels in turn (181 minutes; run record `runs/release.rst`, section Release
 3.0 at 93661e9).
 
+Also closed, release 2.2 (commit 423d573): the core ring's VSS TopMetal2 sides moved 1 um toward the core in 2.2's
+metal-only change, with their TopVia2 arrays, port shapes and pad strap ends (`scripts/ring_space.py`, a step of
+`make metal-eco` with its counts checked), so that the VDD and VSS rings keep the kit's 5 um beside a TopMetal2 line
+wider than 5 um (TM2.bR); the project's check of that rule without shielding at every level (`make wide-space`),
+with its drawn bad and clean cases in CI (`make wide-space-bad`); the goal on rerouted nets at 10; the level's
+recorded run with the kit's extra DRC rules and its release run, within the release run of all five levels at
+423d573 (section Release 2.2); the design notes' section Supply ring space, review row F6, the hand-off notes'
+supply grid and 2.2 steps, the run record's section Supply ring space and the pictures of the ring at 2.1 and 2.2
+(`runs/corr_chip_compact_ring.png`, `runs/corr_chip_compact_eco1_ring.png`).
+
 Nothing is open in `signoff/pending`.
 
 Known misses:
@@ -499,7 +510,21 @@ made for 2.0, until release 2.2.
 
 ## Release 2.2
 
-Release 2.2 is commit 90cbe1a. From a clean clone of it and an empty build folder, `make signoff THREADS=8
+Release 2.2 is commit 423d573. It replaces commit 90cbe1a, whose layout (routed DEF a3e10b37, built the same at
+every later commit up to 254552c) keeps 2.1's core ring, with the VDD and VSS rings' TopMetal2 sides 4 um apart,
+under the kit's 5 um (TM2.bR); that layout is not to be made. 423d573's metal-only change is 90cbe1a's with the VSS
+ring's TopMetal2 sides moved 1 um toward the core (routed DEF f4784133), and every level now runs `make wide-space`.
+From a clean clone of 423d573 beside the lock's source, with an empty HOME, `make signoff THREADS=8
+SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release METAL_SIGNOFF_ARGS=--record` ran all five levels in 185 minutes: SIGNOFF
+PASS at 1.0 (32), 1.1 (33), 2.1 (32), 2.2 (32, its recorded run, with the kit's extra DRC rules, which passed in
+2,086 s) and 3.0 (32). The target ended with a failure, since `make wide-space` fails at 1.0, 1.1, 2.1 and 3.0
+(Known misses); it passed at 2.2 with no gap, and every other project check passed at every level. Routed DEFs:
+1.0 0ab3ba4e, 1.1 aa96b195, 2.1 9b227f4a, 3.0 87f702df, each as before. In the same build folder `make
+signoff-level LEVEL=corr_chip_compact_eco1 SIGNOFF_ARGS=--release` then gave SIGNOFF PASS at 2.2 with the release
+bars (33 checks passed, the lock and the recorded figures among them), and every project check of the level passed
+again, in 28 minutes with status 0 (run record `runs/release.rst`, section Release run at 423d573).
+
+The first release 2.2 was commit 90cbe1a. From a clean clone of it and an empty build folder, `make signoff THREADS=8
 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` rebuilt and signed off the four levels in turn in 145 minutes (a CI run
 shared the machine for its first 18), and ran every project check and the hand-off of each (run record "Release 1.0
 run", section Release 2.2, `runs/release.rst`):
@@ -536,13 +561,16 @@ all five levels in 181 minutes: SIGNOFF PASS at
 1.0 (32), 1.1 (33), 2.1 (32), 2.2 (33) and 3.0 (32), the lock check among them, and every project check passed.
 Routed DEFs: 1.0 0ab3ba4e, 2.1 9b227f4a, 3.0 87f702df. The release bars leave the kit's extra DRC rules out at this
 size; they passed on the 3.0 GDS of 1177056 (2,643 s), and the 3.0 GDS of this run has the same geometry as that
-one (KLayout's layout comparison of the two files, run record `runs/release.rst`).
+one (KLayout's layout comparison of the two files, run record `runs/release.rst`). The release run at 423d573
+(section Release 2.2) rebuilt the same 3.0 layout (routed DEF 87f702df, with the fill script and the level's
+settings as at 1177056) and signed it off again (SIGNOFF PASS, 32 checks passed); its `make wide-space` fails on the
+3.0 GDS with the two 4 um ring gaps of the Known misses, which 3.0's ring keeps from 2.1's floorplan.
 
 Release 3.0 draws 47.47 mW of workload power at typical against 2.2's 62.32 mW and the goal of 54.0 mW (estimates
 from activity without cell delays), with setup +0.432 ns, hold +0.117 ns, the shift outputs +1.601 ns inside the
 tester's strobe, insertion at most 2.306 ns and the time-mark register at 1.996 / 1.261 / 0.835 ns. Closed at this
-release: everything listed under Status for 3.0. Open: nothing in `signoff/pending`; the known
-weaknesses listed above. A customer takes release 3.0 for new builds, on the same package and board as 2.x; release
+release: everything listed under Status for 3.0. Open: nothing in `signoff/pending`; the known misses (the ring
+gaps) and the known weaknesses listed above. A customer takes release 3.0 for new builds, on the same package and board as 2.x; release
 2.2 wherever 2.1's base layers are held; release 1.1 for the 1.x package.
 
 ## Building and testing
@@ -570,7 +598,7 @@ copy without the mends (`make lp-defects lp-defects-before`), the hand mutants o
 gate-mutants`), the lock-step run beside 2.2 and its failing case (`make lockstep lockstep-bad`), and the 3.0 level
 through placement with its floorplan, spare-gate, multicycle and equivalence checks (`make ci-lp`). Last, the
 TopMetal2 wide-line space step runs on its drawn bad case, which must fail with its two gaps, and its clean case
-(`make wide-space-bad`). A clean clone of 9849751 took 35 minutes with an empty HOME.
+(`make wide-space-bad`). A clean clone of c1d5348 took 30 minutes (1,787 s) with an empty HOME.
 
 Each level has a settings file in `flow/levels` (build folder, sources, core side, macro places, grid pitch,
 placement density, port trees, clock cells, routed hold rounds, fill unit, floorplan-check bounds), and the shared
