@@ -101,8 +101,28 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(wildcard tools/hooks/*.tcl
 
 # The routed database that the final stage reads: the router's, or, where the level lists ROUTED_ECO_DELAYS, the
 # routed ECO's (flow/eco/routed_delay.tcl), which puts delay cells ahead of those register pins for misses in
-# shift mode, which the routed repair round does not read.
-ifeq ($(ROUTED_ECO_DELAYS),)
+# shift mode, which the routed repair round does not read, or, where the level sets RING_MOVE, the ring step's.
+ifneq ($(RING_MOVE),)
+$(if $(ROUTED_ECO_DELAYS),$(error a level sets both RING_MOVE and ROUTED_ECO_DELAYS, and the ring step reads the router's database))
+
+# The ring step: the inner ring's TopMetal2 sides move RING_MOVE um toward the core on the router's database, in
+# metal alone (scripts/ring_space.py, on its DEF), with the ring's TopVia2 arrays, port shapes and pad strap ends,
+# and the edited DEF is read back with the database's dont_touch marks. The compact floorplan's grid has the counts
+# below; the step fails on any other.
+RING = $(RESULTS)/ring
+RING_COUNTS = 52 TopVia2 arrays moved, 4 pad straps lengthened, 2 port shapes moved
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb scripts/ring_space.py flow/eco/ring_out.tcl flow/eco/ring_db.tcl
+	mkdir -p $(RING)
+	DB=$< DEF=$(RING)/routed.def KEEP=$(RING)/dont_touch.txt \
+	    $(call layout_script,flow/eco/ring_out.tcl,$(RING)/out.log)
+	python3 scripts/ring_space.py --def $(RING)/routed.def --out $(RING)/ringed.def --net VSS --move $(RING_MOVE) \
+	    | tee $(RING)/ring.log
+	grep -q "$(RING_COUNTS)" $(RING)/ring.log || { echo "FAIL: the ring step moved other shapes than the ring holds"; exit 1; }
+	RING_DEF=$(RING)/ringed.def KEEP=$(RING)/dont_touch.txt RING_DB=$@ LEFS="$(TECH_LEF) $(LAYOUT_LEFS)" \
+	    $(call layout_script,flow/eco/ring_db.tcl,$(RING)/db.log)
+	grep "FLW-093" $(RING)/out.log $(RING)/db.log
+else ifeq ($(ROUTED_ECO_DELAYS),)
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
 	cp $< $@
 else
