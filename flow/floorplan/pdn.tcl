@@ -14,9 +14,10 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core ring
+# Core ring: VSS inside, 4 um from the core, and VDD outside it, RING_SPACING apart (4 um unless the level sets it).
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 4.0
+set ring_spacing [expr {[info exists ::env(RING_SPACING)] ? $::env(RING_SPACING) : 4.0}]
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings $ring_spacing -core_offsets 4.0
 
 # Metal1 rails
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring

@@ -40,11 +40,10 @@ export SLEW_MARGIN = 30
 # 1.261 and 0.835 ns at slow, typical and fast), and 2.1's added buf_2 made it 0.151 ns late on the first 3.0 layout.
 export MARK_CLOCK_CELLS =
 
-# The core ring's VDD and VSS rings stand 5 um apart on TopMetal2, the kit's space beside a TopMetal2 line wider than
-# 5 um that runs beside it for more than 50 um (TM2.bR). The floorplan's ring has them 4 um apart, as every other
-# level's floorplan does, so the routed database's inner ring takes the ring step (Makefile): its TopMetal2 sides
-# move 1 um toward the core, as at release 2.2.
-RING_MOVE = 1.0
+# The core ring's VDD and VSS rings stand 5 um apart, the kit's space beside a TopMetal2 line wider than 5 um that
+# runs beside it for more than 50 um (TM2.bR); the other levels' floorplans have them 4 um apart. VDD's ring lies
+# 1 um further out than theirs, and the router sees it.
+export RING_SPACING = 5.0
 
 # Metal2 fill takes the free area itself, cut into pieces, since tiles 0.45 um from the wires left Metal2 at 34.4%
 # of the die and 21.4% in one 800 um window (the kit's minimums are 35% and 25%): the denser cells' Metal2 wires
