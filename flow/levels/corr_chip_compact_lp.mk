@@ -36,9 +36,10 @@ POWER_OUT = $(CHECKS)/power_report
 # which run from the BIST controller to all nine macros, left seven pins above 2.0 ns after a routed repair to 1.9 ns.
 export SLEW_MARGIN = 30
 
-# The time-mark register's clock takes no added cell here: the gated tree puts its leaf at 1.1's instant (1.996,
-# 1.261 and 0.835 ns at slow, typical and fast), and 2.1's added buf_2 made it 0.151 ns late on the first 3.0 layout.
-export MARK_CLOCK_CELLS =
+# The time-mark register's clock passes one added buf_2, as at release 2.1, so that it latches the mark within 0.1 ns
+# of 1.1's instant: without it the gated tree of this layout clocks the register at 1.881, 1.172 and 0.767 ns at slow,
+# typical and fast, 0.127 ns before 1.1's 2.008 ns at slow.
+export MARK_CLOCK_CELLS = sg13g2_buf_2
 
 # The core ring's VDD and VSS rings stand 5 um apart, the kit's space beside a TopMetal2 line wider than 5 um that
 # runs beside it for more than 50 um (TM2.bR); the other levels' floorplans have them 4 um apart. VDD's ring lies
