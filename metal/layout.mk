@@ -91,8 +91,9 @@ metal-paths:
 	    || { tail -20 $(METAL_LAYOUT)/paths_$(word 1,$(subst :, ,$(corner))).log; exit 1; }; \
 	    head -1 $(METAL_LAYOUT)/paths_$(word 1,$(subst :, ,$(corner))).rpt;)
 
-# The core ring's south side beside a VSS pad strap, on 2.1's GDS and 2.2's, for the run record: the VSS ring (upper
-# band) 4 um and then 5 um from the VDD ring (lower band).
+# The core ring's south side beside a VSS pad strap, on the GDS of 2.1, 2.2 and 3.0, for the run records: the VSS
+# ring (upper band) 4 um from the VDD ring (lower band) at 2.1, 5 um at 2.2 (VSS moved up) and at 3.0 (VDD moved
+# down).
 RING_WINDOW = 1090,325,1150,365
 
 ring-picture:
@@ -100,6 +101,8 @@ ring-picture:
 	    --window $(RING_WINDOW) --png runs/corr_chip_compact_ring.png
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/ring_picture.py --gds $(METAL)/final/$(TOP).gds \
 	    --window $(RING_WINDOW) --png runs/corr_chip_compact_eco1_ring.png
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/ring_picture.py --gds $(LP_BUILD)/final/$(TOP).gds \
+	    --window $(RING_WINDOW) --png runs/corr_chip_compact_lp_ring.png
 
 # pictures of the 2.2 layout for the run records: the taken spares red and the version bit's pair blue, over the
 # die and around the change
