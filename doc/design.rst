@@ -252,9 +252,11 @@ TopMetal1 (vertical) and TopMetal2 (horizontal) straps about 10 um wide at about
 followpins joined to TopMetal1 by via stacks, and Metal5 straps across every macro on its VDD!, VDDARRAY! and VSS!
 stripes, joined up to TopMetal1.
 
-The ring's two nets stand 4 um apart. On its TopMetal2 sides, south and north, that is under the kit's 5 um beside a
-TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR), which the kit's deck does not report (section
-Supply ring space of Release 2.2). Releases 1.0, 1.1, 2.1 and 3.0 keep the 4 um; release 2.2 moves its VSS sides.
+The VSS ring lies 4 um from the core and the VDD ring outside it. At releases 1.0, 1.1 and 2.1 the two stand 4 um
+apart, and on the TopMetal2 sides, south and north, that is under the kit's 5 um beside a TopMetal2 line wider than
+5 um over a run of more than 50 um (TM2.bR), which the kit's deck does not report (section Supply ring space of
+Release 2.2). Release 2.2 moves its VSS sides 1 um toward the core in metal, and release 3.0's floorplan draws the
+rings 5 um apart (section Supply ring of Release 3.0).
 
 The IR and current maps of the first routed layout set the rest. The drop at 1.25 times the measured peak was 2.6 mV
 on VDD and 3.3 mV on VSS, mostly on the way from the pads through the ring and the top mesh; the stacks from the
@@ -870,8 +872,8 @@ Release 2.2 moves the VSS ring's two TopMetal2 sides 1 um toward the core, in me
 sides (ring corners, TopMetal1 stripes and pad straps), which keep their 25 cuts, and VSS's two port shapes there;
 VSS's four TopMetal1 pad straps on the south and north edges grow by 1 um to the sides' new far edge. The sides stay
 10 um wide, and the nearest TopMetal2 stripes inside them are 18 um (south) and 9.5 um (north) away. VDD's ring and every other supply shape stay as 2.1 has them. The
-space is then 5.0 um, and ``make wide-space`` finds no gap on the 2.2 GDS. Releases 1.0, 1.1, 2.1 and 3.0 keep
-the 4 um gaps (README, Status).
+space is then 5.0 um, and ``make wide-space`` finds no gap on the 2.2 GDS. Releases 1.0, 1.1 and 2.1 keep the
+4 um gaps (README, Known misses).
 
 Timing, clock and test
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -907,8 +909,8 @@ Release 2.2 draws 62.32 mW on the workload at typical, and half of it is the clo
 core clock, which load every cycle whether or not they take data. Release 3.0 is a base-layer revision of the
 compact die that clocks each of those register groups only in the cycles in which it takes data, and it mends five
 defects that every earlier release takes from 1.0's RTL. The registers, records, ports and ``ID`` (0x03) are 2.2's,
-on the same outline, pads and pad order. It is the level ``corr_chip_compact_lp``, laid out anew on 2.1's floorplan,
-and the four levels before it are rebuilt unchanged.
+on the same outline, pads and pad order. It is the level ``corr_chip_compact_lp``, laid out anew on 2.1's floorplan
+with the supply rings 5 um apart, and the four levels before it are rebuilt unchanged.
 
 Sources
 ~~~~~~~
@@ -1054,10 +1056,11 @@ Time mark and the routed ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At 2.1 the clock-tree stage put one ``buf_2`` ahead of the time-mark register's clock pin, so that it latches the
-mark at 1.1's instant. The gated tree of 3.0 reaches that register's leaf later, and with the buffer the first 3.0
-layout clocked it 0.151 ns (slow) and 0.116 ns (typical) after 1.1's instant, outside the 0.1 ns rule. Release 3.0
-adds no cell there (``MARK_CLOCK_CELLS`` empty in the level's settings): the register's clock arrives at 1.996,
-1.261 and 0.835 ns at slow, typical and fast, against 1.1's 2.008, 1.250 and 0.809 ns.
+mark at 1.1's instant. Release 3.0 does the same (``MARK_CLOCK_CELLS`` in the level's settings): the register's clock
+arrives at 2.021, 1.256 and 0.821 ns at slow, typical and fast, against 1.1's 2.008, 1.250 and 0.809 ns. Without the
+buffer the gated tree of this layout clocks the register at 1.881, 1.172 and 0.767 ns, 0.127 ns early at slow.
+Whether a layout needs the buffer depends on where its tree puts the register's leaf, so ``make insertion
+insertion-corners`` checks the instant at every corner on each layout.
 
 The 3.0 layout before the mends, without that buffer, missed removal from ``trst_n`` into the TAP's reset
 synchronizer in shift mode at the fast corner by 0.021 ns. In test mode the synchronizer is clocked by
@@ -1066,9 +1069,21 @@ edge, and the routed repair round reads the functional mode alone. A scripted EC
 (``flow/eco/routed_delay.tcl``, run for a level that lists ``ROUTED_ECO_DELAYS``) mended it there with one
 ``sg13g2_dlygate4sd3_1`` ahead of both stages' reset pins, legalized with every other cell locked, the touched nets
 routed again and the fill put back. It stops before it changes the layout on a pattern that matches no register or
-on pins that lie on more than one net (``make routed-eco-bad``). The mended layout has +0.339 ns there before any
-ECO on the router's extraction and +0.336 ns in sign-off, so the level lists no delays and the stage takes no part in
+on pins that lie on more than one net (``make routed-eco-bad``). The 3.0 layout has +0.355 ns there in sign-off, with
+no ECO, so the level lists no delays and the stage takes no part in
 its build or in CI. It runs at commit 4d3bc9c.
+
+Supply ring
+~~~~~~~~~~~
+
+Release 3.0's floorplan draws the core ring with 5 um between the VDD and VSS rings (``RING_SPACING`` in the level's
+settings; the power grid script keeps 4 um, so the other levels rebuild unchanged), the kit's space beside a
+TopMetal2 line wider than 5 um (TM2.bR, section Supply ring space of Release 2.2). The VSS ring stays 4 um from the
+core, and the VDD ring lies 1 um further out than at 2.1: on TopMetal2 from 333.88 to 343.88 um in the south and
+from 1,988.38 to 1,998.38 um in the north, on TopMetal1 from 331.00 to 341.00 um in the west and from 1,985.08 to
+1,995.08 um in the east. The top mesh, the Metal1 rails and the VDD pad straps end on it as the
+power grid script draws them, and the router sees the ring as drawn. ``make wide-space`` finds no gap on the 3.0
+GDS.
 
 Power intent and its checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -354,9 +354,10 @@ requirements, the 2.1 RTL, the make rules, the run record and the sign-off comma
        shields the gap.
      - serious
      - 2.2's metal-only change moves the VSS ring's TopMetal2 sides 1 um toward the core, with their TopVia2 arrays
-       and port shapes, and lengthens its TopMetal1 pad straps to them. The project checks the rule without
-       shielding at every level. Releases 1.0, 1.1, 2.1 and 3.0 keep the gaps, listed as known misses.
-     - ``make wide-space`` among each level's checks (0 gaps at 2.2, 2 at the other levels) and ``make
+       and port shapes, and lengthens its TopMetal1 pad straps to them. 3.0's floorplan draws the rings 5 um apart.
+       The project checks the rule without shielding at every level. Releases 1.0, 1.1 and 2.1 keep the gaps,
+       listed as known misses.
+     - ``make wide-space`` among each level's checks (0 gaps at 2.2 and 3.0, 2 at the other levels) and ``make
        wide-space-bad`` (in CI): a drawn pair of wide lines 4 um apart must fail and a clean one pass.
 
 Surviving mutants

@@ -78,10 +78,10 @@ Six VDD and six VSS pads feed the core: one pair mid-edge on each side, a second
 quarter) and a second on the south edge beside the clock pad. Three IOVDD and IOVSS pairs, on the west, east and
 north edges, feed the pad ring, whose IO rails run all the way round. As built, the core grid is:
 
-* a core ring of 10 um on TopMetal1 and TopMetal2 for each net, 4 um from the core and 4 um apart, VDD outside;
-  on the ring's TopMetal2 sides (south and north) the 4 um is under the kit's 5 um beside a line wider than 5 um
-  (TM2.bR), a known miss of releases 1.0, 1.1, 2.1 and 3.0; release 2.2 has its VSS sides 1 um nearer the core,
-  5 um from VDD's;
+* a core ring of 10 um on TopMetal1 and TopMetal2 for each net, VSS inside 4 um from the core and VDD outside it.
+  The rings stand 5 um apart at 2.2 (VSS's TopMetal2 sides 1 um nearer the core) and at 3.0 (VDD's ring 1 um
+  further out), and 4 um apart at 1.0, 1.1 and 2.1, where on the TopMetal2 sides (south and north) that is under
+  the kit's 5 um beside a line wider than 5 um (TM2.bR), a known miss of those releases;
 * a 20 um strap from each core supply pad's pin to the ring, with TopVia2 arrays where it crosses the ring on the
   other layer;
 * a top mesh of 10 um straps at 75 um pitch for each net, TopMetal1 vertical and TopMetal2 horizontal, with a
@@ -488,8 +488,8 @@ and only where a flop of that cluster is listed as taken.
 Figures
 ~~~~~~~
 
-From the level's recorded run at 6b2df0b and its project checks, routed DEF 87f702df (run record "Release 3.0
-mended: five RTL defects and the shift output window"; rows ``corr_chip_compact_lp`` of ``runs/signoff.csv``):
+From the level's sign-off run at 21fc5c0 and its project checks, routed DEF 5fc467dd (run record "Release 1.0 run",
+section Release 3.0 at 21fc5c0):
 
 .. list-table::
    :header-rows: 1
@@ -497,15 +497,17 @@ mended: five RTL defects and the shift output window"; rows ``corr_chip_compact_
    * - figure
      - release 3.0
    * - workload power at typical (estimate)
-     - 47.47 mW (2.2: 62.32 mW)
+     - 47.49 mW (2.2: 62.32 mW)
    * - setup and hold, every mode and corner
-     - +0.432 ns (an adder-tree path) and +0.117 ns (a state memory input)
+     - +0.356 ns (a carrier NCO path) and +0.128 ns (an input of the sample buffer's upper memory)
    * - shift outputs launched on the rising edge, output delay 30 ns
-     - +1.601 ns (``res_data[3]``, slow)
+     - +1.550 ns (``res_data[0]``, slow)
    * - insertion, worst, slow; time-mark register
-     - 2.306 ns; 1.996 / 1.261 / 0.835 ns at slow / typ / fast, within 0.1 ns of 1.1's
-   * - drop and current density at 1.25 times
-     - 2.62 / 2.57 mV typical, 2.96 / 2.90 mV fast; 29.5% of the limit
+     - 2.294 ns; 2.021 / 1.256 / 0.821 ns at slow / typ / fast, within 0.1 ns of 1.1's, behind one added buf_2
+   * - drop and current density at 1.25 times (estimates)
+     - 2.77 / 2.77 mV typical, 3.13 / 3.12 mV fast; 36.3% of the limit at typical, 41.0% at fast
+   * - core ring
+     - VDD and VSS rings 5 um apart; no TopMetal2 gap under 5 um beside a wide line
    * - placement utilization
      - 69.7% (the second time-mark record store is about 115,000 um2 of cells)
    * - scan chains; BIST; ``ID``

@@ -551,3 +551,98 @@ off with the release bars::
 
 That step took 28 minutes (1,677 s) and ended with status 0: every project check of the level passed again,
 ``wide-space`` with 0 gaps among them, and the hand-off views were written.
+
+Release 3.0 at 21fc5c0: the supply rings 5 um apart
+---------------------------------------------------
+
+Release 3.0's layout (routed DEF 87f702df, from 93661e9 to 5451117) kept 2.1's core ring, whose VDD and VSS rings
+stand 4 um apart; ``make wide-space LEVEL=corr_chip_compact_lp`` on its GDS, run again at the start of this work::
+
+    gap 4.000 um over 1634.08 um at (346.000, 1983.380) to (1980.080, 1987.380), centre (1163.04, 1985.38)
+    wide-space: 2 gaps
+    FAIL: 2 TopMetal2 gaps under 5 um beside a wide line
+
+The runs below were made in the working checkout, with ``THREADS=8`` for the layout and ``SIGNOFF_THREADS=10``. The
+3.0 checks that compare with 2.2 (the power report and its failing case, the slew margin's failing case) read 2.2's
+sign-off folder, which a run of the sign-off command on 2.2's layout (routed DEF f4784133) with the release bars
+wrote first; that run's only failed check was ``rebuilt``, since the project's checks, which write the pad order
+that it compares, were not run beside it.
+
+**The ring step after routing (cb3159a).** The first mend applied 2.2's move to 3.0's routed database: the router's
+database as DEF, ``scripts/ring_space.py`` (VSS's TopMetal2 sides 1 um toward the core, 52 TopVia2 arrays, 4 pad
+straps and 2 port shapes) and the DEF read back with the database's 3,161 dont_touch marks. The level, laid out again
+from synthesis (netlist 16d23b87 as before), gave a routed DEF that differed from 87f702df only in those 60 lines,
+and ``make wide-space`` found 0 gaps. The sign-off command's routing check failed::
+
+    FAIL  routing      5 of 6 items passed, 496 s
+            fail rules/Metal_Spacing/TopMetal1: 1 in .../routing/violations.txt: VSS and _10201_ at 838.430 360.550 um
+
+The VSS pad strap at x 838 to 858 um, lengthened to the moved side's edge at 359.88 um, came 1.34 um below the
+bottom end of ``_10201_``'s TopMetal1 wire at x 838.04 um (end at 361.22 um), under TopMetal1's 1.64 um. The router
+had placed that wire against the strap as it was. The run was stopped before its DRC ended.
+
+**The rings drawn 5 um apart (45df033).** The level's floorplan now draws the ring with 5 um between the rings
+(``RING_SPACING = 5.0``; the power grid script keeps 4 um by default), so the VDD ring lies 1 um further out and the
+router sees it. Laid out anew from the floorplan in 3.5 minutes (routed DEF 22a4012e), with a placement and routing
+that differ from 87f702df's throughout (108,744 components against 108,984). ``make signoff-level
+LEVEL=corr_chip_compact_lp``::
+
+    PASS  routing      6 of 6 items passed, 425 s
+    PASS  lvs          27 of 27 items passed, 960 s
+    PASS  drc          3 of 3 items passed, 2230 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS corr_chip_compact_lp: 32 passed; not applicable: frozen, levels
+
+One project check failed, the time-mark register's insertion, which the new tree put early::
+
+    time mark register  1.881 ns at u_core.u_mark.mark_sample_q$_DFFE_PN0P_/CLK
+    FAIL: time mark register at 1.881 ns, -0.127 ns from 2.008 ns, outside 0.100 ns
+
+(1.172 ns at typical, -0.078 ns; 0.767 ns at fast, -0.042 ns.)
+
+**One buf_2 ahead of the time-mark register (21fc5c0).** ``MARK_CLOCK_CELLS = sg13g2_buf_2``, as at 2.1. Laid out
+anew (routed DEF 5fc467dd; the router's extraction: slow WNS +0.501 ns, hold +0.315 ns, fast hold +0.116 ns). ``make
+signoff-level LEVEL=corr_chip_compact_lp THREADS=8 SIGNOFF_THREADS=10`` took 61 minutes and ended with status 0::
+
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          27 of 27 items passed, 1209 s
+    PASS  drc          3 of 3 items passed, 2518 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 247 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=1.0836e+06 wire_length_um=3.7411e+06 power_mw=47.49 period_ns=7.405 setup_slack_ns=0.3559 hold_slack_ns=0.12838 ...
+    SIGNOFF PASS corr_chip_compact_lp: 32 passed; not applicable: frozen, levels
+
+The DRC ran the kit's main and extra rules. Every project check of the level passed; the log's FAIL lines are the
+failing cases' expected verdicts. Excerpts::
+
+    time mark register  2.021 ns at u_core.u_mark.mark_sample_q$_DFFE_PN0P_/CLK
+    time mark register within 0.100 ns of 2.008 ns: +0.013 ns
+    PASS: insertion at most 2.294 ns against a cap of 3.5 ns
+    VDD static drop 2.77 mV of 24.0 mV at FILLER_152_1669 (1161.4, 941.2): ok
+    VSS static drop 2.77 mV of 24.0 mV at FILLER_151_1427 (1045.4, 937.4): ok
+    PASS: 0 pins above 2.0 ns of slew at the slow corner
+    wide-space: 0 gaps
+    antenna, strict reading: 0 markers in 31 rules on corr_chip
+
+The time-mark register is at 1.256 ns at typical (+0.006 ns) and 0.821 ns at fast (+0.012 ns). Drop at the fast
+corner is 3.13 mV (VDD) and 3.12 mV (VSS); the worst current density is 36.3% of the limit at typical and 41.0% at
+fast, on Metal1 rails, and the worst pad connection 27.0% and 30.5%. Placement utilization is 69.7% (``make
+check-floorplan``). Read with KLayout on the sealed GDS, Metal2 with its fill covers 41.03% of the die and 32.2% of
+the thinnest 800 um window (windows stepped by 200 um). The worst setup path is ``u_core.u_carrier_nco.phase[28]`` to
+``u_core.u_carrier_nco.g_lane[2].top_q[4]`` (+0.356 ns, func, slow), the worst hold path ends at the sample
+buffer's upper memory (+0.128 ns, fast), the shift outputs have +1.550 ns at the 30 ns output delay (``res_data[0]``,
+slow), removal from ``trst_n`` into the TAP's reset synchronizer in shift mode at fast has +0.355 ns, and the gates'
+enables at least +1.416 ns (``make gate-paths``, the dump's flags gate). Workload power is 47.49 mW (2.2: 62.32 mW;
+``make power-report``).
+
+In the same checkout, ``signoff run signoff/corr_chip_compact_lp.toml -j 10 --release --out
+build/signoff-release/corr_chip_compact_lp`` signed the same layout off with the release bars, which leave the kit's
+extra DRC rules out at this size::
+
+    PASS  drc          3 of 3 items passed, 1325 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          27 of 27 items passed, 1414 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS corr_chip_compact_lp: 32 passed; not applicable: frozen, levels

@@ -59,3 +59,6 @@ lp_fill_042,fill tiles 0.42 um from the wires on the mended layout,,,,,,,Metal2 
 lp_fill_shaped,Metal2 fill shaped from the free area on the mended layout (1177056),,,,,,,Metal2 40.90% of the die and 32.0% in the thinnest 800 um window; no fill within 0.42 um of a wire or over 5 um (KLayout)
 metal_ring,ring step of the 2.2 metal-only change (VSS ring's TopMetal2 sides 1 um toward the core),,,,,0,,52 TopVia2 arrays and 2 port shapes moved; 4 pad straps lengthened 1 um; make wide-space 0 gaps (2.1 and 2.2 before: 2 gaps of 4.000 um over 1634.08 um); kit tables TopMetal1/2 and TopVia1/2 clean; routed DEF f4784133
 release_423d573,sign-off of five levels (release bars; 2.2 recorded with the extra DRC rules),0.395,0.000,0.132,0,0 (Pad.fR not counted),949210,clean clone of 423d573: SIGNOFF PASS at corr_chip (32) corr_chip_eco1 (33) corr_chip_compact (32) corr_chip_compact_eco1 (32 recorded; DRC with extra rules 2086 s; 10 nets rerouted) corr_chip_compact_lp (32); make wide-space fails at 1.0 1.1 2.1 3.0 (2 ring gaps each) and passes at 2.2; 185 min; then corr_chip_compact_eco1 with the release bars SIGNOFF PASS (33)
+lp_ring_step,ring step after routing on the 3.0 layout (cb3159a; VSS ring's TopMetal2 sides 1 um toward the core),,,,,1 (sign-off routing: TopMetal1 spacing),,routed DEF 40b7954e (87f702df but for the 60 lines of the ring); make wide-space 0 gaps; a lengthened VSS pad strap 1.34 um from _10201_'s TopMetal1 wire end at (838.43 360.55); DRC not run to its end
+lp_ring_spacing,3.0 laid out anew with the rings 5 um apart (45df033),0.302,0.000,0.127,0,0,1083278,routed DEF 22a4012e; SIGNOFF PASS (32; extra DRC rules 2230 s); make insertion failed: time-mark register 1.881 / 1.172 / 0.767 ns (-0.127 ns at slow)
+lp_ring_mark,3.0 with the rings 5 um apart and one buf_2 ahead of the time-mark register (21fc5c0),0.356,0.000,0.128,0,0,1083574,routed DEF 5fc467dd; SIGNOFF PASS (32; extra DRC rules 2518 s; record passed); every project check passed; time mark 2.021 / 1.256 / 0.821 ns; make wide-space 0 gaps; 47.49 mW

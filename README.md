@@ -15,16 +15,16 @@ byte set in metal (it still reads 0x02), shown by a trial to take a metal-only c
 metal-only revision of 2.1, the level `corr_chip_compact_eco1`: each epoch record's flags carry the floor decision
 in bit 15, and `ID` reads version 0x03, made with three of 2.1's spare cells and metal alone on 2.1's base layers,
 with the inner supply ring's TopMetal2 sides 1 um nearer the core, so that the two rings keep the kit's 5 um
-(rule TM2.bR), which the other releases miss (section Status, Known misses).
-Release 3.0 (commit 93661e9), the level `corr_chip_compact_lp`, is a base-layer revision of the compact die with
-2.2's registers, records, pads and pad order, whose register groups are clock-gated (47.47 mW of workload power
+(rule TM2.bR), which releases 1.0, 1.1 and 2.1 miss (section Status, Known misses).
+Release 3.0 (commit 21fc5c0), the level `corr_chip_compact_lp`, is a base-layer revision of the compact die with
+2.2's registers, records, pads and pad order, whose register groups are clock-gated (47.49 mW of workload power
 against 2.2's 62.32 mW, estimates), and which mends five RTL defects that releases 1.0 to 2.2 keep (section Defects
 of releases 1.0 to 2.2). **A customer takes release 3.0 for new builds, on the same package and board as 2.x;
 release 2.2 wherever 2.1's base layers are held; and release 1.1 where a package or board is made for the 1.x
 die.** All of them behave alike but for the floor bit, which is 0 whenever the floor is 0, and the five defects, and
 a station may mix 1.1 and 2.x or 3.0 chips on one time mark, since the compact dice latch the mark within 0.1 ns of
 1.1 at each corner. One run of `make signoff` builds and checks releases 1.0, 1.1, 2.1, 2.2 and 3.0, and ends with a
-failure while 1.0, 1.1, 2.1 and 3.0 keep the ring gaps listed under Known misses; release 2.0 is rebuilt from its
+failure while 1.0, 1.1 and 2.1 keep the ring gaps listed under Known misses; release 2.0 is rebuilt from its
 own commit. The Release sections below give each release's commit, run and verdicts, and the
 hand-off notes (`doc/handoff.rst`) describe them all.
 
@@ -186,29 +186,30 @@ die's (`signoff/corr_chip_compact_eco1.limits.toml`); rows not listed are 2.1's.
 
 ### Release 3.0, the gated compact level `corr_chip_compact_lp`
 
-Figures come from the level's recorded run at 6b2df0b (routed DEF 87f702df, `runs/signoff.csv`, rows
-`corr_chip_compact_lp`) and its project checks, with the mends, their runs, the layout and the fill in
-`runs/lp_mends.rst`; the power tables by unit and class, the gates' enabled fractions and the gating attempts of the
-first 3.0 layout are in `runs/lp.rst`. That run failed only its DRC, on Metal2 density, which the shaped Metal2 fill of 1177056
-mends (section Release 3.0). The limits are the compact die's
-with the power goal (`signoff/corr_chip_compact_lp.limits.toml`).
+Figures come from the level's sign-off run at 21fc5c0 (routed DEF 5fc467dd) and its project checks (run record
+`runs/release.rst`, section Release 3.0 at 21fc5c0). That run's record check compared its figures with the rows
+`corr_chip_compact_lp` of `runs/signoff.csv`, written by the recorded run of an earlier 3.0 layout at 6b2df0b, and
+passed. The mends, their runs and the fill are in `runs/lp_mends.rst`; the power tables by unit and class, the gates'
+enabled fractions and the gating attempts of the first 3.0 layout are in `runs/lp.rst`. The limits are the compact
+die's with the power goal (`signoff/corr_chip_compact_lp.limits.toml`).
 
 | target | limit | 2.2 | 3.0 | run |
 | --- | --- | --- | --- | --- |
-| workload power at typical | at most 54.0 mW | 62.32 mW | 47.47 mW (clock tree 7.85, gates 0.35, registers 20.30, logic 9.73, macros 7.35, pads 1.89) | sign-off power; `make power-report` |
+| workload power at typical | at most 54.0 mW | 62.32 mW | 47.49 mW (clock tree 7.82, gates 0.34, registers 20.26, logic 9.83, macros 7.35, pads 1.90) | sign-off power; `make power-report` |
 | the five defects of 1.0 to 2.2 | each run fails without its mend and passes with it | fail | 5 of 5 fail on the copy without the mends, 5 of 5 pass | `make lp-defects lp-defects-before` |
-| `rst_n` pulsed while blocks run, for a few core cycles and between two `core_clk` edges, and between two edges after a time mark, every assertion on | passes | not run | `reset_pulse` and `reset_between_edges` pass; without the history guards `tree_words_clocked` stops the first and `mark_sample_phase` the second at the first pulse; synthesis unchanged byte for byte (16d23b87), so the layout is the signed-off one | `make lp-defects lp-defects-before`; `runs/lp_mends.rst` |
+| `rst_n` pulsed while blocks run, for a few core cycles and between two `core_clk` edges, and between two edges after a time mark, every assertion on | passes | not run | `reset_pulse` and `reset_between_edges` pass; without the history guards `tree_words_clocked` stops the first and `mark_sample_phase` the second at the first pulse; synthesis unchanged byte for byte (16d23b87) | `make lp-defects lp-defects-before`; `runs/lp_mends.rst` |
 | bench and gate simulation; lock-step beside 2.2 | pass; outputs equal | 12 of 12 | 12 of 12 on RTL and both netlists; outputs equal in 12 runs, 182 held registers each with its assertion, 4 registers changed by the mark mend | sign-off bench, gatesim; `make lockstep` |
 | mutants, all and control; hand mutants | 85% and 70%; all | 26 of 30, 19 of 20 | 26 of 30, 18 of 20; 44 of 44 gate mutants, 3 of 3 on the draw's survivor in the gain mend | sign-off mutants; `make gate-mutants mend-mutants` |
 | equivalence of both netlists with the 3.0 RTL | proved | proved | proved | sign-off equiv and rtl |
-| setup with 5% OCV, hold, every mode and corner | 0 | +0.395 / +0.132 ns | +0.432 ns (an adder-tree path) / +0.117 ns (into the state memory); gate enables at least +1.33 ns | sign-off slack; `make gate-paths` |
-| shift outputs launched on the rising edge, strobed 10 ns after it | output delay 30 ns | 10 ns (not the strobe) | +1.601 ns at 30 ns (`res_data[3]`, slow) | sign-off slack |
-| insertion, worst; time-mark register, slow / typ / fast | 3.5 ns; 1.1's within 0.1 ns | 2.207 ns; 1.978 / 1.252 / 0.834 ns | 2.306 ns; 1.996 / 1.261 / 0.835 ns (-0.012 / +0.011 / +0.026), with no added clock cell | `make insertion insertion-corners` |
-| drop and current density at 1.25 times | 24.0 / 26.4 mV; 70% | 3.70 / 3.79, 4.19 / 4.29 mV; 39.0% | 2.62 / 2.57, 2.96 / 2.90 mV; 29.5% | `make grid-report grid-report-fast` |
+| setup with 5% OCV, hold, every mode and corner | 0 | +0.395 / +0.132 ns | +0.356 ns (a carrier NCO path) / +0.128 ns (into the sample buffer's upper memory); gate enables at least +1.416 ns | sign-off slack; `make gate-paths` |
+| shift outputs launched on the rising edge, strobed 10 ns after it | output delay 30 ns | 10 ns (not the strobe) | +1.550 ns at 30 ns (`res_data[0]`, slow) | sign-off slack |
+| insertion, worst; time-mark register, slow / typ / fast | 3.5 ns; 1.1's within 0.1 ns | 2.207 ns; 1.978 / 1.252 / 0.834 ns | 2.294 ns; 2.021 / 1.256 / 0.821 ns (+0.013 / +0.006 / +0.012), behind one added buf_2 | `make insertion insertion-corners` |
+| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (kit rule TM2.bR) | 5 um | 5.0 um; 0 gaps | 5.0 um, 0 gaps: the rings drawn 5 um apart | `make wide-space` |
+| drop and current density at 1.25 times | 24.0 / 26.4 mV; 70% | 3.70 / 3.79, 4.19 / 4.29 mV; 39.0%, pads 34.9% | 2.77 / 2.77, 3.13 / 3.12 mV; 36.3% (41.0% at fast), pads 27.0% (30.5%) (estimates) | `make grid-report grid-report-fast` |
 | pins above 2.0 ns of slew on the routed wires | 0 | 26 | 0 | `make slew-margin` |
 | utilization at placement; die | 3.0's plan 64% to 66%, now 68% to 71%; 5,410,300 um2 | 65.2% | 69.7% (65.3% before the mends; the second time-mark record store is about 115,000 um2); 5,410,276 um2 | `make check-floorplan`; sign-off goals |
-| Metal2 density, die and 800 um windows | 35% and 25% | met | 40.90% and 32.0% (Metal2 fill shaped from the free area) | KLayout on the GDS; sign-off drc |
-| DRC with the extra rules, LVS, strict antenna deck | clean, 0 | 0, clean, 0 | 0 with the extra rules (`--only drc` on the GDS of 1177056, 2,643 s), clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
+| Metal2 density, die and 800 um windows | 35% and 25% | met | 41.03% and 32.2% (Metal2 fill shaped from the free area) | KLayout on the GDS; sign-off drc |
+| DRC with the extra rules, LVS, strict antenna deck | clean, 0 | 0, clean, 0 | 0 with the extra rules (2,518 s), clean, 0 markers | sign-off drc, lvs; `make antenna-strict` |
 | scan chains; BIST; four-state reset; `ID` | 0 mismatches; pass; 0 unknown; 0x03 | 4,041 and 4,040; pass; 0; 0x03 | 4,751 and 4,750, 0 mismatches; pass (ACC3 named when stuck); 0; 0x4D43030C | `make scan-shift bist-netlist bist-stuck xcheck id-read` |
 
 ### Defects of releases 1.0 to 2.2
@@ -297,7 +298,7 @@ enables, the synchronous reset in each, `scan_en` on every test enable and the B
 register's enable; the stop assertions and the clocked-when-read assertions, the lock-step run beside 2.2 with its
 held registers, and 44 hand mutants of the gates; the sign-off draw on the first 3.0 RTL; spare clock gates with
 tie pairs and their floorplan checks; the layout on 2.1's floorplan with the slew margin mended; the time-mark
-register within 0.1 ns of 1.1's at all three corners, with no added clock cell; the level's sign-off configuration,
+register within 0.1 ns of 1.1's at all three corners; the level's sign-off configuration,
 its recorded figures and the release run (section Release 3.0 below); the design notes' Release 3.0 section, the
 review rows G1 to G5, the hand-off notes' spare gates and the interface page's note; CI with the 3.0 copy's design
 and bench checks, the gate mutants, the lock-step run and the level through placement.
@@ -308,7 +309,7 @@ test) that fails on the copy without the mends and passes with them (`make lp-de
 the level's checks); `time_mark`'s second mark moved so that it is dropped at every release; the lock-step run's
 registers changed by the mark mend, listed with their patch; the hand mutants of the draw's survivor in the gain
 mend (`make mend-mutants`); the shift-mode outputs launched on the rising edge held to the tester's strobe (output
-delay 30 ns in the constraints and the level's sign-off configuration, met by +1.601 ns), with `tdo` and `res_clk`
+delay 30 ns in the constraints and the level's sign-off configuration, met by +1.550 ns), with `tdo` and `res_clk`
 given their own window in the interface page and the hand-off notes; the layout laid out once more, with the routed
 ECO stage no longer needed (it stays in the tree, out of the build and CI, and runs at commit 4d3bc9c); the shaped Metal2
 fill for Metal2 density; the interface page's bank rule, write-back through `CONTROL[1]` and
@@ -333,19 +334,31 @@ recorded run with the kit's extra DRC rules and its release run, within the rele
 supply grid and 2.2 steps, the run record's section Supply ring space and the pictures of the ring at 2.1 and 2.2
 (`runs/corr_chip_compact_ring.png`, `runs/corr_chip_compact_eco1_ring.png`).
 
+Also closed, release 3.0 (commit 21fc5c0): the core ring's VDD and VSS rings drawn 5 um apart in 3.0's floorplan
+(`RING_SPACING` in the level's settings; the power grid script keeps 4 um for the other levels), so that 3.0 keeps
+the kit's 5 um beside a TopMetal2 line wider than 5 um (TM2.bR), and the level laid out anew from its floorplan,
+with the time-mark register's clock behind one added buf_2 so that it latches the mark within 0.1 ns of 1.1 at every
+corner; `make wide-space` finds 0 gaps on the 3.0 GDS, where it found two 4 um gaps before; the level signed off
+again with the kit's extra DRC rules and with the release bars, and every project check of the level passing (section
+Release 3.0); the design notes' section Supply ring of Release 3.0, review row F6, the hand-off notes' supply grid
+and 3.0 figures, the run record's section Release 3.0 at 21fc5c0 and the picture of 3.0's ring
+(`runs/corr_chip_compact_lp_ring.png`). The ring step that moved 3.0's VSS ring after routing, which the new layout
+no longer needs, stays in the tree, outside the build and CI; it runs at commit cb3159a.
+
 Nothing is open in `signoff/pending`.
 
 Known misses:
 
-- `corr_chip:drc:rule/TM2.bR`, `corr_chip_eco1:drc:rule/TM2.bR`, `corr_chip_compact:drc:rule/TM2.bR` and
-  `corr_chip_compact_lp:drc:rule/TM2.bR` (releases 1.0, 1.1, 2.1 and 3.0): the core ring's VDD and VSS rings are 4 um
-  apart, and on their TopMetal2 sides (south and north) that is under the kit's 5 um beside a TopMetal2 line wider
-  than 5 um over a run of more than 50 um. Each of these GDS has two such gaps of 4.000 um, over 1,844.32 um at 1.x
-  (centres (1268.16, 346.88) and (1268.16, 2197.06) um) and over 1,634.08 um on the compact dice (centres
+- `corr_chip:drc:rule/TM2.bR`, `corr_chip_eco1:drc:rule/TM2.bR` and `corr_chip_compact:drc:rule/TM2.bR`
+  (releases 1.0, 1.1 and 2.1): the core ring's VDD and VSS rings are 4 um apart, and on their TopMetal2 sides
+  (south and north) that is under the kit's 5 um beside a TopMetal2 line wider than 5 um over a run of more than
+  50 um. Each of these GDS has two such gaps of 4.000 um, over 1,844.32 um at 1.x
+  (centres (1268.16, 346.88) and (1268.16, 2197.06) um) and over 1,634.08 um on the compact die (centres
   (1163.04, 346.88) and (1163.04, 1985.38) um). `make wide-space` fails on each of these levels in `make signoff`,
   so that target ends with a failure while these stand. The sign-off command's DRC, which runs the kit's deck, does
-  not report them (run record "Release 2.2: the floor bit in metal", section Supply ring space). Release 2.2 meets the
-  rule: its metal-only change moves the VSS ring's TopMetal2 sides 1 um toward the core.
+  not report them (run record "Release 2.2: the floor bit in metal", section Supply ring space). Releases 2.2 and 3.0
+  meet the rule: 2.2's metal-only change moves the VSS ring's TopMetal2 sides 1 um toward the core, and 3.0's
+  floorplan draws the rings 5 um apart.
 
 Known weaknesses:
 
@@ -553,25 +566,27 @@ anything made for 2.0 or 2.1; it is made on 2.1's base layers.
 
 ## Release 3.0
 
-Release 3.0 is commit 93661e9. It replaces the first 3.0 (commit 4d3bc9c), which had the five defects of releases
-1.0 to 2.2 and is not to be built, and 1177056 and 534d870, with the same netlist and layout as 93661e9, whose RTL
-assertions `tree_words_clocked` and `mark_sample_phase` could stop a simulation after a short `rst_n` pulse. From a
-clean clone of 93661e9 beside the lock's source, `make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release` ran
-all five levels in 181 minutes: SIGNOFF PASS at
-1.0 (32), 1.1 (33), 2.1 (32), 2.2 (33) and 3.0 (32), the lock check among them, and every project check passed.
-Routed DEFs: 1.0 0ab3ba4e, 2.1 9b227f4a, 3.0 87f702df. The release bars leave the kit's extra DRC rules out at this
-size; they passed on the 3.0 GDS of 1177056 (2,643 s), and the 3.0 GDS of this run has the same geometry as that
-one (KLayout's layout comparison of the two files, run record `runs/release.rst`). The release run at 423d573
-(section Release 2.2) rebuilt the same 3.0 layout (routed DEF 87f702df, with the fill script and the level's
-settings as at 1177056) and signed it off again (SIGNOFF PASS, 32 checks passed); its `make wide-space` fails on the
-3.0 GDS with the two 4 um ring gaps of the Known misses, which 3.0's ring keeps from 2.1's floorplan.
+Release 3.0 is commit 21fc5c0. It replaces commit 93661e9, whose layout (routed DEF 87f702df, built the same at every
+later commit up to 5451117) keeps 2.1's core ring, with the VDD and VSS rings' TopMetal2 sides 4 um apart, under the
+kit's 5 um (TM2.bR); that layout is not to be made. 21fc5c0 has 93661e9's sources and synthesis (16d23b87), and its
+floorplan draws the rings 5 um apart, so the level is laid out anew from the floorplan (routed DEF 5fc467dd), with one
+buf_2 added ahead of the time-mark register's clock pin. In the working checkout, `make signoff-level
+LEVEL=corr_chip_compact_lp THREADS=8 SIGNOFF_THREADS=10` gave SIGNOFF PASS (32 checks passed, the kit's extra DRC
+rules among them, 2,518 s; the record check against 6b2df0b's recorded figures passed), and every project check of
+the level passed, `make wide-space` with 0 gaps among them (61 minutes, status 0). The sign-off command then ran again
+on the same layout with the release bars, which leave the extra DRC rules out at this size: SIGNOFF PASS (32 checks
+passed). The other levels were not built again at 21fc5c0. Against 423d573, whose
+release run built them (section Release 2.2), their sources and settings are unchanged, the power grid script draws
+their ring 4 um apart by its default, and the Makefile's ring step acts only for a level that sets `RING_MOVE`, which
+none does. The earlier 3.0 commits (4d3bc9c, with the five defects; 1177056 and
+534d870, whose assertions could stop a simulation after a short `rst_n` pulse; 93661e9) are not to be built.
 
-Release 3.0 draws 47.47 mW of workload power at typical against 2.2's 62.32 mW and the goal of 54.0 mW (estimates
-from activity without cell delays), with setup +0.432 ns, hold +0.117 ns, the shift outputs +1.601 ns inside the
-tester's strobe, insertion at most 2.306 ns and the time-mark register at 1.996 / 1.261 / 0.835 ns. Closed at this
-release: everything listed under Status for 3.0. Open: nothing in `signoff/pending`; the known misses (the ring
-gaps) and the known weaknesses listed above. A customer takes release 3.0 for new builds, on the same package and board as 2.x; release
-2.2 wherever 2.1's base layers are held; release 1.1 for the 1.x package.
+Release 3.0 draws 47.49 mW of workload power at typical against 2.2's 62.32 mW and the goal of 54.0 mW (estimates
+from activity without cell delays), with setup +0.356 ns, hold +0.128 ns, the shift outputs +1.550 ns inside the
+tester's strobe, insertion at most 2.294 ns and the time-mark register at 2.021 / 1.256 / 0.821 ns. Closed at this
+release: everything listed under Status for 3.0. Open: nothing in `signoff/pending`; the known weaknesses listed
+above. A customer takes release 3.0 for new builds, on the same package and board as 2.x; release 2.2 wherever 2.1's
+base layers are held; release 1.1 for the 1.x package.
 
 ## Building and testing
 
@@ -598,7 +613,7 @@ copy without the mends (`make lp-defects lp-defects-before`), the hand mutants o
 gate-mutants`), the lock-step run beside 2.2 and its failing case (`make lockstep lockstep-bad`), and the 3.0 level
 through placement with its floorplan, spare-gate, multicycle and equivalence checks (`make ci-lp`). Last, the
 TopMetal2 wide-line space step runs on its drawn bad case, which must fail with its two gaps, and its clean case
-(`make wide-space-bad`). A clean clone of c1d5348 took 30 minutes (1,787 s) with an empty HOME.
+(`make wide-space-bad`). A clean clone of 45df033 took 28 minutes (1,698 s) with an empty HOME.
 
 Each level has a settings file in `flow/levels` (build folder, sources, core side, macro places, grid pitch,
 placement density, port trees, clock cells, routed hold rounds, fill unit, floorplan-check bounds), and the shared
@@ -606,7 +621,7 @@ scripts default to release 1.x's values. `make gds` builds the routed, filled an
 release 1.1 layout on it, `make gds LEVEL=corr_chip_compact` the release 2.1 layout in `build/compact`, and `make
 metal-eco` the release 2.2 layout on 2.1's routed database in `build/compact_eco1`, with the VSS ring's TopMetal2
 sides moved 1 um toward the core, and `make gds
-LEVEL=corr_chip_compact_lp` the release 3.0 layout in `build/compact_lp`. `make signoff` rebuilds all five from a
+LEVEL=corr_chip_compact_lp` the release 3.0 layout in `build/compact_lp`, with its supply rings 5 um apart. `make signoff` rebuilds all five from a
 clean checkout and signs off each level in turn, 1.0 (`corr_chip`), the ECO (`corr_chip_eco1`), the compact die
 (`corr_chip_compact`), its metal-only revision (`corr_chip_compact_eco1`) and the gated compact die
 (`corr_chip_compact_lp`, with the power report against 2.2, the slew margin and the runs of the mended defects
@@ -617,7 +632,7 @@ netlist, the pad order against release 1.0's table, the time-mark multicycle in 
 level, the spare cells and version pairs on the routed DEF and the `ID` read on the final netlist, and at the
 metal-only level the taken spares and every sink's insertion against 2.1's, and at every level the TopMetal2 space
 beside wide lines, the kit's rule TM2.bR read without shielding (`make wide-space`), each with a case that must
-fail; `make wide-space` fails at 1.0, 1.1, 2.1 and 3.0, whose rings keep the 4 um gaps of the Known misses, so
+fail; `make wide-space` fails at 1.0, 1.1 and 2.1, whose rings keep the 4 um gaps of the Known misses, so
 `make signoff` ends with a failure while they stand) and the hand-off views, in `build/handoff`, `build/handoff-eco1`, `build/handoff-compact` and `build/handoff-compact_eco1`.
 Each check takes `LEVEL=corr_chip_eco1`, `LEVEL=corr_chip_compact` or `LEVEL=corr_chip_compact_eco1` (a level's
 settings say whether it is an ECO, `LEVEL_ECO`), and `make signoff-level LEVEL=...` signs off one level again.
@@ -627,7 +642,7 @@ marked. `make version-trial` runs release 2.1's trial metal-only change on the r
 to its partner), its frozen and routing checks and the `ID` reads, and `make spare-picture` draws the compact layout
 with its spare cells and version pairs marked; neither is part of `make signoff`. `make metal-paths` reports the worst
 paths through release 2.2's taken spares, and `make metal-picture` draws them; `make ring-picture` draws the ring's
-south side at 2.1 and 2.2.
+south side at 2.1, 2.2 and 3.0.
 
 `make antenna-strict` runs the kit's KLayout antenna deck, edited in the build folder so that a diode protects a
 gate only from the metal level that joins the two, and `make antenna-strict-bad` passes only when that step fails
@@ -653,7 +668,7 @@ Verilator, Python 3 with numpy and pytest, and the ihp-sg13g2 kit.
 | `model/` | the Python reference model |
 | `tb/` | the top testbench and the generator of its cases |
 | `tests/` | unit benches, model tests, cases, the project's own check benches, and the simulation model of the sample buffer's memory used at the 2.2 and 3.0 levels; `tests/lp/` and `tests/power/` the lock-step run, the gate and mend mutants, the runs of the mended defects and the power report of release 3.0 |
-| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/levels/` the settings of each level; `flow/eco/` the release 1.1 ECO stage, release 2.1's trial, release 2.2's metal-only stage and the routed ECO stage that the first 3.0 layout used (at commit 4d3bc9c; no level runs it now); `flow/place/` the port trees, spare clusters and version pairs |
+| `flow/` | constraints by mode, floorplan, power grid, scan, clock tree, routing and finishing scripts, flow settings; `flow/levels/` the settings of each level; `flow/eco/` the release 1.1 ECO stage, release 2.1's trial, release 2.2's metal-only stage, the routed ECO stage that the first 3.0 layout used (at commit 4d3bc9c; no level runs it now) and the ring step that moved 3.0's VSS ring after routing (`ring_out.tcl`, `ring_db.tcl` and the Makefile's `RING_MOVE` rule, at commit cb3159a; no level runs it now); `flow/place/` the port trees, spare clusters and version pairs |
 | `eco/` | release 1.1: the RTL, model, bench and case changes as patches, the patch netlist's RTL and the make rules of the ECO |
 | `mask/` | release 2.1: the version-field patch on 1.1's patched sources, and the make rules of its copy, the trial metal-only change and the spare picture |
 | `metal/` | release 2.2: the RTL, model, bench and case patches on 2.1's copy, the change list, and the make rules of the copy and the metal-only layout stage |
