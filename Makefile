@@ -108,7 +108,8 @@ $(if $(ROUTED_ECO_DELAYS),$(error a level sets both RING_MOVE and ROUTED_ECO_DEL
 # The ring step: the inner ring's TopMetal2 sides move RING_MOVE um toward the core on the router's database, in
 # metal alone (scripts/ring_space.py, on its DEF), with the ring's TopVia2 arrays, port shapes and pad strap ends,
 # and the edited DEF is read back with the database's dont_touch marks. The compact floorplan's grid has the counts
-# below; the step fails on any other.
+# below; the step fails on any other. It does not look at signal wires: on release 3.0's routed layout one lengthened
+# pad strap came 1.34 um from a signal's TopMetal1 wire, under that layer's 1.64 um, so no level sets RING_MOVE now.
 RING = $(RESULTS)/ring
 RING_COUNTS = 52 TopVia2 arrays moved, 4 pad straps lengthened, 2 port shapes moved
 
