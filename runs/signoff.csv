@@ -45,20 +45,20 @@ corr_chip_compact_eco1,synth_cells,39703
 corr_chip_compact_eco1,timed_endpoints,63488
 corr_chip_compact_eco1,wire_length_um,3.43936e+06
 corr_chip_compact_lp,bench_channel_msps,720.2
-corr_chip_compact_lp,cell_area_um2,1.08264e+06
+corr_chip_compact_lp,cell_area_um2,1.08357e+06
 corr_chip_compact_lp,core_area_um2,2.58017e+06
 corr_chip_compact_lp,die_area_um2,5.41028e+06
 corr_chip_compact_lp,excepted_endpoints,906
 corr_chip_compact_lp,exceptions,26
-corr_chip_compact_lp,hold_slack_ns,0.11712
+corr_chip_compact_lp,hold_slack_ns,0.128378
 corr_chip_compact_lp,max_delays_ns,7.405
 corr_chip_compact_lp,multicycles,7
 corr_chip_compact_lp,period_ns,7.405
-corr_chip_compact_lp,power_mw,47.4703
-corr_chip_compact_lp,setup_slack_ns,0.43244
+corr_chip_compact_lp,power_mw,47.4905
+corr_chip_compact_lp,setup_slack_ns,0.355897
 corr_chip_compact_lp,synth_cells,41657
 corr_chip_compact_lp,timed_endpoints,73659
-corr_chip_compact_lp,wire_length_um,3.7448e+06
+corr_chip_compact_lp,wire_length_um,3.7411e+06
 corr_chip_eco1,bench_channel_msps,720.2
 corr_chip_eco1,cell_area_um2,948000
 corr_chip_eco1,core_area_um2,3.3024e+06
