@@ -488,8 +488,8 @@ and only where a flop of that cluster is listed as taken.
 Figures
 ~~~~~~~
 
-From the level's sign-off run at 21fc5c0 and its project checks, routed DEF 5fc467dd (run record "Release 1.0 run",
-section Release 3.0 at 21fc5c0):
+From the level's sign-off and recorded runs at 21fc5c0 and its project checks, routed DEF 5fc467dd (run record
+"Release 1.0 run", section Release 3.0 at 21fc5c0; rows ``corr_chip_compact_lp`` of ``runs/signoff.csv``):
 
 .. list-table::
    :header-rows: 1

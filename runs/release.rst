@@ -646,3 +646,15 @@ extra DRC rules out at this size::
     PASS  lvs          27 of 27 items passed, 1414 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS corr_chip_compact_lp: 32 passed; not applicable: frozen, levels
+
+Then ``signoff run signoff/corr_chip_compact_lp.toml -j 10 --record --out build/signoff-record/corr_chip_compact_lp``
+ran as the level's recorded run, with the extra DRC rules::
+
+    PASS  lvs          27 of 27 items passed, 1433 s
+    PASS  drc          3 of 3 items passed, 2827 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS corr_chip_compact_lp: 31 passed; not applicable: frozen, levels, record
+
+It rewrote the level's rows of ``runs/signoff.csv``, which 6b2df0b's recorded run of the earlier layout had written:
+cell area 1.08264e+06 to 1.08357e+06 um2, hold slack 0.117 to 0.128 ns, power 47.47 to 47.49 mW, setup slack 0.432 to
+0.356 ns and wire 3.7448e+06 to 3.7411e+06 um; the other figures are unchanged.

@@ -62,3 +62,4 @@ release_423d573,sign-off of five levels (release bars; 2.2 recorded with the ext
 lp_ring_step,ring step after routing on the 3.0 layout (cb3159a; VSS ring's TopMetal2 sides 1 um toward the core),,,,,1 (sign-off routing: TopMetal1 spacing),,routed DEF 40b7954e (87f702df but for the 60 lines of the ring); make wide-space 0 gaps; a lengthened VSS pad strap 1.34 um from _10201_'s TopMetal1 wire end at (838.43 360.55); DRC not run to its end
 lp_ring_spacing,3.0 laid out anew with the rings 5 um apart (45df033),0.302,0.000,0.127,0,0,1083278,routed DEF 22a4012e; SIGNOFF PASS (32; extra DRC rules 2230 s); make insertion failed: time-mark register 1.881 / 1.172 / 0.767 ns (-0.127 ns at slow)
 lp_ring_mark,3.0 with the rings 5 um apart and one buf_2 ahead of the time-mark register (21fc5c0),0.356,0.000,0.128,0,0,1083574,routed DEF 5fc467dd; SIGNOFF PASS (32; extra DRC rules 2518 s; record passed); every project check passed; time mark 2.021 / 1.256 / 0.821 ns; make wide-space 0 gaps; 47.49 mW
+release_21fc5c0,sign-off of release 3.0 at 21fc5c0 (release bars; then the recorded run),0.356,0.000,0.128,0,0 (Pad.fR not counted),1083574,routed DEF 5fc467dd: SIGNOFF PASS with the release bars (32); recorded run SIGNOFF PASS (31; extra DRC rules 2827 s) rewrote the level's rows of runs/signoff.csv

@@ -186,10 +186,9 @@ die's (`signoff/corr_chip_compact_eco1.limits.toml`); rows not listed are 2.1's.
 
 ### Release 3.0, the gated compact level `corr_chip_compact_lp`
 
-Figures come from the level's sign-off run at 21fc5c0 (routed DEF 5fc467dd) and its project checks (run record
-`runs/release.rst`, section Release 3.0 at 21fc5c0). That run's record check compared its figures with the rows
-`corr_chip_compact_lp` of `runs/signoff.csv`, written by the recorded run of an earlier 3.0 layout at 6b2df0b, and
-passed. The mends, their runs and the fill are in `runs/lp_mends.rst`; the power tables by unit and class, the gates'
+Figures come from the level's sign-off run at 21fc5c0 (routed DEF 5fc467dd) and its project checks, and from its
+recorded run at 21fc5c0, which wrote the rows `corr_chip_compact_lp` of `runs/signoff.csv` (run record
+`runs/release.rst`, section Release 3.0 at 21fc5c0). The mends, their runs and the fill are in `runs/lp_mends.rst`; the power tables by unit and class, the gates'
 enabled fractions and the gating attempts of the first 3.0 layout are in `runs/lp.rst`. The limits are the compact
 die's with the power goal (`signoff/corr_chip_compact_lp.limits.toml`).
 
@@ -572,10 +571,11 @@ kit's 5 um (TM2.bR); that layout is not to be made. 21fc5c0 has 93661e9's source
 floorplan draws the rings 5 um apart, so the level is laid out anew from the floorplan (routed DEF 5fc467dd), with one
 buf_2 added ahead of the time-mark register's clock pin. In the working checkout, `make signoff-level
 LEVEL=corr_chip_compact_lp THREADS=8 SIGNOFF_THREADS=10` gave SIGNOFF PASS (32 checks passed, the kit's extra DRC
-rules among them, 2,518 s; the record check against 6b2df0b's recorded figures passed), and every project check of
+rules among them, 2,518 s; the record check against the figures that 6b2df0b's recorded run wrote passed), and every project check of
 the level passed, `make wide-space` with 0 gaps among them (61 minutes, status 0). The sign-off command then ran again
 on the same layout with the release bars, which leave the extra DRC rules out at this size: SIGNOFF PASS (32 checks
-passed). The other levels were not built again at 21fc5c0. Against 423d573, whose
+passed); and once more as the level's recorded run (`--record`, with the extra DRC rules, 2,827 s): SIGNOFF PASS (31
+checks passed, the record written to `runs/signoff.csv`). The other levels were not built again at 21fc5c0. Against 423d573, whose
 release run built them (section Release 2.2), their sources and settings are unchanged, the power grid script draws
 their ring 4 um apart by its default, and the Makefile's ring step acts only for a level that sets `RING_MOVE`, which
 none does. The earlier 3.0 commits (4d3bc9c, with the five defects; 1177056 and
